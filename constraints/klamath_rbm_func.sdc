@@ -60,6 +60,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[31]}]
 # 100 MHz shift rate, so its tree needs no budget at the func period.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+  # Review finding DR-10 keeps 120 ps of setup slack at SS on the refetch
+  # path from the allocator's candidate registers, for the ECO's compare.
+  # The flow times those paths 120 ps short so that repair works them to
+  # that margin; sign-off times them at the full period.
+  set_max_delay [expr {1176 - 120}] -from [get_cells u_allocator.candidate*]
 }
 
 source [file join [file dirname [info script]] klamath_rbm_crossings.sdc]

@@ -21,13 +21,13 @@ $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place_detail.odb FORCE
 	$(call flow_key,$@,$< flow/cts.tcl $(BACKEND_COMMON))
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
-	@grep -E '^(CTS|CLOCK|SLACK)' $(FLOW_BUILD)/cts.log
+	@grep -E '^(CTS|CLOCK|SLACK|DENSITY)' $(FLOW_BUILD)/cts.log
 
 $(FLOW_BUILD)/global_route.key: $(FLOW_BUILD)/cts.odb FORCE
 	$(call flow_key,$@,$< flow/global_route.tcl $(BACKEND_COMMON))
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.key
 	$(FLOW_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/global_route.log; exit 1; }
-	@grep -E '^SLACK' $(FLOW_BUILD)/global_route.log
+	@grep -E '^(SLACK|DENSITY)' $(FLOW_BUILD)/global_route.log
 
 $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/global_route.odb FORCE
 	$(call flow_key,$@,$< flow/route.tcl $(BACKEND_COMMON),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))

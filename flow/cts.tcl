@@ -99,7 +99,12 @@ foreach inst [$block getInsts] {
   }
 }
 lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Left to itself the builder characterized BUFx24 alone and used it at every
+# level: about 2,400 of them, 8 to 17% of the cell area in the flop-dense
+# region (run route-first). Leaves take smaller buffers; the trunk and the
+# taps above stay BUFx12f.
+clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 detailed_placement
 
 # Registers below a tree net, through its buffers and not through clock
@@ -300,6 +305,7 @@ proc scan_load {net} {
 }
 set boundaries_before 0
 set boundaries_after 0
+set shared_ends 0
 set chain 0
 while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set start [scan_load [$input getNet]]
@@ -311,9 +317,25 @@ while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     lappend order $inst
     set pin [scan_load [[$inst findITerm QN] getNet]]
   }
+  # The port moves to the new last register. Where a buffer drives it, the
+  # buffer moves along only if the port is its sole load. Design repair
+  # buffered some of these port nets for logic too, and the net keeps the
+  # port's name: the port then leaves it, and the net is renamed, since the
+  # netlist writer would otherwise join it to the port again. In run
+  # route-first the buffer moved along with its logic loads, and four
+  # registers and an SRAM input differed from the synthesised netlist after
+  # this stage; moving the port without the renaming made a loop through it.
   set end [$block findBTerm "scan_out\[$chain\]"]
-  if {[$end getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
-    set end [[[[$end getNet] getFirstOutput] getInst] findITerm A]
+  set end_net [$end getNet]
+  if {$end_net ne [[[lindex $order end] findITerm QN] getNet]} {
+    set buffer [[$end_net getFirstOutput] getInst]
+    if {[$end_net getITermCount] == 1 && [$end_net getBTermCount] == 1} {
+      set end [$buffer findITerm A]
+    } else {
+      $end disconnect
+      $end_net rename "scan_out_logic_$chain"
+      incr shared_ends
+    }
   }
   set leaf_order {}
   foreach inst $order {
@@ -349,7 +371,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "SCAN $chain chains reordered, hops between clock leaves $boundaries_before before and $boundaries_after after"
+puts "SCAN $chain chains reordered, hops between clock leaves $boundaries_before before and $boundaries_after after, $shared_ends ports taken off a buffer shared with logic"
 
 # Port budgets now count from the mean arrival at the registers
 estimate_parasitics -placement
@@ -374,5 +396,6 @@ corner_slack "after repair"
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -digits 1
 report_design_area
+density_report "after the tree and repair"
 
 write_db $build/cts.odb

@@ -24,6 +24,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_worst_slack -max
 report_tns
 report_design_area
+density_report "after detailed placement"
 
 # Cell counts, with the SLVT share that the specification limits
 set block [ord::get_db_block]

@@ -47,7 +47,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.key
 	$(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_BUILD)/pdn.log 2>&1 || { tail -20 $(FLOW_BUILD)/pdn.log; exit 1; }
 
 $(FLOW_BUILD)/place.key: $(FLOW_BUILD)/pdn.odb FORCE
-	$(call flow_key,$@,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_key,$@,$< flow/place.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.key
 	$(FLOW_OPENROAD) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || { tail -20 $(FLOW_BUILD)/place.log; exit 1; }
 
@@ -61,7 +61,7 @@ $(FLOW_BUILD)/place_detail.key: $(FLOW_BUILD)/scan.odb FORCE
 	$(call flow_key,$@,$< flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_BUILD)/place_detail.odb: $(FLOW_BUILD)/place_detail.key
 	$(FLOW_OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/place_detail.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_detail.log; exit 1; }
-	@grep -E '^PLACED' $(FLOW_BUILD)/place_detail.log
+	@grep -E '^(PLACED|DENSITY)' $(FLOW_BUILD)/place_detail.log
 
 # CI: through global placement and scan stitching, then the design checks.
 # Any STA warning while the SDC is read (an object that matches nothing) fails.

@@ -55,4 +55,5 @@ if {[check_antennas]} {
   repair_antennas -jumper_only -iterations 3
   check_antennas
 }
+density_report "after repair at global route"
 write_db $build/global_route.odb

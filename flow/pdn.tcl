@@ -33,8 +33,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins are M4 stripes, reached from the M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeram_256x64 fakeram7_256x32 fakeram_32x46}
+  -cells {fakeram_256x64 fakeram7_256x32}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The stream table's banks are 6 um wide, so the core's M5 straps cross each
+# of them once a net, and each bank drew its current through that one strap:
+# the worst static drop of run route-first was at these banks (2.98% on VDD
+# at bank 0, against 1.9% at the cells beside it). Their own M5 straps, one
+# pair every 1.08 um, land on every supply pin several times and join the
+# M6 straps above.
+define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} \
+  -cells {fakeram_32x46}
+add_pdn_stripe -grid sram_narrow -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram_narrow -layers {M4 M5}
+add_pdn_connect -grid sram_narrow -layers {M5 M6}
 
 pdngen
 

@@ -3,12 +3,20 @@ source flow/openroad_setup.tcl
 load_design pdn
 apply_settings
 
-# Each flop becomes a scan flop after this step, five sites wider
-set_placement_padding -masters {DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL} -right 5
+# The scan flops go in before placement. In run route-first they replaced
+# the plain flops afterwards, and the padding meant to keep their room was
+# not read by the global placer (only the detailed placer reads it), so the
+# flop-dense region of the memory engine went from 60% of its area here to
+# 78% with the scan flops and 95% after the clock tree and hold repair,
+# where detailed routing then failed. The clock and hold buffers, which come
+# in proportion to the flops, get room from a lower target density.
+source flow/scan_swap.tcl
+scan_swap
 
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.62
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+density_report "after global placement"
 
 write_db $build/place.odb

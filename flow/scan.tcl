@@ -38,41 +38,24 @@ proc clock_root {net} {
   return $root
 }
 
-# Swap every plain flop for its scan twin. The first stage of each level
-# synchronizer stays out of the chains, so that no scan path starts or ends
-# on a flop that may go metastable.
+# The scan flops replaced the plain ones before placement (flow/scan_swap.tcl);
+# the plain flops left are the synchronizers' first stages.
 set flops {clk {} hclk {}}
-set kept {}
+set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} continue
-  set name [$inst getName]
-  if {[string match {*sync_stage1*} $name]} {
-    lappend kept $name
+  if {[string match DFFHQN* $master]} {
+    incr kept
     continue
   }
-  set nets {}
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
-  odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  $scan setOrient $orient
-  $scan setLocation {*}$location
-  $scan setPlacementStatus PLACED
-  dict for {pin net} $nets {
-    [$scan findITerm $pin] connect $net
-  }
-  set domain [clock_root [dict get $nets CLK]]
+  if {![string match SDFH* $master]} continue
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $domain]} {
-    error "scan flop $name is clocked from '$domain'"
+    error "scan flop [$inst getName] is clocked from '$domain'"
   }
-  dict lappend flops $domain $scan
+  dict lappend flops $domain $inst
 }
-global_connect
-puts "SCAN kept out of the chains: [llength $kept] synchronizer first stages"
+puts "SCAN kept out of the chains: $kept synchronizer first stages"
 
 # Chains per domain in proportion to their flops, at least one for hclk
 set clk_count [llength [dict get $flops clk]]
