@@ -5,22 +5,24 @@ One row per run that decided something. Timing is at SS with scan flops,
 clock gates, 5% OCV and the setup uncertainty; before the clock tree the
 clocks are ideal. Area is the placed standard-cell area without macros.
 
-==================  ======================  ========  ========  ======  ========  =====  ==========  ======
-run                 stage reached           WNS ps    TNS ps    hold    overflow  DRC    area um2    cells
-==================  ======================  ========  ========  ======  ========  =====  ==========  ======
-placement-first     detailed placement      -26.7     -279.3    n/a     n/a       n/a    14,535      78,590
+=================  =======================  ======  =======  =====  ========  ======  ==========  ========
+run                stage reached            WNS ps  TNS ps   hold   overflow  DRC     area um2    cells
+=================  =======================  ======  =======  =====  ========  ======  ==========  ========
+placement-first    detailed placement       -26.7   -279.3   n/a    n/a       n/a     14,535      78,590
 (plain allocator)
-placement-first     detailed placement      +0.8      0         n/a     n/a       n/a    14,603      80,667
+placement-first    detailed placement       +0.8    0        n/a    n/a       n/a     14,603      80,667
 (restructured)
-backend-first       clock tree              -43.6     -990.7    -76.5   n/a       n/a    29,055 (1)  n/a
+backend-first      clock tree               -43.6   -990.7   -76.5  n/a       n/a     29,055 (1)  n/a
 (plain allocator)
-backend-first       global route, stopped   -115.4    -19,248   -99.3   478       n/a    29,055 (1)  n/a
-route-congestion    global route            -46.8     -422.3    -61.5   78        n/a    n/a         81,398
-(grid of 9-cut                                                                                           (placed)
+backend-first      global route, stopped    -115.4  -19,248  -99.3  478       n/a     29,055 (1)  n/a
+route-congestion   global route             -46.8   -422.3   -61.5  78        n/a     n/a         81,398
+(grid of 9-cut                                                                                    (placed)
 stacks)
-route-first         GDS, detailed route     -121.0    -13,920   -13.7   0         20,752 29,749 (1)  98,272
-                    bounded at 5 iterations                       (FF)
-==================  ======================  ========  ========  ======  ========  =====  ==========  ======
+route-first        GDS, detailed route      -121.0  -13,920  -13.7  0         20,752  29,749 (1)  98,272
+                   bounded at 5 iterations                   (FF)
+route-second       GDS, detailed route      -62.0   -8,095   -9.5   0         32      29,634 (1)  103,345
+                   bounded at 6 iterations                   (FF)
+=================  =======================  ======  =======  =====  ========  ======  ==========  ========
 
 (1) design area after the clock tree and its repair, macros included.
 
@@ -33,3 +35,6 @@ Records:
 - *First full pass to GDS and the whole sign-off* covers the route-first row
   (sign-off timing on extracted parasitics, overflow at global route, the
   router's violation count, design area with macros).
+- *Second pass: density, scan port and clock buffers* covers the
+  route-second row (the same figures as route-first's row; DRC is the
+  router's count, sign-off's deck judged none).

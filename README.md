@@ -9,9 +9,9 @@ in order once the window has room. Firmware sets it up over AHB-Lite. The
 block is one flat level, `klamath_rbm`, in ASAP7 at 850 MHz, with 20 SRAM
 macros.
 
-![routed klamath_rbm](runs/route-first.png)
+![routed klamath_rbm](runs/route-second.png)
 
-The routed design (run `route-first`, wiring by layer: M2 blue, M3 green, M4
+The routed design (run `route-second`, wiring by layer: M2 blue, M3 green, M4
 orange, M5 purple, M6 red, M7 teal): sixteen data banks and the two tag
 banks along the north edge, the stream tables below the tag banks, and the
 logic band under them. The placement picture of run `placement-first` is
@@ -25,27 +25,28 @@ logic band under them. The placement picture of run `placement-first` is
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
 | refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 969 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +2.7 ps, TNS 0 (81,398 cells, `scan_en` buffered) | `make place-detail` at the last commit |
-| refetch path through the allocator loop, SS | at least 120 ps (kept for the ECO) | +216 ps after placement | `make place-detail`, `report_checks` from the candidate |
-| SLVT share of cells | at most 35% | 1.2% on the final database | `checks/measure.py`, same record |
-| placed cells | about 48,000 | 81,398 at `TRACKER_DEPTH` 16, 98,272 after the tree and global-route repair (missed, see below) | `make place-detail`, `checks/measure.py` |
+| setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (81,761 cells, `scan_en` buffered) | *Second pass: density, scan port and clock buffers* |
+| refetch path through the allocator loop, SS | at least 120 ps (kept for the ECO) | +216 ps after placement, before the second pass | `make place-detail`, `report_checks` from the candidate |
+| SLVT share of cells | at most 35% | 1.3% on the final database | `checks/measure.py`, same record |
+| placed cells | about 48,000 | 81,761 at `TRACKER_DEPTH` 16 after detailed placement, 103,345 on the final database (missed, see below) | same record, `checks/measure.py` |
 | outline | 1.6 to 1, 52% start | core 281.664 x 176.040 um (49,584 um2), die 283.392 x 178.200 um, 51.9% at floorplan | `make measure` |
-| port registers after the clock tree | within 59 ps of the mean | 43.9 ps at SS, 46.8 ps at FF, extracted | *First full pass to GDS and the whole sign-off* |
-| static IR drop per rail | at most 2% | VDD 2.98%, VSS 2.33% (missed) | `signoff run`, same record |
-| setup and hold after route, both modes | met | func SS setup -121.0 ps (452 endpoints, TNS -13.92 ns); FF hold -13.7 ps in func and shift (112 endpoints); the rest met (missed) | `signoff run`, same record |
-| refetch path after route, SS | at least 120 ps | -8.7 ps (missed) | `flow/finish.tcl`, same record |
-| DRC and LVS | clean | 20,752 routing violations left by a bounded detailed route; 514 shorts (missed) | same record |
+| port registers after the clock tree | within 59 ps of the mean | 47.4 ps at SS, 42.3 ps at FF, extracted (`checks/measure.py` on its placement estimate: 101.9 ps, missed) | *Second pass: density, scan port and clock buffers* |
+| static IR drop per rail | at most 2% | VDD 4.09%, VSS 2.61% (missed) | `signoff run`, same record |
+| setup and hold after route, both modes | met | func SS setup -62.0 ps (360 endpoints, TNS -8.10 ns); FF hold -9.5 ps in func and shift (50 endpoints); the rest met (missed) | `signoff run`, same record |
+| refetch path after route, SS | at least 120 ps | -14.3 ps (missed) | `flow/finish.tcl`, same record |
+| DRC and LVS | clean | DRC: no judged violation; 32 routing violations left by a bounded detailed route, 3 of them shorts that LVS finds (missed) | same record |
 
-The whole `signoff run` on the first routed database (run *First full
-pass to GDS and the whole sign-off*) ends SIGNOFF FAIL: it fails lvs, equiv,
-electrical, slack, drc, gatesim, rtl, ir and clocks, each listed in
-`signoff/pending` with its figure, and passes lock, design, size,
-structure, placement, grid, crossings, bench, macros, coverage, parasitics,
-corners, mutants, power, exceptions, constrained, sdc and goals. Power on
-the workload at SS is 113.2 mW, 89.9 mW of it the SRAMs' estimate. The
-project's own checks pass on the final
-database: the scan shift through all 32 chains, the four-state check, the
-trace match and the target measurement.
+The whole `signoff run` on the second routed database (run *Second pass:
+density, scan port and clock buffers*) ends SIGNOFF FAIL. It passes lock,
+design, size, structure, placement, grid, crossings, equiv, bench, macros,
+coverage, parasitics, corners, gatesim, mutants, power, rtl, exceptions,
+constrained, sdc and goals. Routing, ir, lvs, slack, clocks and electrical
+stay open, each listed in `signoff/pending` with its figure; drc failed only
+on its pending row, which no longer had a miss under it and is removed.
+Power on the workload at SS is 112.0 mW, 90.0 mW of it the SRAMs' estimate.
+The scan shift through all 32 chains, the four-state check and the trace
+match pass on the final database; the target measurement fails on its own
+estimate of the port-register offset, as listed above.
 
 Figures from the bench come from `signoff run signoff/klamath_rbm.toml --only
 lock,design,bench`. Timing that involves the SRAMs rests on their typical-only
@@ -57,17 +58,16 @@ Closed: the specification, the review table, the reference model and the two
 Murphi models, the full RTL with the restructured allocator (its port trace
 matches the first passing RTL on every bench run), the bench with its twelve
 runs, the flow through detailed placement with scan stitched, and a flow that
-reaches GDS.
+reaches GDS with a final netlist equivalent to the synthesised one.
 
 Open, each listed in `tb/pending` or `signoff/pending` with its figure:
 
-- The design is not signed off. The first full pass reached GDS with a
-  detailed route bounded at five iterations, which left 20,752 violations
-  in one region of the logic band (x 40 to 120 um, y 20 to 80 um); the
-  full route was at 14,306 after eight iterations and two hours. The final
-  netlist also differs in function from the synthesised one at four
-  registers and one SRAM input, from a flow step not yet found. Setup,
-  hold, slew, clock slew and the static drop miss as listed.
+- The design is not signed off. The second pass reached GDS with a
+  detailed route bounded at six iterations, which left 32 violations (three
+  shorts among them); a further detailed route on that database stopped
+  with DRT-1231. Setup at SS, hold at FF, slew, clock slew, port buffers,
+  the refetch margin and the static drop miss as listed. The drop rose to
+  4.09% with the stream table's own straps of this pass.
 - The placed cell count misses the planned 48,000. At the smallest accepted
   tracker depth (16) the design places 81,398 cells; the plan undercounted the
   stream records, the port buffers and the crossbar command registers. Sign-off bounds only the synthesised count, at 1.5 times
@@ -80,8 +80,7 @@ ingress loads its error stream only on an error, from the four-state check).
 The first full pass to GDS ran on that RTL. From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message, and keeps `make trace-match` passing. The setup misses that remain after
-routing are listed below with their classes; none of them has led to an RTL
-change yet.
+routing are listed above; none of them has led to an RTL change yet.
 
 ## Using it
 
