@@ -258,4 +258,4 @@ Not checked
 - The hold buffers after the tree stayed at about 11,900; chains ordered by
   clock arrival were not tried.
 - The new straps over the stream table's banks were judged only by the
-  whole sign-off run below; no separate drop analysis was made before it.
+  whole sign-off run above; no separate drop analysis was made before it.
