@@ -51,7 +51,8 @@ placed at 60% like the rest of the band, rose to 78% when the scan flops
 replaced the plain ones after placement, and to 95% after the clock tree
 and hold repair. The padding that ``flow/place.tcl`` set for the flops was
 never read: ``set_placement_padding`` binds the detailed placer, and global
-placement ran without it. The clock tree added most of the rest, since the
+placement ran without it. Raising it from five sites to ten gave a detailed
+placement identical to the first pass's (81,398 cells, 14,925 um2, +2.7 ps). The clock tree added most of the rest, since the
 tree builder had characterized BUFx24 alone and used it at every level
 (about 2,400 clock buffers, 8 to 17% of the area of each square there).
 
