@@ -228,7 +228,13 @@ misses:
   ``u_memory_engine.u_tracker.buffer[6783]``.
 - Static drop: VDD 4.09% (25.7 mV) and VSS 2.61%, both worst at the stream
   table's bank 1. The first pass read 2.98% and 2.33%. The narrow banks'
-  own M5 straps made it worse, not better; why was not found in this pass.
+  own M5 straps made it worse. A look at the two power grid databases
+  afterwards showed why: the macro grid takes the core's M5 straps out over
+  each bank and its halo, so the VDD strap at x = 152.544 um, which ran the
+  full core height across bank 1 in the first pass, now stops at the halo,
+  and the bank's own straps (y 93.5 to 103.6 um) reach the grid only
+  through the two M6 straps that cross the bank. The next grid has to keep
+  the core straps running through or join the bank's straps to M8.
 
 Power on the workload at SS is 112.0 mW: 90.0 mW the SRAMs' estimate, 6.8
 mW the clock, 4.6 mW leakage.
@@ -259,4 +265,5 @@ Not checked
 - The hold buffers after the tree stayed at about 11,900; chains ordered by
   clock arrival were not tried.
 - The new straps over the stream table's banks were judged only by the
-  whole sign-off run above; no separate drop analysis was made before it.
+  whole sign-off run above; no separate drop analysis was made before it,
+  and the grid was not changed again after the cause was found.

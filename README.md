@@ -67,7 +67,8 @@ Open, each listed in `tb/pending` or `signoff/pending` with its figure:
   shorts among them); a further detailed route on that database stopped
   with DRT-1231. Setup at SS, hold at FF, slew, clock slew, port buffers,
   the refetch margin and the static drop miss as listed. The drop rose to
-  4.09% with the stream table's own straps of this pass.
+  4.09% with the stream table's own straps of this pass, which cut the
+  core's M5 straps over the banks.
 - The placed cell count misses the planned 48,000. At the smallest accepted
   tracker depth (16) the design places 81,398 cells; the plan undercounted the
   stream records, the port buffers and the crossbar command registers. Sign-off bounds only the synthesised count, at 1.5 times
