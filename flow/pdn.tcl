@@ -15,8 +15,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M8 pair sits between M6 pairs, so the stacks from M5 cross no M6 strap.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 carries the current across to the M9 straps, 21.6 um apart for each
+# net, and its resistance set most of the static drop at the SRAM row: on
+# the routed database of run route-second, one 1.6 um M8 strap of each net
+# every 10.8 um gave 2.98% on VDD and twice as many straps 1.66% (the M8
+# width is at most 2.0 um). Both straps of a pair sit inside one window
+# between M6 pairs, 0.66 um clear of them, so that the stacks from M5 land
+# on M6 clear of the M6 straps: 1.6 um straps there, 0.26 um clear, lost
+# every VSS stack to the spacing rules and cut VSS off from M8.
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch 5.4 -offset 1.849
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -40,13 +47,17 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # of them once a net, and each bank drew its current through that one strap:
 # the worst static drop of run route-first was at these banks (2.98% on VDD
 # at bank 0, against 1.9% at the cells beside it). Their own M5 straps, one
-# pair every 1.08 um, land on every supply pin several times and join the
-# M6 straps above.
+# pair every 1.08 um, land on every supply pin several times. The macro
+# grid takes the place of the core's M5 strap over the bank, so its straps
+# must reach M8 themselves: joined only to M6 (run route-second) the bank
+# was fed through two M6 straps and dropped 4.09%. Stacks to M8 across the
+# full strap width: the bank is 6 um wide, so they close few M6 tracks.
 define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} \
   -cells {fakeram_32x46}
 add_pdn_stripe -grid sram_narrow -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram_narrow -layers {M4 M5}
 add_pdn_connect -grid sram_narrow -layers {M5 M6}
+add_pdn_connect -grid sram_narrow -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
