@@ -5,15 +5,19 @@ BACKEND_COMMON := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 # Detailed routing is most of the run and has the machine to itself.
 # ROUTE_ITERATIONS is the last optimization iteration of the router, which
-# counts from 0.
+# counts from 0. The first detailed route only gives the ECO its extracted
+# parasitics, and stops after FIRST_ROUTE_ITERATIONS; the ECO routes the
+# repaired design again to the end.
 ROUTE_THREADS ?= 12
+FIRST_ROUTE_ITERATIONS ?= 1
 ROUTE_ITERATIONS ?= 64
 
-.PHONY: cts global-route route finish gds route-image
+.PHONY: cts global-route route eco finish gds route-image
 
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -30,12 +34,20 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.key
 	@grep -E '^(SLACK|DENSITY)' $(FLOW_BUILD)/global_route.log
 
 $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/global_route.odb FORCE
-	$(call flow_key,$@,$< flow/route.tcl $(BACKEND_COMMON),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call flow_key,$@,$< flow/route.tcl $(BACKEND_COMMON),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(FIRST_ROUTE_ITERATIONS))
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.key
-	FLOW_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
+	FLOW_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(FIRST_ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	@grep -E '^(SLACK|ROUTE|Total )' $(FLOW_BUILD)/route.log
 
-$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.odb FORCE
+# ECO on the routed database: repairs on its extracted parasitics, and the
+# design routed again
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/route.odb FORCE
+	$(call flow_key,$@,$< flow/eco.tcl $(BACKEND_COMMON),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
+	FLOW_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|CTS|PORTS|ECO|ROUTE|CLOCK|DENSITY)' $(FLOW_BUILD)/eco.log
+
+$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco.odb FORCE
 	$(call flow_key,$@,$< flow/finish.tcl $(BACKEND_COMMON))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 	$(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish.log; exit 1; }

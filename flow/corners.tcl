@@ -122,3 +122,52 @@ proc clock_report {label} {
     }
   }
 }
+
+# Registers that the tree builder left on a net of its upper levels, which
+# drives leaf buffers across a quadrant: in run route-second one register
+# on each of 18 such nets had 71 to 186 ps of clock slew at SS, up to 83 um
+# from its driver. Each register farther than max_um from the driver gets a
+# buffer of its own beside it. Returns the number of buffers added.
+proc buffer_far_clock_sinks {label max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$pin isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $pin
+      }
+    }
+    if {$driver eq "" || !$buffers} continue
+    lassign [$driver getLocation] dx dy
+    foreach pin $sinks {
+      lassign [[$pin getInst] getLocation] sx sy
+      if {(abs($sx - $dx) + abs($sy - $dy)) > $max_um * $dbu} {
+        lappend far [list $pin $sx $sy]
+      }
+    }
+  }
+  foreach entry $far {
+    lassign $entry pin sx sy
+    set name [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]] -buffer_name clk_sink_buffer
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_sink_buffer* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  puts "CTS $label: [llength $far] registers farther than $max_um um from the driver of an upper tree net, each given a buffer"
+  return [llength $far]
+}

@@ -106,6 +106,8 @@ lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 detailed_placement
+buffer_far_clock_sinks "after the tree" 25
+detailed_placement
 
 # Registers below a tree net, through its buffers and not through clock
 # gates, and the nets that drive them

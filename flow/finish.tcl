@@ -1,7 +1,7 @@
 # Fill, final checks, hand-off views and extracted timing
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_design route
+load_design eco
 apply_settings
 
 # Every row is filled, so that each n-well runs unbroken to its taps. The

@@ -44,6 +44,11 @@ repair_timing -setup -repair_tns 100 -max_utilization 75
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 75 -max_buffer_percent 30
 repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+
+# Ports that still meet logic get a buffer (sign-off's electrical check): 38
+# ports, the consumer address among them, had none in run route-second. It
+# comes after the repairs, the first of which removes buffers.
+buffer_logic_ports "after repair"
 legalize_routed "after timing repair"
 
 estimate_parasitics -global_routing

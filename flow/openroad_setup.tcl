@@ -66,3 +66,57 @@ proc density_report {label} {
   puts [format "DENSITY %s: densest 20 um square %.0f%% at x %d y %d um, %d squares above 80%%" \
     $label $worst [expr {$i * 20}] [expr {$j * 20}] $over]
 }
+
+# A port that meets logic directly gets a buffer of its own beside its pin.
+# Repair that removes buffers must not follow it. Ports that go straight into a register, and the
+# clock ports, are left as they are. Returns the number of buffers added.
+# Sign-off's electrical check asks for a buffer between each port and logic.
+proc buffer_logic_ports {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$port getName] in $clock_ports} continue
+    set direction [$port getIoType]
+    set logic 0
+    set driver ""
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      set name [$master getName]
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+        if {$direction eq "OUTPUT" && ![regexp {^(BUF|HB|INV|CKINV|TIE)} $name] && ![$master isSequential]} {
+          set logic 1
+        }
+      } elseif {$direction eq "INPUT" && ![regexp {^(BUF|HB|INV|CKINV|TIE)} $name] && ![$master isSequential]} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+    set name port_buffer_[string map {[ _ ] _} [$port getName]]
+    if {$direction eq "INPUT"} {
+      insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name $name
+    } else {
+      insert_buffer -load_pins [get_ports [$port getName]] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name $name
+    }
+    incr added
+  }
+  puts "PORTS $label: $added ports that meet logic buffered"
+  return $added
+}
