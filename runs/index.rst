@@ -22,9 +22,14 @@ route-first        GDS, detailed route      -121.0  -13,920  -13.7  0         20
                    bounded at 5 iterations                   (FF)
 route-second       GDS, detailed route      -62.0   -8,095   -9.5   0         32      29,634 (1)  103,345
                    bounded at 6 iterations                   (FF)
+route-third        GDS, ECO and full        -42.8   -1,135   -29.9  0         8 (2)   29,907 (1)  104,977
+                   route, patches lost                       (FF)
 =================  =======================  ======  =======  =====  ========  ======  ==========  ========
 
 (1) design area after the clock tree and its repair, macros included.
+
+(2) the router's count; the database lost the router's patches, and
+sign-off found thousands of misses (see the record).
 
 Records:
 
@@ -38,3 +43,6 @@ Records:
 - *Second pass: density, scan port and clock buffers* covers the
   route-second row (the same figures as route-first's row; DRC is the
   router's count, sign-off's deck judged none).
+- *Third pass: power grid, ECO on the routed design, port and clock
+  buffers* covers the route-third row (the same figures; the power grid
+  trials are in it too).
