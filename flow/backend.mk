@@ -6,9 +6,10 @@ BACKEND_COMMON := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 # ROUTE_ITERATIONS is the last optimization iteration of the router, which
 # counts from 0 and stops early once no violation is left. The ECO's route
 # of the third pass was down to its last 8 violations by the 15th. Thread
-# counts are pinned, since the router's result depends on them, and the ECO
-# runs with the machine to itself.
-ROUTE_THREADS ?= 8
+# counts are pinned, since the router's result depends on them. The router
+# runs with the machine to itself (14 threads, about 30 GB): at 8 threads
+# run route-fourth's detailed route took 2 h 57 min and 22 GB.
+ROUTE_THREADS ?= 14
 ECO_THREADS ?= 14
 ROUTE_ITERATIONS ?= 30
 
@@ -39,14 +40,13 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.key
 	FLOW_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	@grep -E '^(SLACK|ROUTE|Total )' $(FLOW_BUILD)/route.log
 
-# ECO on the routed database: repairs on the extracted parasitics, and the
-# signal nets routed again around the clock. ECO_ROUNDS = 2 adds a second
-# round on the first one's extraction, and ECO_MODE = swap makes threshold
-# swaps alone. On route-fourth's database the incremental global route
-# around the swaps took the wires off 601 nets, and the finish stage stops
-# on such a database; without that route, repair crashed (signal 11).
+# ECO on the routed database, by default threshold swaps on the extracted
+# parasitics, which move no wire. ECO_MODE = full repairs with new and
+# resized cells and routes every signal net again around the clock, which
+# costs about as long as the first detailed route. ECO_ROUNDS = 2 adds a
+# second round on the first one's extraction.
 ECO_ROUNDS ?= 1
-ECO_MODE ?= full
+ECO_MODE ?= swap
 ECO_SOURCE := $(if $(filter 2,$(ECO_ROUNDS)),eco1,route)
 
 $(FLOW_BUILD)/eco1.key: $(FLOW_BUILD)/route.odb FORCE

@@ -431,9 +431,14 @@ hold_census "before repair" 15
 # platform bars the kit's hold buffers (HB1xp67 to HB4xp67), and with BUFx2
 # alone hold took 13,669 cells. Where a hold buffer costs setup on the path,
 # hold still comes first, and setup is repaired again around the buffers.
+# The margin is 5 ps on top of the 10 ps hold uncertainty: in run
+# route-fourth, at 15 ps, 9,159 of the 14,814 endpoints that the repair saw
+# lay only inside the margin (2,256 of them scan hops within one leaf, none
+# failing), and global route repairs hold again with 10 ps on its own
+# parasitics.
 repair_timing -setup -repair_tns 100 -max_utilization 75
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_utilization 75 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 75 -max_buffer_percent 20
 repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 detailed_placement -max_displacement {60 90}
 check_placement -verbose

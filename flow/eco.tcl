@@ -62,8 +62,93 @@ proc net_signatures {} {
 # One round: repairs, legalization of the new and resized cells, and a
 # route of the nets that changed. The clock nets keep their wires, since
 # the tree was built and hold repaired against them.
+# Threshold swaps between an _L cell and its _SL twin, whose abstracts
+# differ only in the implant layers, so no wire moves and nothing is
+# routed again. A swap that breaks hold at either corner is taken back.
+proc swap_flavour {cell flavour} {
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_(L|SL)$} $master "_ASAP7_75t_$flavour" twin] || $twin eq $master} {
+    return 0
+  }
+  set lib_cell [get_lib_cells -quiet $twin]
+  if {![llength $lib_cell]} {
+    return 0
+  }
+  replace_cell $cell [lindex $lib_cell 0]
+  return 1
+}
+
+# Cells along a path's data arrival, the capturing register left out
+proc path_cells {path} {
+  set cells {}
+  set points [get_property $path points]
+  foreach point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+    dict set cells [get_full_name $cell] $cell
+  }
+  return [dict values $cells]
+}
+
+proc worst_through {cell corner delay} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc threshold_swap {round setup_margin hold_margin} {
+  set swapped [dict create]
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 1000000 -endpoint_path_count 1]
+    set count 0
+    foreach path $paths {
+      foreach cell [path_cells $path] {
+        if {[swap_flavour $cell SL]} {
+          dict set swapped [get_full_name $cell] $cell
+          incr count
+        }
+      }
+    }
+    puts [format "ECO %s swap pass %d: %d endpoints within %.0f ps of setup at SS, %d cells to SLVT, SS WNS %.1f" \
+      $round $pass [llength $paths] $setup_margin $count [sta::worst_slack -corner ss -max]]
+    if {!$count} break
+  }
+
+  # Hold: swaps on a failing hold path go back to LVT, unless setup needs them
+  set undone 0
+  set kept 0
+  foreach corner {ff ss} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
+      foreach cell [path_cells $path] {
+        if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} continue
+        swap_flavour $cell L
+        if {[worst_through $cell ss max] < $setup_margin} {
+          swap_flavour $cell SL
+          incr kept
+        } else {
+          incr undone
+          dict unset swapped [get_full_name $cell]
+        }
+      }
+    }
+  }
+  puts "ECO $round: [dict size $swapped] cells swapped to SLVT, $undone taken back to LVT for hold, $kept kept for setup"
+}
+
 proc eco_round {round setup_margin hold_margin} {
   global build
+  if {$::eco_mode eq "swap"} {
+    threshold_swap $round $setup_margin $hold_margin
+    return
+  }
+
   set block [ord::get_db_block]
   set before [net_signatures]
   set instances_before [dict create]
@@ -72,30 +157,12 @@ proc eco_round {round setup_margin hold_margin} {
   }
 
   global_route -start_incremental
-  if {$::eco_mode eq "swap"} {
-    # Threshold swaps alone, which leave every wire where it is. The swap
-    # also takes a hold buffer (HB4xp67) for an SLVT buffer of another
-    # size: such swaps are undone.
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
-      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-    set undone 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      set master [lindex [dict get $instances_before $name] 0]
-      if {[footprint $master] ne [footprint [[$inst getMaster] getName]]} {
-        replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells $master] 0]
-        incr undone
-      }
-    }
-    puts "ECO $round: $undone swaps to another footprint undone"
-  } else {
-    buffer_logic_ports "at the ECO"
-    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_utilization 85 -max_buffer_percent 10
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
-  }
+  buffer_logic_ports "at the ECO"
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_utilization 85 -max_buffer_percent 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 
   # Locked cells keep their place while the placer legalizes the rest
   set moved {}

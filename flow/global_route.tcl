@@ -40,7 +40,10 @@ corner_slack "at global route"
 # touched again, and only the legalizing moves are wrapped in an incremental
 # global route. A full global route after the repair was still at its 30th
 # extra iteration after 45 minutes.
-repair_design
+# Slew and capacitance are repaired to 80% of their limits: on run
+# route-fourth's extraction 993 pins were over the slew limit at SS that
+# this repair had left within it.
+repair_design -slew_margin 20 -cap_margin 20
 legalize_routed "after design repair"
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 75
