@@ -106,37 +106,74 @@ proc worst_through {cell corner delay} {
 proc threshold_swap {round setup_margin hold_margin} {
   set swapped [dict create]
   for {set pass 1} {$pass <= 8} {incr pass} {
+    # Paths are read before any swap, since a swap invalidates them
     set paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 1000000 -endpoint_path_count 1]
-    set count 0
+    set endpoints [llength $paths]
+    set cells [dict create]
     foreach path $paths {
       foreach cell [path_cells $path] {
-        if {[swap_flavour $cell SL]} {
-          dict set swapped [get_full_name $cell] $cell
-          incr count
-        }
+        dict set cells [get_full_name $cell] $cell
       }
     }
+    set count 0
+    dict for {name cell} $cells {
+      if {[swap_flavour $cell SL]} {
+        dict set swapped $name $cell
+        incr count
+      }
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -corner ss] 0] slack]
     puts [format "ECO %s swap pass %d: %d endpoints within %.0f ps of setup at SS, %d cells to SLVT, SS WNS %.1f" \
-      $round $pass [llength $paths] $setup_margin $count [sta::worst_slack -corner ss -max]]
+      $round $pass $endpoints $setup_margin $count $worst]
     if {!$count} break
   }
 
-  # Hold: swaps on a failing hold path go back to LVT, unless setup needs them
+  # Drivers of pins over the slew limit at SS
+  set report $::build/${round}_slew.rpt
+  report_check_types -max_slew -violators -corner ss > $report
+  set drivers [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  close $handle
+  set slew_cells [dict create]
+  dict for {name cell} $drivers {
+    if {[swap_flavour $cell SL]} {
+      dict set swapped $name $cell
+      dict set slew_cells $name 1
+    }
+  }
+  puts "ECO $round: [dict size $drivers] drivers of pins over the slew limit at SS, [dict size $slew_cells] of them to SLVT"
+
+  # Hold: swaps on a failing hold path go back to LVT, unless setup or
+  # slew needs them
   set undone 0
   set kept 0
+  set cells [dict create]
   foreach corner {ff ss} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
       foreach cell [path_cells $path] {
-        if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} continue
-        swap_flavour $cell L
-        if {[worst_through $cell ss max] < $setup_margin} {
-          swap_flavour $cell SL
-          incr kept
-        } else {
-          incr undone
-          dict unset swapped [get_full_name $cell]
+        if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]
+            && ![dict exists $slew_cells [get_full_name $cell]]} {
+          dict set cells [get_full_name $cell] $cell
         }
       }
+    }
+  }
+  dict for {name cell} $cells {
+    swap_flavour $cell L
+    if {[worst_through $cell ss max] < $setup_margin} {
+      swap_flavour $cell SL
+      incr kept
+    } else {
+      incr undone
+      dict unset swapped $name
     }
   }
   puts "ECO $round: [dict size $swapped] cells swapped to SLVT, $undone taken back to LVT for hold, $kept kept for setup"
