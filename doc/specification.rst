@@ -772,6 +772,18 @@ eco-trace-match`` runs every base run and ``test=margin0`` on the ECO
 revision and on the trace baseline commit with the patched bench, and
 compares their port digests.
 
+The patch on the routed database is computed by ``eco/patch_netlist.py``
+from the base and ECO synthesis netlists. Random simulation only proposes
+where to cut the old logic and which existing nets to reuse, because a
+write of a control register almost never appears in random register
+states. ABC then checks every changed endpoint, every endpoint behind a cut
+and every reused net, with register outputs as free inputs, and its
+counterexamples join the simulation patterns of the next round. The step
+fails unless ABC proves the patched netlist equal to the ECO synthesis at
+every endpoint. ``make eco-patch-check`` runs that check on small
+netlists, where a patch that misses a register write must fail and a
+correct one must pass.
+
 The sign-off configurations are ``signoff/klamath_rbm.toml`` for the base
 revision and ``signoff/klamath_rbm_eco.toml`` for the ECO revision. Both
 include the locked limits. CI runs ``signoff run --only lock,design,bench``,

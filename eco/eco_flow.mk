@@ -7,7 +7,10 @@ ECO_BUILD    ?= build/eco-flow
 ECO_PATCH    ?= eco/rtl.patch
 ECO_THREADS  ?= 4
 ECO_OPENROAD ?= openroad -no_init -exit -threads $(ECO_THREADS)
-ECO_ENV       = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) ECO_BASE_DB=$(ECO_BASE_DB)
+ECO_BASE_SDC ?= $(ECO_BASE_DIR)/final.sdc
+ECO_BASE_SPEF ?= $(ECO_BASE_DIR)/final.spef
+ECO_ENV       = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) ECO_BASE_DB=$(ECO_BASE_DB) \
+                ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_BASE_SPEF=$(ECO_BASE_SPEF)
 
 .PHONY: eco-flow eco-synth eco-patch eco-route eco-finish eco-gds
 
@@ -55,3 +58,25 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_routed.def eco/finish.tcl
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd in_def=$(ECO_BUILD)/final.def -rd out_gds=$@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -E '^GDS' $(ECO_BUILD)/gds.log
+
+# The patch's formal check on small netlists. A patch with the ECO's function
+# in other gates must be proven. One whose margin bit keeps its old value on a
+# register write, which no random pattern reaches, must fail, and so must a
+# run without the prover.
+ECO_CHECK_CASES := tests/cases/eco_patch
+ECO_CHECK_OUT   := build/eco-patch-check
+ECO_CHECK        = eco/patch_netlist.py --eco-synth $(ECO_CHECK_CASES)/eco.v --out $(ECO_CHECK_OUT)
+
+.PHONY: eco-patch-check
+eco-patch-check:
+	@mkdir -p $(ECO_CHECK_OUT)
+	python3 $(ECO_CHECK) --check $(ECO_CHECK_CASES)/good_patch.v
+	! python3 $(ECO_CHECK) --check $(ECO_CHECK_CASES)/wrong_patch.v > $(ECO_CHECK_OUT)/wrong.log
+	@cat $(ECO_CHECK_OUT)/wrong.log
+	grep -q '^ECO simulation on 4096 random patterns: 0 of 4 endpoints differ$$' $(ECO_CHECK_OUT)/wrong.log
+	grep -q '^ECO FAIL formal check: 1 of 4 endpoints not proven equal .*: margin_reg\[1\]/D$$' $(ECO_CHECK_OUT)/wrong.log
+	! env PATH=/nonexistent "$$(python3 -c 'import sys; print(sys.executable)')" $(ECO_CHECK) \
+	  --check $(ECO_CHECK_CASES)/good_patch.v > $(ECO_CHECK_OUT)/no_prover.log
+	@cat $(ECO_CHECK_OUT)/no_prover.log
+	grep -q '^ECO FAIL prover yosys-abc not found' $(ECO_CHECK_OUT)/no_prover.log
+	@echo "ECO patch check PASS"

@@ -6,16 +6,30 @@ set ::clock_tree_built 1
 
 set base_db $::env(ECO_BASE_DB)
 set base_dir [file dirname $base_db]
+set base_sdc $base_dir/final.sdc
+set base_spef $base_dir/final.spef
+if {[info exists ::env(ECO_BASE_SDC)]} {
+  set base_sdc $::env(ECO_BASE_SDC)
+}
+if {[info exists ::env(ECO_BASE_SPEF)]} {
+  set base_spef $::env(ECO_BASE_SPEF)
+}
 read_db $base_db
-read_sdc $base_dir/final.sdc
+read_sdc $base_sdc
 apply_settings
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Refetch path before the ECO, on the base's own parasitics
-read_spef -corner ss $base_dir/final.spef
+# Refetch path before the ECO, on the base's own parasitics. A database
+# from before routing has none (ECO_BASE_SPEF empty), so its path is timed
+# on placement estimates.
+if {$base_spef ne ""} {
+  read_spef -corner ss $base_spef
+} else {
+  estimate_parasitics -placement
+}
 set candidates [get_cells {u_allocator.candidate*}]
 if {[llength $candidates] == 0} {
   error "REFETCH no candidate registers found in u_allocator"
