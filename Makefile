@@ -33,7 +33,7 @@ signoff-ci:
 signoff-early: $(FLOW_BUILD)/scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan.odb --out build/signoff/early
 
-ci: model-check signoff-ci flow-ci signoff-early
+ci: model-check eco-patch-check signoff-ci flow-ci signoff-early
 
 # The level from RTL to GDS, the whole sign-off and the project's own checks
 # on the final database. Every check runs even when one before it fails.
