@@ -26,6 +26,9 @@ route-third        GDS, ECO and full        -42.8   -1,135   -29.9  0         8 
                    route, patches lost                       (FF)
 route-fourth       detailed route           -95.6   -5,435   -10.4  0         1 (3)   29,459 (1)  109,425
                    (3)                                       (FF)                                 (4)
+route-fifth        GDS, threshold-swap      -72.2   -5,779   -22.0  0         0 (5)   29,018 (1)  103,110
+                   ECO, sign-off in four                     (FF)                                 (6)
+                   runs
 =================  =======================  ======  =======  =====  ========  ======  ==========  ========
 
 (1) design area after the clock tree and its repair, macros included.
@@ -37,6 +40,11 @@ sign-off found thousands of misses (see the record).
 the router's count (global route had read -56.0 ps after repair).
 
 (4) instances at detailed route, taps and the 20 macros included.
+
+(5) sign-off's deck on 105 of the die's 522 windows; the router left 3
+violations (2 M2 shorts, which lvs also finds, and 1 M3 spacing).
+
+(6) placed cells on the final database, sign-off's placement figure.
 
 Records:
 
@@ -57,6 +65,10 @@ Records:
   with a section for each class of route-third's misses, the power grid
   trial at the stream table banks and the ECO routing trials on the second
   and third passes' databases.
+- *Fifth pass: hold margin, threshold-swap ECO and the whole sign-off*
+  covers the route-fifth row (sign-off timing, drc and area; the tree's
+  hold margin, the cause of the scan-hop hold misses, the layer trial at
+  global route and the ECO revision's patch step are in it too).
 - *Estimate against extraction: the wire estimate at global route* compares
   the estimate with sign-off's extraction on route-third's worst 20
   endpoints and derives the fitted layer and via figures.

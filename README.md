@@ -9,21 +9,22 @@ in order once the window has room. Firmware sets it up over AHB-Lite. The
 block is one flat level, `klamath_rbm`, in ASAP7 at 850 MHz, with 20 SRAM
 macros.
 
-![klamath_rbm, run route-third](runs/route-third-layout.png)
+![klamath_rbm, run route-fifth](runs/route-fifth-layout.png)
 
-The routed design of run `route-third`, its cells coloured by unit: the
+The routed design of run `route-fifth`, its cells coloured by unit: the
 sixteen data banks in four groups and the two tag banks along the north
 edge, the stream tables under the tag banks, and the logic band below with
-the pins on the south and west edges. `runs/route-third-routing.png` shows
-its wiring by layer, and `runs/route-fourth-placement.png` the placement of
-the fourth pass, whose bank rows stand 0.24 um apart.
+the pins on the south and west edges. `runs/route-fifth-routing.png` shows
+its wiring by layer.
 
-The design is not signed off. The latest whole `signoff run` is that of
-run `route-third` (flow of commit f18f503, signoff 1.6d), which ends
-SIGNOFF FAIL. The fourth pass (run `route-fourth`, flow of commits 6cbc8ac
-to 2bacf20) fixes the causes of that run's layout misses and routed with
-one router violation, none at the bank pins, but its ECO did not reach
-the finish stage, so its GDS and sign-off have not run.
+The design is not signed off. The figures below come from run
+`route-fifth` (flow of commits c24e1a7 and ae8e140, signoff 1.6d), unless a
+row names another run. Its sign-off ran in four `--only` runs on the final
+database and ends SIGNOFF FAIL: drc, placement, grid and the logic checks
+pass, while setup at SS misses by 72.2 ps at the memory and consumer input
+ports, hold at FF by 22.0 ps, the port-register skew by 11.9 ps, the static
+drop on VDD by 0.05 points, and the router left two shorts. The project's
+own checks pass on that database.
 
 ## Targets and results
 
@@ -35,28 +36,29 @@ Each row names the run its figure comes from.
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
 | refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 969 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 81,761 after detailed placement and 104,977 on the final database (route-third); 81,514 after detailed placement (route-fourth) | *Third pass*, *Fourth pass* |
-| cells added by the tree, hold and slew repair | tracked | route-third: 8,497 clock tree cells, 13,327 hold buffers, 8,299 repair buffers on the final database (layout picture legend); route-fourth: 10,675 hold buffers at the tree | *Third pass*, *Fourth pass* |
-| die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um | `checks/measure.py` on route-third |
+| placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 81,514 after detailed placement, 103,110 on the final database (route-fifth) | *Fifth pass* |
+| cells added by the tree, hold and slew repair | tracked | route-fifth: 8,435 clock tree cells, 9,376 hold buffers (6,413 at the tree, 2,963 at global route), 10,445 repair buffers on the final database | *Fifth pass*, layout picture legend |
+| die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um | `signoff run` on route-fifth |
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
-| SLVT share of cells | at most 35% | 2.29% on the final database of route-third | `checks/measure.py` |
-| port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 42.4 ps at SS on route-third's final database and extraction | `checks/measure.py --spef` |
-| static IR drop per rail | at most 2% | VDD 1.50%, VSS 1.42% (route-third); 1.61% and 1.50% with the fourth pass's stream table grid rebuilt on route-third's database | `signoff run --only grid,ir`, *Fourth pass* |
-| setup and hold after route, both modes | met | func SS setup -42.8 ps (82 endpoints, TNS -1.14 ns); hold -19.9 ps at SS, -18.0 at TT, -29.9 at FF in func and shift (route-third, missed) | `signoff run`, *Third pass* |
-| refetch path after route, SS (review finding DR-10) | at least 120 ps | 27.9 ps short of it (route-third, missed) | `flow/finish.tcl` |
-| DRC and LVS | clean | route-third: 27,192 V1 enclosure and 5,242 corner spacing misses and 22 wires missing from the GDS from the lost router patches, 8 router violations at the abutting bank rows, 22 M6 width misses at a stream table bank (missed); route-fourth: the router's own count is 1 (an M3 spacing to VSS in the logic band), not yet judged by sign-off | `signoff run`, *Fourth pass* |
-| setup and hold, routed and extracted, before the ECO | met | route-fourth: SS setup -95.6 ps (TNS -5.44 ns), hold +11.4 ps at SS and -10.4 ps at FF; global route had read -56.0 ps on the fitted estimate | `flow/route.tcl`, *Fourth pass* |
-| ECO revision, `cells_added` | at most 150 | 250 for the refetch margin on route-third's database (missed; the budget check stops the ECO) | `make eco-flow`, *Fourth pass* |
+| SLVT share of cells | at most 35% | 2.52% on the final database of route-fifth | `checks/measure.py` |
+| port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 70.7 ps at SS, 75.1 at TT, 78.2 at FF, 6 to 7 of 2,056 port registers over (route-fifth, missed); `checks/measure.py` times only 391 of them and reads 34.6 ps | `signoff run` (clocks), *Fifth pass* |
+| static IR drop per rail | at most 2% | VDD 2.05% (route-fifth, missed) | `signoff run` (ir) |
+| setup and hold after route, both modes | met | func SS setup -72.2 ps (199 endpoints from input ports, TNS -5.78 ns); hold -0.4 ps at SS, -4.9 at TT, -22.0 at FF (88 endpoints) in func and shift (route-fifth, missed) | `signoff run` (slack), *Fifth pass* |
+| slew, capacitance, port buffers | met | 1 pin over the slew limit at SS (374 ps against 320), 11 at FF; every port buffered (route-fifth, missed) | `signoff run` (electrical) |
+| refetch path after route, SS (review finding DR-10) | at least 120 ps | 140.4 ps (route-fifth) | `flow/finish.tcl` |
+| DRC | clean | 0 violations on the 105 windows the deck ran (route-fifth) | `signoff run` (drc) |
+| LVS and routing | clean | 2 shorts on M2 and 1 M3 spacing that the router left (route-fifth, missed) | `signoff run` (lvs, routing) |
+| power on the workload | tracked | 112.9 mW at SS, 90.0 mW of it the SRAMs' estimate (route-fifth) | `signoff run` (power) |
+| ECO revision, `cells_added` | at most 150 | 567 for the refetch margin, proven equal to the ECO synthesis, on route-fifth's placed database (missed; the budget check stops the ECO) | `make eco-patch`, *Fifth pass* |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 85.0%) | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
 
-Power on the workload at SS is 112.3 mW, 90.0 mW of it the SRAMs'
-estimate (route-third). Timing that involves the SRAMs rests on their
-typical-only views with a 10% derate and is an estimate. The hand-off
-views (`make views`) were built and read back on route-third's database;
-there the memory port's inputs miss their budget at SS by 25.8 ps on the
-flat netlist, and the Liberty models read up to 76 ps optimistic against
-flat timing, so integration times the ports flat (*Klamath-RBM
-integration*).
+Timing that involves the SRAMs rests on their typical-only views with a
+10% derate and is an estimate. The hand-off views (`make views`) were
+built and read back on route-fifth's final database. Every read-back passes
+except the SS port timing, where the memory and consumer inputs miss their
+budget on the flat netlist (-72.2 and -35.2 ps) and the Liberty models read
+them about 55 ps better (-18.2 and +19.9 ps), so integration times the
+ports flat (*Klamath-RBM integration*).
 
 ## What is closed and what is open
 
@@ -65,29 +67,30 @@ Murphi models, the full RTL with the restructured allocator (its port trace
 matches the first passing RTL on every bench run), the bench with its twelve
 runs, the ECO revision's RTL and bench as patches with four runs of their
 own, the flow to GDS with a final netlist equivalent to the synthesised one,
-and the hand-off views of a revision from its routed database.
+DRC on the final GDS, the refetch path's 120 ps (DR-10), and the hand-off
+views of a revision from its routed database.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The base revision is not signed off. Route-third's misses and their
-  causes are in *Fourth pass: closure by violation class*. The fourth pass
-  has the fixes for the layout misses (database written before extraction,
-  0.24 um between the bank rows, seven-row stacks at the stream table
-  banks), the fitted wire estimate at global route, port buffers for every
-  output that shares its driver, and an ECO that keeps the clock wiring.
-  None of them has been judged by sign-off on a routed database yet.
-- Routing only the changed nets in the ECO stopped on DRT-1231 at an
-  unchanged scan input, so the ECO routes every signal net again around the
-  clock wiring. Its threshold-swap mode (`ECO_MODE = swap`) left 601
-  nets without wires on route-fourth's database, and the finish stage
-  stopped there.
-- Hold at the tree takes about 10,700 buffers for 5,640 failing endpoints,
-  because of the 15 ps margin, and ordering the scan chains by leaf arrival
-  did not cut the misses between leaves.
-- The ECO revision needs 250 added cells against 150: the margin compare
-  needs the candidate stream's occupancy and window, 20 bits through a
-  16-way select that the base revision does not have. Its route, splice,
-  GDS and sign-off have not run.
+- The base revision is not signed off (route-fifth, *Fifth pass*). Setup
+  at SS misses only on paths from the `mem_wready`, `cons_rready` and
+  `mem_rid` inputs, whose fan-outs the threshold-swap ECO cannot shorten;
+  the pin's place in its group and a bound for the data registers are the
+  next fix and need a new floorplan. Hold at FF misses at the ingress line
+  registers, where the routed clock arrives up to 84 ps after the mean,
+  which also breaks the port-register skew. The static drop on VDD is
+  2.05%, and the router left two M2 shorts.
+- An ECO that adds cells and routes only their nets stops on DRT-1231 at
+  unchanged pins; routing every signal net again works but takes as long
+  as the first route, so the flow's ECO swaps thresholds only.
+- Scan hops between clock leaves fail hold before repair because of the
+  5% derate below the split point of their clock paths. Stitching the
+  chains in the tree's depth-first order leaves 5 failing hops out of
+  3,116 at the census, but has not run through a whole pass.
+- The ECO revision needs 567 added cells against 150 (proven patch): the
+  margin compare needs the candidate stream's occupancy and window, which
+  the base revision does not select. Its route, GDS and sign-off have not
+  run.
 - Release 1.0 is not declared.
 
 ## RTL freeze
@@ -103,16 +106,17 @@ routing are listed above; none of them has led to an RTL change yet.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI set: model tests, `signoff` on lock, design, bench and mutants, the flow through global placement with scan, its floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the CI set: model tests, the ECO patch step's formal check, `signoff` on lock, design, bench and mutants, the flow through global placement with scan, its floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | the twelve bench runs |
 | `make trace-match` | every bench run on the first passing RTL and on the current one, port digests compared |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make place-detail` | synthesis, floorplan, power grid, placement, scan and detailed placement in `build/flow` |
-| `make cts global-route route eco finish gds` | clock tree, global route with repair on the fitted wire estimate, detailed route and its extraction, the ECO (repairs on the extracted routed design, the signal nets routed again around the clock; `ECO_MODE=swap` for threshold swaps alone), fill and extraction, GDS; each stage saves its database and runs again only when the content of its inputs changes |
+| `make cts global-route route eco finish gds` | clock tree, global route with repair on the fitted wire estimate, detailed route and its extraction, the ECO (threshold swaps on the extracted routed design, which move no wire; `ECO_MODE=full` for repairs with new cells and every signal net routed again around the clock), fill and extraction, GDS; each stage saves its database and runs again only when the content of its inputs changes |
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
 | `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
 | `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`) |
+| `make eco-patch-check` | the ECO patch step's formal check on small netlists, shown failing on a patch that misses a register write (in CI) |
 | `make signoff` | the base revision from a clean checkout to GDS, the whole `signoff run` in both modes, and the project's own checks on the final database (the ECO revision is not in it yet) |
 | `make scan-sim xcheck measure` | the scan shift simulation, the four-state check and the target measurement (`SCAN_ODB`, `MEASURE_ODB` and `MEASURE_SPEF` name another database and its extraction) |
 
