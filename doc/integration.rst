@@ -130,7 +130,7 @@ AHB-Lite (``hsel`` to ``hresp``)      hclk     1,375 ps       0 ps          BUFx
 every port in mode ``shift``          its own  2,000 ps       0 ps          BUFx4, 10 fF
 ====================================  =======  =============  ============  ===============
 
-The clock arrival after the clock pins was as follows in run route-third.
+The clock arrival after the clock pins was as follows in run route-fifth.
 The budgets count from the register that the SDC names as reference for
 each clock, one near the mean. The files ``klamath_rbm_ss_timing.tcl`` and
 ``klamath_rbm_ff_timing.tcl`` of each revision hold the figures that go
@@ -139,10 +139,10 @@ with its models.
 =========  ======  ============  ===================================
 clock      corner  mean          reference register, early to late
 =========  ======  ============  ===================================
-``clk``    SS      508.6 ps      473.6 to 543.5 ps
-``clk``    FF      312.3 ps      291.8 to 332.8 ps
-``hclk``   SS      53.8 ps       48.5 to 58.9 ps
-``hclk``   FF      35.0 ps       32.1 to 38.0 ps
+``clk``    SS      519.0 ps      482.8 to 555.2 ps
+``clk``    FF      322.1 ps      300.8 to 343.4 ps
+``hclk``   SS      54.4 ps       49.1 to 59.7 ps
+``hclk``   FF      35.3 ps       32.2 to 38.2 ps
 =========  ======  ============  ===================================
 
 The models' input arcs include the specification's port driver (BUFx4) at
@@ -152,18 +152,18 @@ the pin then comes on top, which is pessimistic by a few picoseconds. The
 clock pins carry no driver in the models.
 
 The worst port slack of the flat block against these budgets, extracted,
-in mode ``func``, was as follows in run route-third. The memory port's
-inputs miss their setup budget at SS.
+in mode ``func``, was as follows in run route-fifth. The memory, producer
+and consumer inputs miss their setup budget at SS.
 
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +13.4 ps   +11.7 ps   +259.6 ps  +82.6 ps
-producer and consumer  FF      +253.8 ps  +7.2 ps    +433.4 ps  +34.0 ps
-memory                 SS      -25.7 ps   +24.9 ps   +202.4 ps  +90.5 ps
-memory                 FF      +158.9 ps  +17.3 ps   +342.0 ps  +31.9 ps
-AHB-Lite               SS      +744.0 ps  +49.5 ps   +773.6 ps  +98.1 ps
-AHB-Lite               FF      +894.3 ps  +20.8 ps   +922.2 ps  +49.0 ps
+producer and consumer  SS      -35.2 ps   +15.3 ps   +300.9 ps  +101.3 ps
+producer and consumer  FF      +147.4 ps  +8.2 ps    +422.9 ps  +33.3 ps
+memory                 SS      -72.2 ps   +26.8 ps   +199.8 ps  +90.8 ps
+memory                 FF      +92.5 ps   +18.2 ps   +356.1 ps  +30.8 ps
+AHB-Lite               SS      +774.3 ps  +25.3 ps   +887.3 ps  +94.7 ps
+AHB-Lite               FF      +899.9 ps  +4.1 ps    +965.5 ps  +46.2 ps
 =====================  ======  =========  =========  =========  =========
 
 The timing models give a different picture. The same ports timed through
@@ -173,21 +173,21 @@ arrival, read as follows.
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +48.7 ps   +44.4 ps   +249.8 ps  +146.5 ps
-producer and consumer  FF      +286.4 ps  +25.5 ps   +432.8 ps  +67.9 ps
-memory                 SS      +20.8 ps   +56.6 ps   +169.1 ps  +166.8 ps
-memory                 FF      +192.9 ps  +35.4 ps   +338.3 ps  +82.9 ps
-AHB-Lite               SS      +762.3 ps  +59.3 ps   +715.4 ps  +158.5 ps
-AHB-Lite               FF      +903.3 ps  +25.7 ps   +895.5 ps  +80.5 ps
+producer and consumer  SS      +19.9 ps   +49.6 ps   +298.6 ps  +173.2 ps
+producer and consumer  FF      +186.3 ps  +27.1 ps   +443.4 ps  +71.2 ps
+memory                 SS      -18.2 ps   +59.7 ps   +158.6 ps  +194.1 ps
+memory                 FF      +129.4 ps  +38.8 ps   +353.8 ps  +84.0 ps
+AHB-Lite               SS      +790.9 ps  +33.9 ps   +883.7 ps  +126.3 ps
+AHB-Lite               FF      +908.7 ps  +8.4 ps    +965.0 ps  +63.0 ps
 =====================  ======  =========  =========  =========  =========
 
 A model holds one number for each setup and hold value and each clock to
 output arc, where the flat block times early and late clock paths apart.
-Through the models the inputs read up to 47 ps better than flat at SS, on
-setup and hold alike, and hold at the outputs up to 76 ps better (the model
-keeps only the late clock to output). Output setup reads up to 58 ps worse.
-At the memory inputs the model shows +20.8 ps where the flat block misses
-by 25.7 ps. So we use the models to place the block and build the slice's
+Through the models the inputs read up to 55 ps better than flat at SS, on
+setup and hold alike, and hold at the outputs up to 103 ps better (the
+model keeps only the late clock to output). Output setup reads up to 41 ps
+worse. At the memory inputs the model shows -18.2 ps where the flat block
+misses by 72.2 ps. So we use the models to place the block and build the slice's
 tree, and we time the ports flat for sign-off. The netlist, SPEF and SDC
 of the hand-off reproduce the block's own port slack to 0.1 ps.
 
@@ -210,11 +210,11 @@ computed at sign-off, so a sparser connection adds drop that the block's
 figure leaves out. Signal routing inside the block uses M2 to M7, and the
 M8 straps carry the current from the M9 pins to the M5 and M6 straps below.
 
-The drops of the block and of the slice grid add. In run route-third the
-block's static drop at SS was 1.50% of VDD from those points, with VSS
-within the 2% limit. The slice grid must keep its own drop to the points
-within what is left of the rail's budget after the block's share. The power
-behind that figure (112.3 mW on the workload at SS) includes 90.0 mW of SRAM
+The drops of the block and of the slice grid add. In run route-fifth the
+block's static drop at SS was 2.05% of VDD from those points, over the 2%
+limit, at a clock buffer in the logic band. The slice grid must keep its own
+drop to the points within what is left of the rail's budget after the
+block's share. The power behind that figure (112.9 mW on the workload at SS) includes 90.0 mW of SRAM
 power estimated at 2.0 mW a macro, so the drop is an estimate too.
 
 Scan
@@ -222,8 +222,8 @@ Scan
 
 The block has 32 scan chains. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 30 hold the ``clk`` flops and chain 31 the
-``hclk`` flops. In run route-third the ``clk`` chains held 721 flops (722 on
-chains 15 and 30) and chain 31 held 86. The scan flops have only an inverted
+``hclk`` flops. In run route-fifth the chains held 86 to 722 flops, 22,439
+in all, chain 31 the 86 ``hclk`` flops. The scan flops have only an inverted
 output, so a chain of odd length delivers its input inverted.
 
 To shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and runs both
@@ -262,14 +262,14 @@ firmware writes ``SPILL_EN`` as before.
 What was not checked
 --------------------
 
-- The block is not signed off. Setup at SS, hold, the refetch margin, DRC,
-  LVS and routing were open in run route-third, and the memory port's
-  input setup at SS misses its budget (above).
+- The block is not signed off. In run route-fifth setup at SS, hold, the
+  port-register skew, the static drop on VDD, LVS and routing were open,
+  and the memory, producer and consumer inputs miss their setup budget at
+  SS (above). DRC passed and the refetch path keeps its 120 ps.
 - Every figure that involves the SRAMs rests on their typical-only views
   with a 10% derate, and their power on 2.0 mW a macro. Timing through the
   SRAMs, the power and the static drop are estimates.
 - The timing models hold mode ``func`` only, and they read port slack up
-  to 76 ps better than the flat block at SS (above).
-- The figures in this note come from the views of run route-third. The
-  views of the base and ECO revisions replace them once those databases
-  exist.
+  to 103 ps better than the flat block at SS (above).
+- The figures in this note come from the base revision's views of run
+  route-fifth. The ECO revision has no routed database and no views yet.
