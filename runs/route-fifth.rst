@@ -261,7 +261,7 @@ exceptions
 power            112.9 mW on the workload, 90.0 mW of it the SRAMs'
                  estimate; leakage 4.8 mW
 ir               VDD 2.05% (12.9 mV, limit 2%) at the north-west tap's
-                 first clock buffer
+                 first clock buffer; VSS 1.47% (9.3 mV)
 lock, size,      pass
 equiv, rtl,
 structure,
@@ -308,3 +308,46 @@ Cells by stage: 81,514 after detailed placement; 6,413 hold buffers at the
 tree; 3,391 slew and capacitance buffers and 2,963 hold buffers at global
 route; 103,110 placed cells on the final database (sign-off's placement
 figure), SLVT 2.5%.
+
+Trial: hold buffers and the router's last violations on the routed database
+---------------------------------------------------------------------------
+
+A trial on a copy of the ECO's database (not part of the flow) repaired
+hold to 3 ps on the extraction, placed the new cells with every other cell
+locked, took the wires off the nets whose pins changed and off the three
+nets of the router's last violations, and routed in incremental mode::
+
+    [INFO RSZ-0046] Found 310 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 85 hold buffers.
+    FIX 173 cells placed, 347 nets routed again
+
+The router stopped three times with DRT-1231, each time at an unchanged
+pin some distance from the new cells, and the trial then took the wires
+off that cell's nets and started again::
+
+    FIX try 1 stopped: DRT-1231 at u_ingress.g_line\[0\].beat1_q\[42\]$_DFF_P_/D
+    FIX try 2 stopped: DRT-1231 at u_egress.unit_line\[5\]$_DFFE_PN_/SE
+    FIX try 3 stopped: DRT-1231 at me_copy_data\[97\]$_DFF_P_/SI
+
+The fourth start got through, but its violations fell from 3,128 to 1,777
+by the 7th iteration and stayed there to the 15th::
+
+    3128 2004 1918 1822 1793 1782 1780 1777 1777 1777 1777 1777 1777 1777
+
+Each start took 5 to 10 minutes. Routing only the nets that an ECO
+touches therefore does not work on this database as the flow writes it,
+which is why the flow's ECO swaps thresholds only. Whether the stuck
+violations come from the nets whose wires were taken off without new
+guides was not checked.
+
+What did not run
+----------------
+
+- Bench, coverage, mutants and gatesim of ``signoff run`` on this
+  database, and a single whole ``signoff run`` or ``make signoff`` from a
+  clean checkout (the checks ran in four ``--only`` runs).
+- The tree-ordered scan stitch, a new place for ``mem_wready`` in its pin
+  group, bounds for the memory write data registers, and any change to the
+  grid near the north-west tap: each needs a pass of its own.
+- The ECO revision's placement, route, GDS and sign-off, since its patch
+  is over budget.

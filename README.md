@@ -42,7 +42,7 @@ Each row names the run its figure comes from.
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
 | SLVT share of cells | at most 35% | 2.52% on the final database of route-fifth | `checks/measure.py` |
 | port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 70.7 ps at SS, 75.1 at TT, 78.2 at FF, 6 to 7 of 2,056 port registers over (route-fifth, missed); `checks/measure.py` times only 391 of them and reads 34.6 ps | `signoff run` (clocks), *Fifth pass* |
-| static IR drop per rail | at most 2% | VDD 2.05% (route-fifth, missed) | `signoff run` (ir) |
+| static IR drop per rail | at most 2% | VDD 2.05% (missed), VSS 1.47% (route-fifth) | `signoff run` (ir) |
 | setup and hold after route, both modes | met | func SS setup -72.2 ps (199 endpoints from input ports, TNS -5.78 ns); hold -0.4 ps at SS, -4.9 at TT, -22.0 at FF (88 endpoints) in func and shift (route-fifth, missed) | `signoff run` (slack), *Fifth pass* |
 | slew, capacitance, port buffers | met | 1 pin over the slew limit at SS (374 ps against 320), 11 at FF; every port buffered (route-fifth, missed) | `signoff run` (electrical) |
 | refetch path after route, SS (review finding DR-10) | at least 120 ps | 140.4 ps (route-fifth) | `flow/finish.tcl` |
