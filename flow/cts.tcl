@@ -103,10 +103,15 @@ lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 # level: about 2,400 of them, 8 to 17% of the cell area in the flop-dense
 # region (run route-first). Leaves take smaller buffers; the trunk and the
 # taps above stay BUFx12f.
+# Registers this far from the driver of an upper tree net get a buffer of
+# their own. 25 um left u_memory_engine.u_tracker.buffer[3196] 24 um from
+# its driver with 92.3 ps of clock slew at TT on route-sixth-eco2's
+# database, against sign-off's 60.
+set far_sink_um 20
 clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 detailed_placement
-buffer_far_clock_sinks "after the tree" 25
+buffer_far_clock_sinks "after the tree" $far_sink_um
 detailed_placement
 
 # Registers below a tree net, through its buffers and not through clock

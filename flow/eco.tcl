@@ -179,6 +179,58 @@ proc threshold_swap {round setup_margin hold_margin} {
   puts "ECO $round: [dict size $swapped] cells swapped to SLVT, $undone taken back to LVT for hold, $kept kept for setup"
 }
 
+# Registers that capture an input port past the setup limit at SS take
+# their clock through more buffers (cells, driver first), where the register has the slack
+# for it on its own outputs (setup) and its inputs (hold), and its clock
+# stays inside sign-off's port window. On route-sixth-eco2's database the
+# four mem_arid registers missed by 19 ps from mem_rid, through the AR
+# handover from the pins, with their clock 38 ps before the mean and
+# 320 ps of setup slack on their outputs; repair by sizing had left the
+# path's thirteen cells at SLVT.
+proc delay_port_registers {label cells} {
+  set groups [dict create]
+  set skipped 0
+  # The paths are read out first: a later search frees them
+  set endpoints {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner ss -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach endpoint $endpoints {
+    if {[get_property $endpoint is_port]} continue
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {![llength $clock_pin]} continue
+    set outputs 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $outputs} {
+        set outputs $slack
+      }
+    }
+    set hold [get_property $endpoint slack_min]
+    if {$outputs < 60 || $hold eq "" || $hold < 12} {
+      puts [format "ECO %s: %s not delayed, outputs %.1f ps of setup, input %.1f ps of hold" $label [get_full_name $cell] $outputs $hold]
+      incr skipped
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set count 0
+  dict for {net pins} $groups {
+    foreach cell $cells {
+      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clk_port_delay
+    }
+    incr count [llength $pins]
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match clk_port_delay* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  puts "ECO $label: $count input port registers take their clock through [llength $cells] more buffers ([dict size $groups] nets), $skipped left"
+}
+
 proc eco_round {round setup_margin hold_margin} {
   global build
   if {$::eco_mode eq "swap"} {
@@ -193,12 +245,19 @@ proc eco_round {round setup_margin hold_margin} {
     dict set instances_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
+  complete_rail_stacks $round
   global_route -start_incremental
   buffer_logic_ports "at the ECO"
+  delay_port_registers $round {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  buffer_far_clock_sinks $round 20
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_utilization 85 -max_buffer_percent 10
+  # Hold buffers are weak, and on route-sixth-eco2's database two of them
+  # drove 25 fF of scan wire (24.9 against 23.04, and 409 ps of slew at the
+  # scan inputs): the design repair runs again behind the hold repair
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 
   # Locked cells keep their place while the placer legalizes the rest

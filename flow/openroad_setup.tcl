@@ -127,3 +127,118 @@ proc buffer_logic_ports {label} {
   puts "PORTS $label: $added ports that meet logic buffered"
   return $added
 }
+
+# Stacks from the M2 rails to the M5 straps where the grid has none. The
+# macro grids' 1 um halo keeps pdngen's core stacks off the rails within a
+# micron of a bank, and on route-sixth's databases the VDD rail at the top
+# of the logic band (y 92.07 um, 0.81 um below the lower banks) was fed
+# only along M1 and M2 from the channels between the banks: sign-off's
+# worst static drop, 2.04% on VDD, sat on it under bank group 2. Each
+# missing stack is a copy of the strap's own stack one rail pair lower.
+# The banks' pins are on their west edges, so a stack keeps 1 um from a
+# bank's sides as pdngen does, and 0.3 um from its bottom and top.
+proc complete_rail_stacks {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set side [expr {round(1.0 * $dbu)}]
+  set end [expr {round(0.3 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $end}] \
+      [expr {[$box xMax] + $side}] [expr {[$box yMax] + $end}]]
+  }
+  set added {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set rails {}
+    set straps {}
+    set stacks [dict create]
+    set pieces [dict create]
+    set target ""
+    foreach wire [$net getSWires] {
+      if {$target eq ""} {
+        set target $wire
+      }
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} continue
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom ni {M2 M3 M4}} continue
+          lassign [$box getViaXY] x y
+          dict lappend pieces $x [list via $via $x $y]
+          if {$bottom eq "M2"} {
+            dict set stacks "$x,$y" 1
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set type [$box getWireShapeType]
+        if {$layer eq "M2" && $type eq "FOLLOWPIN"} {
+          lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } elseif {$layer eq "M5" && $type eq "STRIPE"} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        } elseif {$layer eq "M3"} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          dict lappend pieces $x [list rect [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $type]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x low high
+      if {![dict exists $pieces $x]} continue
+      # The strap's stack nearest below each missing one is the template
+      set shapes [dict get $pieces $x]
+      set levels {}
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via" && [[[lindex $shape 1] getBottomLayer] getName] eq "M2"} {
+          lappend levels [lindex $shape 3]
+        }
+      }
+      set levels [lsort -integer -unique $levels]
+      if {![llength $levels]} continue
+      foreach rail $rails {
+        lassign $rail left right y
+        if {$x < $left || $x > $right || $y < $low || $y > $high} continue
+        if {[dict exists $stacks "$x,$y"]} continue
+        set blocked 0
+        foreach macro $macros {
+          lassign $macro mx0 my0 mx1 my1
+          if {$x + 120 > $mx0 && $x - 120 < $mx1 && $y + 60 > $my0 && $y - 60 < $my1} {
+            set blocked 1
+            break
+          }
+        }
+        if {$blocked} continue
+        set below ""
+        foreach level $levels {
+          if {$level < $y} {
+            set below $level
+          }
+        }
+        if {$below eq ""} continue
+        set dy [expr {$y - $below}]
+        foreach shape $shapes {
+          if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via vx vy
+            if {abs($vy - $below) > 60} continue
+            odb::dbSBox_create $target $via $vx [expr {$vy + $dy}] STRIPE
+          } else {
+            lassign $shape kind layer x0 y0 x1 y1 type
+            if {abs(($y0 + $y1) / 2 - $below) > 60} continue
+            odb::dbSBox_create $target $layer $x0 [expr {$y0 + $dy}] $x1 [expr {$y1 + $dy}] $type
+          }
+        }
+        dict set stacks "$x,$y" 1
+        lappend added [format "%s %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  puts "GRID $label: [llength $added] stacks added from the M2 rails to the M5 straps"
+  foreach entry [lrange $added 0 9] {
+    puts "GRID $label stack: $entry"
+  }
+  return [llength $added]
+}

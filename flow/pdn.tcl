@@ -62,5 +62,6 @@ add_pdn_connect -grid sram_narrow -layers {M5 M6}
 add_pdn_connect -grid sram_narrow -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 pdngen
+complete_rail_stacks "after the grid"
 
 write_db $build/pdn.odb
