@@ -177,6 +177,55 @@ proc threshold_swap {round setup_margin hold_margin} {
     }
   }
   puts "ECO $round: [dict size $swapped] cells swapped to SLVT, $undone taken back to LVT for hold, $kept kept for setup"
+  speed_capture_clocks $round $setup_margin $hold_margin
+}
+
+# Hold misses into a register whose clock comes through a buffer of its
+# own (a far sink's buffer or a port register's delay): that buffer goes to
+# SLVT, which keeps its layout and moves no wire, so the capture clock comes
+# a few ps earlier. The swap is taken back where it costs the register its
+# setup margin or its own launches their hold. The full round of run
+# route-sixth-eco3 left one such scan hop at -1.5 ps at FF, 58 ps of clock
+# apart, behind one of the 58 far sinks' buffers it had added.
+proc speed_capture_clocks {round setup_margin hold_margin} {
+  set endpoints {}
+  foreach corner {ff ss} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+      lappend endpoints [get_property $path endpoint]
+    }
+  }
+  set swapped 0
+  set undone 0
+  set seen [dict create]
+  foreach endpoint $endpoints {
+    if {[get_property $endpoint is_port]} continue
+    set cell [get_cells -of_objects $endpoint]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {![llength $clock_pin]} continue
+    set net [get_nets -of_objects $clock_pin]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} continue
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![regexp {^BUF} [get_property $driver ref_name]]} continue
+    if {![swap_flavour $driver SL]} continue
+    set setup [get_property $endpoint slack_max]
+    set launch 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $launch} {
+        set launch $slack
+      }
+    }
+    if {($setup ne "" && $setup < $setup_margin) || $launch < $hold_margin} {
+      swap_flavour $driver L
+      incr undone
+    } else {
+      incr swapped
+    }
+  }
+  puts "ECO $round: [dict size $seen] registers within $hold_margin ps of hold, $swapped clock buffers of their own to SLVT, $undone taken back"
 }
 
 # Registers that capture an input port past the setup limit at SS take

@@ -3,16 +3,16 @@ klamath_rbm,bench_egress_permille,1000
 klamath_rbm,bench_hit_latency_cycles,6
 klamath_rbm,bench_ingress_permille,1000
 klamath_rbm,bench_refetch_permille,969
-klamath_rbm,cell_area_um2,17038.9
+klamath_rbm,cell_area_um2,17065.3
 klamath_rbm,core_area_um2,49584.1
 klamath_rbm,die_area_um2,50500.5
 klamath_rbm,excepted_endpoints,4040
 klamath_rbm,exceptions,10
-klamath_rbm,hold_slack_ns,0.000551
+klamath_rbm,hold_slack_ns,3.6e-05
 klamath_rbm,max_delays_ns,1.176
 klamath_rbm,period_ns,1.176
-klamath_rbm,power_mw,112.3
-klamath_rbm,setup_slack_ns,-0.01895
+klamath_rbm,power_mw,112.308
+klamath_rbm,setup_slack_ns,0.008643
 klamath_rbm,synth_cells,119616
 klamath_rbm,timed_endpoints,93958
-klamath_rbm,wire_length_um,1.28786e+06
+klamath_rbm,wire_length_um,1.28536e+06
