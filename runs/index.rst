@@ -35,6 +35,10 @@ route-sixth        GDS, threshold-swap      -19.2   -73      -15.0  0         0 
 route-sixth-eco2   route-sixth's routed     -19.0   -67      +0.6   0         0 (5)   28,712 (1)  98,173
                    database, two-round ECO                   (FF)                                 (6)
                    and full reroute, GDS
+route-sixth-eco4   route-sixth-eco2 after    +8.6    0        +0.036 0         0 (5)   28,712 (1)  98,250
+                   a full closure round                      (FF)                                 (6)
+                   and a swap round, GDS,
+                   SIGNOFF PASS
 eco-fifth          ECO revision on          -506.1  -245119  -21.7  n/a       35,125  29,887 (1)  103,621
                    route-fifth, GDS; route                   (FF)              (7)                (8)
                    bounded at 3 iterations
@@ -53,7 +57,7 @@ the router's count (global route had read -56.0 ps after repair).
 (5) sign-off's deck on 105 of the die's 522 windows. The router left 3
 violations on route-fifth (2 M2 shorts, which lvs also finds, and 1 M3
 spacing), 1 on route-sixth (an M3 spacing at a bank pin) and none on
-route-sixth-eco2.
+route-sixth-eco2 and route-sixth-eco4.
 
 (6) placed cells on the final database, sign-off's placement figure.
 
@@ -90,6 +94,10 @@ Records:
   at the ready ports, the stitch, a study of the routed clock against its
   estimate and a tree trial at global route are in it too), and the
   route-sixth-eco2 row.
+- *Closure rounds on route-sixth's database: rail stacks, port clock
+  delay, far sinks* covers the route-sixth-eco4 row (sign-off timing, drc
+  and placed cells; the diagnosis of each class that route-sixth-eco2
+  left open, and the whole sign-off run that passed).
 - *ECO revision on route-fifth: the refetch margin to GDS* covers the
   eco-fifth row (the patch, the five starts of the ECO route, finish and
   sign-off of the ECO revision).

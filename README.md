@@ -9,26 +9,34 @@ in order once the window has room. Firmware sets it up over AHB-Lite. The
 block is one flat level, `klamath_rbm`, in ASAP7 at 850 MHz, with 20 SRAM
 macros.
 
-![klamath_rbm, run route-sixth](runs/route-sixth-layout.png)
+![klamath_rbm, run route-sixth-eco4](runs/route-sixth-eco4-layout.png)
 
-The routed design of run `route-sixth`, its cells coloured by unit: the
-sixteen data banks in four groups and the two tag banks along the north
-edge, the stream tables under the tag banks, and the logic band below with
-the pins on the south and west edges. `runs/route-sixth-routing.png` shows
-its wiring by layer.
+The routed design of run `route-sixth-eco4`, its cells coloured by unit:
+the sixteen data banks in four groups and the two tag banks along the
+north edge, the stream tables under the tag banks, and the logic band below
+with the pins on the south and west edges. `runs/route-sixth-eco4-routing.png`
+shows its wiring by layer.
 
-The design is not signed off. The figures below come from run
-`route-sixth-eco2`, unless a row names another run. That run is the
-routed database of run `route-sixth` (RTL of commit 9badb21, flow of
-commit 7d7acae) after the two-round ECO that is now the flow's default
-(`ECO_ROUNDS = 2` in `flow/backend.mk`). One whole `signoff run` (signoff
-1.6d) on its final database ends SIGNOFF FAIL. LVS, DRC, routing,
-placement, grid, hold at every corner, the port skew and the logic checks
-pass. Setup at SS misses by 19.0 ps on 4 endpoints. One clock pin is over
-the clock slew limit, four pins are over the slew limit, and the VDD drop
-is 0.04 points over. The scan shift simulation and the target
-measurement pass on that database, and the four-state check and
-`make trace-match` on its RTL.
+The base revision is signed off on one database. One whole `signoff run`
+(signoff 1.6d) on the final database of run `route-sixth-eco4` gives
+SIGNOFF PASS for `klamath_rbm`, with every check passed or not applicable
+(*Closure rounds on route-sixth's database*). That database is run
+`route-sixth`'s routed database (RTL of commit 9badb21, flow of commit
+7d7acae). It went through four ECO rounds run by hand with `flow/eco.tcl`:
+the two of run `route-sixth-eco2`, then a full round and a swap round with
+the closure steps of commits 70ef34c and a8facec. The scan shift
+simulation and the target measurement pass on it. Hold at FF passes by
+0.036 ps.
+
+Still open:
+
+- `make signoff` from a clean checkout has not run on this flow, so that
+  build's verdict is not known.
+- The ECO revision is not signed off.
+- Release 1.0 is not declared.
+
+The figures below come from run `route-sixth-eco4`, unless a row names
+another run.
 
 ## Targets and results
 
@@ -40,19 +48,19 @@ Each row names the run its figure comes from.
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
 | refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 969 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 82,012 after detailed placement, 98,005 on route-sixth's final database and 98,173 after the two-round ECO (route-sixth-eco2) | *Sixth pass* |
-| cells added by the tree, hold and slew repair | tracked | route-sixth: 8,374 clock tree cells, 4,887 hold buffers and 9,703 repair buffers on the final database (the hold repairs reported 3,139 buffers at the tree and 1,657 at global route) | *Sixth pass*, layout picture legend |
-| die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um | `signoff run` on route-sixth |
+| placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 82,012 after detailed placement (route-sixth), 98,005 on route-sixth's final database, 98,173 after its two-round ECO (route-sixth-eco2) and 98,250 after the closure rounds (route-sixth-eco4) | *Sixth pass*, `signoff run` (placement) |
+| cells added by the tree, hold and slew repair | tracked | route-sixth-eco4: 8,436 clock tree cells, 4,989 hold buffers and 9,784 repair buffers on the final database; in route-sixth the hold repairs reported 3,139 buffers at the tree and 1,657 at global route, and the closure round eco3 added 62 clock buffers (58 for far sinks, 4 for the port registers' delay) among its 81 new or resized cells | *Closure rounds*, layout picture legend |
+| die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um | `signoff run` on route-sixth-eco4 |
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
-| SLVT share of cells | at most 35% | 1.32% on the final database of route-sixth-eco2 (1.98% on route-sixth's) | `checks/measure.py` |
-| port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 54.6 ps at SS, 38.1 at TT, 40.7 at FF, none of 2,056 over (route-sixth-eco2); one tracker register's clock pin at 92.3 ps of slew at TT against 60 (missed) | `signoff run` (clocks), *Sixth pass* |
-| static IR drop per rail | at most 2% | VDD 2.04% (missed), VSS 1.07% (route-sixth-eco2) | `signoff run` (ir) |
-| setup and hold after route, both modes | met | func SS setup -19.0 ps (4 endpoints, `mem_rid` to `mem_arid`, TNS -67 ps); hold +12.5 ps at SS, +9.5 at TT, +0.6 at FF; TT and FF setup +118.0 and +187.0 ps, shift SS setup +411.2 ps (route-sixth-eco2, setup missed); route-sixth before it: hold -15.0 ps at FF on 42 endpoints | `signoff run` (slack), *Sixth pass* |
-| slew, capacitance, port buffers | met | 4 pins over the slew limit at SS (2 scan inputs up to 409 ps, 2 hold buffers) and those 2 hold buffers over the capacitance limit (24.9 fF against 23.0); every port buffered (route-sixth-eco2, missed) | `signoff run` (electrical) |
-| refetch path after route, SS (review finding DR-10) | at least 120 ps | 158.2 ps (route-sixth-eco2) | `flow/finish.tcl` |
-| DRC | clean | 0 violations on the 105 windows the deck ran (route-sixth-eco2) | `signoff run` (drc) |
-| LVS and routing | clean | LVS and routing clean (route-sixth-eco2); route-sixth's swap-only ECO had left 1 M3 spacing | `signoff run` (lvs, routing) |
-| power on the workload | tracked | 112.3 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (route-sixth-eco2) | `signoff run` (power) |
+| SLVT share of cells | at most 35% | 1.40% (route-sixth-eco4) | `checks/measure.py` |
+| port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 53.3 ps at SS, 38.2 at TT, 41.9 at FF, none of 2,056 over; worst register clock pin slew 38.1 ps at TT against 60 (route-sixth-eco4) | `signoff run` (clocks) |
+| static IR drop per rail | at most 2% | VDD 1.61%, VSS 1.07% (route-sixth-eco4; route-sixth-eco2 had VDD 2.04%) | `signoff run` (ir) |
+| setup and hold after route, both modes | met | func SS setup +8.6 ps, TT +141.7, FF +207.3; hold +13.1 ps at SS, +6.4 at TT, +0.036 at FF; shift SS setup +402.2 ps; TNS 0 everywhere (route-sixth-eco4) | `signoff run` (slack), *Closure rounds* |
+| slew, capacitance, port buffers | met | no pin over: worst slew 306 ps at SS against 320, worst capacitance 17.7 fF against 23.0; every port buffered (route-sixth-eco4) | `signoff run` (electrical) |
+| refetch path after route, SS (review finding DR-10) | at least 120 ps | 155.5 ps (route-sixth-eco4) | `flow/finish.tcl` |
+| DRC | clean | 0 violations on the 105 windows the deck ran (route-sixth-eco4) | `signoff run` (drc) |
+| LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (route-sixth-eco4) | `signoff run` (lvs, routing) |
+| power on the workload | tracked | 112.3 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (route-sixth-eco4) | `signoff run` (power) |
 | ECO revision, `cells_added` | at most 150 | 567 for the refetch margin, proven equal to the ECO synthesis, no base cell moved (eco-fifth, missed) | `make eco-patch`, *ECO revision on route-fifth* |
 | ECO revision, refetch path after route, SS | at least 120 ps | -386.1 ps at the full period on a route with 35,125 violations (eco-fifth, missed) | `eco/finish.tcl` |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 85.0%) | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
@@ -77,14 +85,11 @@ views of a revision from its routed database.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The base revision is not signed off (route-sixth-eco2, *Sixth pass*).
-  Setup at SS misses by 19.0 ps on 4 endpoints from `mem_rid` to
-  `mem_arid`, through the AR handover from the pins. One tracker
-  register's clock pin has 92 ps of slew at TT. Two scan inputs and two
-  hold buffers are over the slew limit. The VDD drop is 2.04% in the
-  first row above the logic band, between the bank groups. The views and
-  the ECO revision were built on route-sixth's swap-only database, not
-  yet on this one.
+- The base revision's SIGNOFF PASS is on run route-sixth-eco4, whose
+  database came from rounds run by hand. A clean-checkout `make signoff`
+  on the committed flow has not run, and that flow has its new steps in
+  its first ECO round and in `flow/pdn.tcl`, which no pass from synthesis
+  has run. Hold at FF is +0.036 ps on one scan hop, with no margin.
 - The routed clock is later than its estimate on long upper-tree nets,
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
