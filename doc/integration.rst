@@ -130,7 +130,8 @@ AHB-Lite (``hsel`` to ``hresp``)      hclk     1,375 ps       0 ps          BUFx
 every port in mode ``shift``          its own  2,000 ps       0 ps          BUFx4, 10 fF
 ====================================  =======  =============  ============  ===============
 
-The clock arrival after the clock pins was as follows in run route-sixth.
+The clock arrival after the clock pins was as follows in run
+route-sixth-eco4, the signed-off database of the base revision.
 The budgets count from the register that the SDC names as reference for
 each clock, one near the mean. The files ``klamath_rbm_ss_timing.tcl`` and
 ``klamath_rbm_ff_timing.tcl`` of each revision hold the figures that go
@@ -139,10 +140,10 @@ with its models.
 =========  ======  ============  ===================================
 clock      corner  mean          reference register, early to late
 =========  ======  ============  ===================================
-``clk``    SS      556.6 ps      519.1 to 594.2 ps
-``clk``    FF      335.2 ps      313.2 to 357.2 ps
-``hclk``   SS      54.1 ps       48.7 to 59.4 ps
-``hclk``   FF      35.1 ps       32.1 to 38.1 ps
+``clk``    SS      557.8 ps      520.2 to 595.5 ps
+``clk``    FF      336.1 ps      313.9 to 358.2 ps
+``hclk``   SS      54.0 ps       48.7 to 59.4 ps
+``hclk``   FF      35.1 ps       32.0 to 38.1 ps
 =========  ======  ============  ===================================
 
 The models' input arcs include the specification's port driver (BUFx4) at
@@ -152,22 +153,20 @@ the pin then comes on top, which is pessimistic by a few picoseconds. The
 clock pins carry no driver in the models.
 
 The worst port slack of the flat block against these budgets, extracted,
-in mode ``func``, was as follows in run route-sixth. The memory inputs
-miss their setup budget at SS by 19.2 ps (``mem_rid``), and the scan
-inputs their hold budget by 1.1 ps (``scan_in[5]``, which has no port
-buffer in this run).
+in mode ``func``, was as follows in run route-sixth-eco4. Every port
+meets its budget.
 
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +20.4 ps   +23.0 ps   +456.7 ps  +47.8 ps
-producer and consumer  FF      +288.4 ps  +13.4 ps   +575.6 ps  +13.1 ps
-memory                 SS      -19.2 ps   +33.7 ps   +251.9 ps  +76.4 ps
-memory                 FF      +201.7 ps  +28.1 ps   +398.6 ps  +25.6 ps
-AHB-Lite               SS      +803.8 ps  +34.1 ps   +880.2 ps  +98.1 ps
-AHB-Lite               FF      +917.8 ps  +10.8 ps   +962.9 ps  +48.0 ps
-scan                   SS      +335.4 ps  -1.1 ps    +273.9 ps  +114.8 ps
-scan                   FF      +498.0 ps  +10.3 ps   +430.2 ps  +70.0 ps
+producer and consumer  SS      +29.3 ps   +22.4 ps   +459.4 ps  +48.0 ps
+producer and consumer  FF      +297.6 ps  +13.1 ps   +575.6 ps  +13.7 ps
+memory                 SS      +11.0 ps   +26.9 ps   +243.3 ps  +73.8 ps
+memory                 FF      +207.3 ps  +29.1 ps   +393.3 ps  +26.0 ps
+AHB-Lite               SS      +804.1 ps  +32.3 ps   +879.6 ps  +97.0 ps
+AHB-Lite               FF      +918.1 ps  +10.0 ps   +962.7 ps  +47.4 ps
+scan                   SS      +361.9 ps  +18.2 ps   +278.3 ps  +115.2 ps
+scan                   FF      +545.3 ps  +16.3 ps   +435.9 ps  +70.2 ps
 =====================  ======  =========  =========  =========  =========
 
 The timing models give a different picture. The same ports timed through
@@ -177,23 +176,23 @@ arrival, read as follows.
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +56.9 ps   +57.7 ps   +444.5 ps  +147.3 ps
-producer and consumer  FF      +309.8 ps  +32.6 ps   +574.4 ps  +65.6 ps
-memory                 SS      +30.7 ps   +68.4 ps   +210.9 ps  +172.9 ps
-memory                 FF      +230.5 ps  +48.9 ps   +382.2 ps  +73.4 ps
-AHB-Lite               SS      +819.4 ps  +42.8 ps   +877.1 ps  +130.3 ps
-AHB-Lite               FF      +925.9 ps  +15.1 ps   +962.2 ps  +64.8 ps
-scan                   SS      +383.5 ps  +33.4 ps   +324.3 ps  +140.4 ps
-scan                   FF      +522.3 ps  +26.1 ps   +462.7 ps  +83.7 ps
+producer and consumer  SS      +70.3 ps   +57.1 ps   +447.1 ps  +147.7 ps
+producer and consumer  FF      +318.8 ps  +32.3 ps   +576.6 ps  +66.3 ps
+memory                 SS      +42.9 ps   +65.1 ps   +204.0 ps  +172.9 ps
+memory                 FF      +235.6 ps  +48.8 ps   +380.5 ps  +73.1 ps
+AHB-Lite               SS      +819.7 ps  +41.0 ps   +876.5 ps  +129.1 ps
+AHB-Lite               FF      +926.1 ps  +14.3 ps   +962.0 ps  +64.2 ps
+scan                   SS      +409.6 ps  +52.3 ps   +328.6 ps  +140.7 ps
+scan                   FF      +568.1 ps  +26.9 ps   +468.3 ps  +84.0 ps
 =====================  ======  =========  =========  =========  =========
 
 A model holds one number for each setup and hold value and each clock to
 output arc, where the flat block times early and late clock paths apart.
-Through the models the inputs read up to 50 ps better than flat at SS, on
+Through the models the inputs read up to 48 ps better than flat at SS, on
 setup and hold alike, and hold at the outputs up to 100 ps better (the
-model keeps only the late clock to output). Output setup reads up to 41 ps
-worse. At the memory inputs the model shows +30.7 ps where the flat block
-misses by 19.2 ps. So we use the models to place the block and build the slice's
+model keeps only the late clock to output). Output setup reads up to 39 ps
+worse. At the memory inputs the model shows +42.9 ps where the flat block
+has +11.0 ps. So we use the models to place the block and build the slice's
 tree, and we time the ports flat for sign-off. The netlist, SPEF and SDC
 of the hand-off reproduce the block's own port slack to 0.1 ps.
 
@@ -216,12 +215,11 @@ computed at sign-off, so a sparser connection adds drop that the block's
 figure leaves out. Signal routing inside the block uses M2 to M7, and the
 M8 straps carry the current from the M9 pins to the M5 and M6 straps below.
 
-The drops of the block and of the slice grid add. In run route-sixth the
-block's static drop at SS was 2.04% of VDD from those points, over the 2%
-limit, in the first row above the logic band between bank groups 1 and 2,
-and 1.07% of VSS. The slice grid must keep its own
+The drops of the block and of the slice grid add. In run route-sixth-eco4
+the block's static drop at SS was 1.61% of VDD from those points, at the
+stream table's bank 1, and 1.07% of VSS. The slice grid must keep its own
 drop to the points within what is left of the rail's budget after the
-block's share. The power behind that figure (112.5 mW on the workload at SS) includes 90.0 mW of SRAM
+block's share. The power behind that figure (112.3 mW on the workload at SS) includes 90.0 mW of SRAM
 power estimated at 2.0 mW a macro, so the drop is an estimate too.
 
 Scan
@@ -229,7 +227,7 @@ Scan
 
 The block has 32 scan chains. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 30 hold the ``clk`` flops and chain 31 the
-``hclk`` flops. In run route-sixth the chains held 86 to 722 flops, 22,439
+``hclk`` flops. In run route-sixth-eco4 the chains held 86 to 722 flops, 22,439
 in all, chain 31 the 86 ``hclk`` flops. The scan flops have only an inverted
 output, so a chain of odd length delivers its input inverted.
 
@@ -269,15 +267,17 @@ firmware writes ``SPILL_EN`` as before.
 What was not checked
 --------------------
 
-- The block is not signed off. In run route-sixth setup at SS, hold, one
-  clock pin's slew, two scan input port buffers, the static drop on VDD and
-  one router violation were open, and the memory inputs miss their setup
-  budget at SS (above). DRC, LVS and the port-register skew passed, and the
-  refetch path keeps its 120 ps.
+- The base revision is signed off on run route-sixth-eco4, a database
+  built by ECO rounds run by hand. A clean-checkout build of the present
+  flow has not been signed off. Hold at FF passes by 0.036 ps on one
+  scan hop inside the block.
+- The ECO revision is not signed off, and its views are those of run
+  eco-fifth, on route-fifth's database.
 - Every figure that involves the SRAMs rests on their typical-only views
   with a 10% derate, and their power on 2.0 mW a macro. Timing through the
   SRAMs, the power and the static drop are estimates.
 - The timing models hold mode ``func`` only, and they read port slack up
   to 100 ps better than the flat block at SS (above).
 - The figures in this note come from the base revision's views of run
-  route-sixth.
+  route-sixth-eco4 (``make views`` on its final database, every read-back
+  passing).

@@ -206,5 +206,22 @@ What this run is and is not
 - The new steps were each judged on the database in front of them. The
   20 um far-sink threshold and the stacks in ``flow/pdn.tcl`` have not
   run in a pass from synthesis.
-- The views and the ECO revision have not yet been built on this
-  database.
+- The ECO revision has not been signed off on this database (see the
+  record of the ECO revision).
+
+Views
+-----
+
+``make views VIEWS_DB=build/closure/final.odb`` (the closure rounds'
+build folder) built the hand-off views of this database. Every read-back
+passed::
+
+    VIEWS CHECK PASS ss
+    VIEWS CHECK PASS ff
+    VIEWS CHECK PASS func netlist
+    VIEWS CHECK PASS shift netlist
+    VIEWS CHECK PASS gds
+    VIEWS PASS ss memory inputs setup: model +42.9 ps, flat +11.0 ps
+    VIEWS PASS ss netlist memory input setup: +11.0 ps, views session +11.0 ps
+
+``doc/integration.rst`` carries their clock arrivals and port slacks.

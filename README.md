@@ -67,11 +67,11 @@ Each row names the run its figure comes from.
 
 Timing that involves the SRAMs rests on their typical-only views with a
 10% derate and is an estimate. The hand-off views (`make views`) were
-built and read back on route-fifth's final database. Every read-back passes
-except the SS port timing, where the memory and consumer inputs miss their
-budget on the flat netlist (-72.2 and -35.2 ps) and the Liberty models read
-them about 55 ps better (-18.2 and +19.9 ps), so integration times the
-ports flat (*Klamath-RBM integration*).
+built and read back on route-sixth-eco4's final database, and every
+read-back passes. Every port meets its budget on the flat netlist; the
+tightest is the memory inputs at SS, +11.0 ps. The Liberty models read
+the inputs up to 48 ps better than flat, so integration times the ports
+flat (*Klamath-RBM integration*).
 
 ## What is closed and what is open
 
