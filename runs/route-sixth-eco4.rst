@@ -57,7 +57,11 @@ ir`` on that copy read:
     drop/VSS pass 1.0679 % (at most 2), 6.73 mV at u_stream_table.u_bank0.u_macro (130.376, 98.304)
 
 The full round eco3 adds the stacks before its route, and so does
-``flow/pdn.tcl`` after pdngen on a new pass.
+``flow/pdn.tcl`` after pdngen on a new pass. A clean clone of commit
+7f23291 ran ``.ci/run`` (23 min 42 s), whose flow passes through the grid
+stage, and its grid log reads::
+
+    GRID after the grid: 64 stacks added from the M2 rails to the M5 straps
 
 Clock delay on the input-port registers (slack)
 -----------------------------------------------
