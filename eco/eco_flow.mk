@@ -5,12 +5,12 @@ ECO_BASE_DB  ?= build/flow/final.odb
 ECO_BASE_DIR  = $(patsubst %/,%,$(dir $(ECO_BASE_DB)))
 ECO_BUILD    ?= build/eco-flow
 ECO_PATCH    ?= eco/rtl.patch
-ECO_THREADS  ?= 4
-ECO_OPENROAD ?= openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_FLOW_THREADS ?= 4
+ECO_OPENROAD ?= openroad -no_init -exit -threads $(ECO_FLOW_THREADS)
 ECO_BASE_SDC ?= $(ECO_BASE_DIR)/final.sdc
 ECO_BASE_SPEF ?= $(ECO_BASE_DIR)/final.spef
 ECO_ROUTE_ITERATIONS ?= 64
-ECO_ENV       = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) ECO_BASE_DB=$(ECO_BASE_DB) \
+ECO_ENV       = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_BASE_DB=$(ECO_BASE_DB) \
                 ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_BASE_SPEF=$(ECO_BASE_SPEF)
 
 .PHONY: eco-flow eco-synth eco-patch eco-route eco-finish eco-gds eco-signoff
@@ -37,11 +37,23 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp flow/synth.tcl flow/rbm_clock_gate_
 	  $(FLOW_YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 	@grep -E '^SYNTH' $(ECO_BUILD)/synth.log
 
-# Patch and placement of the new cells
-$(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/synth.v $(ECO_BASE_DB) eco/patch.tcl eco/patch_netlist.py $(BACKEND_COMMON)
-	$(ECO_ENV) $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/patch.log 2>&1 || { grep -E '^(ECO|REFETCH)' $(ECO_BUILD)/patch.log; tail -5 $(ECO_BUILD)/patch.log; exit 1; }
-	@grep -E '^(ECO|REFETCH)' $(ECO_BUILD)/patch.log
+# Patch and placement of the new cells. With ECO_ROUTE_MODE = reroute (run
+# eco-sixth on) the same session routes every signal net again around the
+# clock; held is run eco-fifth's route of the touched nets with every other
+# net held.
+ECO_ROUTE_MODE ?= reroute
+ECO_ROUTE_THREADS ?= 12
 
+$(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/synth.v $(ECO_BASE_DB) eco/patch.tcl eco/patch_netlist.py $(BACKEND_COMMON)
+	$(ECO_ENV) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  $(if $(filter reroute,$(ECO_ROUTE_MODE)),FLOW_THREADS=$(ECO_ROUTE_THREADS)) \
+	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/patch.log 2>&1 || { grep -E '^(ECO|REFETCH|ROUTE)' $(ECO_BUILD)/patch.log; tail -5 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -E '^(ECO|REFETCH|ROUTE)' $(ECO_BUILD)/patch.log
+
+ifeq ($(ECO_ROUTE_MODE),reroute)
+$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb
+	test -s $@ && touch $@
+else
 # The touched nets are routed with every other net held, and their wiring
 # goes back into the patched DEF
 $(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb eco/route.tcl eco/hold_wires.py
@@ -51,6 +63,7 @@ $(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb eco/route.tcl eco/hold_
 	@grep -E '^(ECO|ROUTE)' $(ECO_BUILD)/route.log
 	python3 eco/hold_wires.py splice --patched $(ECO_BUILD)/eco_placed.def --routed $(ECO_BUILD)/eco_held_routed.def \
 	  --nets $(ECO_BUILD)/eco_nets.txt --branches $(ECO_BUILD)/eco_clock_branches.txt --out $@
+endif
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_routed.def eco/finish.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
@@ -68,7 +81,7 @@ ECO_KEEP         = -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_DIR)/patched
 	@failed=""; \
-	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_FLOW_THREADS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) $(ECO_KEEP) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_BUILD)/rtl || failed="$$failed xcheck"; \
 	$(MAKE) eco-trace-match || failed="$$failed eco-trace-match"; \

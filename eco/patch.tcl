@@ -18,6 +18,21 @@ read_db $base_db
 read_sdc $base_sdc
 apply_settings
 
+# Route of the touched nets. reroute: in this session every signal net is
+# routed again around the clock nets, which keep their wires unless the
+# patch changed them, as the base flow's full ECO round does. held: the
+# touched nets are routed with every other net held as special wiring
+# (eco/route.tcl and eco/hold_wires.py); on run eco-fifth the new cells
+# stood under held wires and 35,125 violations were left. An incremental
+# global route around the patch (global_route -start_incremental before
+# it) crashed in GlobalRouter::updateDirtyRoutes on route-sixth-eco4's
+# database, an hour into -end_incremental, once the patch had removed 922
+# cells and 919 nets.
+set route_mode reroute
+if {[info exists ::env(ECO_ROUTE_MODE)]} {
+  set route_mode $::env(ECO_ROUTE_MODE)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -197,7 +212,7 @@ set branches [open $build/eco_clock_branches.txt w]
 foreach name $changed {
   set net [$block findNet $name]
   puts $handle $name
-  if {[$net getSigType] eq "CLOCK" && [dict exists $before $name]} {
+  if {$route_mode eq "held" && [$net getSigType] eq "CLOCK" && [dict exists $before $name]} {
     set old_items [dict get $before $name]
     set new_items [dict get $after $name]
     set kept [lmap item $old_items {if {$item in $new_items} {set item} else continue}]
@@ -240,3 +255,25 @@ close $branches
 
 write_db $build/eco_placed.odb
 write_def $build/eco_placed.def
+
+if {$route_mode eq "reroute"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO $cleared further signal nets lose their wires, clock nets keep theirs"
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  global_route -congestion_report_file $build/eco_congestion.rpt
+  set iterations 64
+  if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set iterations $::env(ROUTE_ITERATIONS)
+  }
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $iterations -verbose 1
+  check_antennas
+  puts "ROUTE violations after the ECO [detailed_route_num_drvs]"
+  write_def $build/eco_routed.def
+}

@@ -39,6 +39,11 @@ route-sixth-eco4   route-sixth-eco2 after    +8.6    0        +0.036 0         0
                    a full closure round                      (FF)                                 (6)
                    and a swap round, GDS,
                    SIGNOFF PASS
+eco-sixth          ECO revision on          -370.1  n/a      n/a    n/a       9,245   n/a         98,250
+                   route-sixth-eco4, patch                                     (9)                + 2,356
+                   and route, stopped in                                                          - 922
+                   the router's 7th
+                   iteration
 eco-fifth          ECO revision on          -506.1  -245119  -21.7  n/a       35,125  29,887 (1)  103,621
                    route-fifth, GDS; route                   (FF)              (7)                (8)
                    bounded at 3 iterations
@@ -65,6 +70,10 @@ route-sixth-eco2 and route-sixth-eco4.
 ECO finish stage's own figures on its extraction.
 
 (8) route-fifth's 103,110 with 567 cells added and 56 removed by the patch.
+
+(9) the router's count after its sixth iteration; WNS is the refetch path
+against the flow's target on the base extraction, with placement
+estimates on the patch's nets.
 
 Records:
 
@@ -98,6 +107,8 @@ Records:
   delay, far sinks* covers the route-sixth-eco4 row (sign-off timing, drc
   and placed cells; the diagnosis of each class that route-sixth-eco2
   left open, and the whole sign-off run that passed).
+- *ECO revision on route-sixth-eco4: the patch again, and a route around
+  the clock* covers the eco-sixth row.
 - *ECO revision on route-fifth: the refetch margin to GDS* covers the
   eco-fifth row (the patch, the five starts of the ECO route, finish and
   sign-off of the ECO revision).

@@ -32,7 +32,9 @@ Still open:
 
 - `make signoff` from a clean checkout has not run on this flow, so that
   build's verdict is not known.
-- The ECO revision is not signed off.
+- The ECO revision is not signed off: its patch is 2,356 cells against 150,
+  its refetch path misses DR-10, and its route had not converged when it
+  was stopped (run eco-sixth).
 - Release 1.0 is not declared.
 
 The figures below come from run `route-sixth-eco4`, unless a row names
@@ -61,8 +63,8 @@ Each row names the run its figure comes from.
 | DRC | clean | 0 violations on the 105 windows the deck ran (route-sixth-eco4) | `signoff run` (drc) |
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (route-sixth-eco4) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.3 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (route-sixth-eco4) | `signoff run` (power) |
-| ECO revision, `cells_added` | at most 150 | 567 for the refetch margin, proven equal to the ECO synthesis, no base cell moved (eco-fifth, missed) | `make eco-patch`, *ECO revision on route-fifth* |
-| ECO revision, refetch path after route, SS | at least 120 ps | -386.1 ps at the full period on a route with 35,125 violations (eco-fifth, missed) | `eco/finish.tcl` |
+| ECO revision, `cells_added` | at most 150 | 2,356 on route-sixth-eco4 (eco-sixth), 567 on route-fifth (eco-fifth), each proven equal to the ECO synthesis, no base cell moved (missed) | `make eco-patch`, *ECO revision on route-sixth-eco4* |
+| ECO revision, refetch path after route, SS | at least 120 ps | eco-sixth: not routed (9,245 router violations when stopped), 370 ps short of the target on placement estimates; eco-fifth: -386.1 ps at the full period (missed) | `eco/patch.tcl`, `eco/finish.tcl` |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 85.0%) | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
@@ -94,16 +96,18 @@ Open, each listed in `signoff/pending` with its figure:
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
   within 1.3 ps on the mean, but has not been repaired or routed.
-- An ECO that adds cells and routes only their nets stops on DRT-1231 at
-  unchanged pins when nearby nets keep their wires, and stays at tens of
-  thousands of violations when they are held. The base flow's ECO
+- An ECO that adds cells and routes only their nets stops on DRT-1231
+  at unchanged pins when nearby nets keep their wires. It stays at tens of
+  thousands of violations when they are held, and an incremental global
+  route around the ECO revision's patch crashed. The base flow's ECO
   therefore routes every signal net again around the clock.
-- The ECO revision needs 567 added cells against 150 (proven patch): the
-  margin compare needs the candidate stream's occupancy and window, which
-  the base revision does not select. Its flow ran to GDS in run eco-fifth,
-  but the route of its changed nets was bounded at three iterations with
-  35,125 violations, and its refetch path misses by 506 ps, so its layout
-  is not usable (*ECO revision on route-fifth*).
+- The ECO revision is not signed off. On the signed-off base, its proven
+  patch is 2,356 cells against 150. Its refetch path is about 370 ps short
+  of DR-10's target, and sizing does not recover it. Its route of every
+  signal net around the clock was at 9,245 violations after six
+  iterations when it was stopped (*ECO revision on route-sixth-eco4*).
+  A patch that keeps the select out of the refetch path needs an RTL
+  change to the ECO, which has not been written.
 - Release 1.0 is not declared.
 
 ## RTL freeze
@@ -130,7 +134,7 @@ sign-off timing report (*Sixth pass*).
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
 | `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
-| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`; `ECO_ROUTE_ITERATIONS` bounds its router) |
+| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`; `ECO_ROUTE_MODE` reroute, the default, routes every signal net again around the clock in the patch session, held routes only the touched nets with the others held; `ECO_ROUTE_ITERATIONS` bounds its router) |
 | `make eco-signoff` | the ECO revision's `signoff run` and the project's own checks on its final database, each run even when one before it fails |
 | `make eco-patch-check` | the ECO patch step's formal check on small netlists, shown failing on a patch that misses a register write (in CI) |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole `signoff run` of each in both modes, and the project's own checks on each final database |
