@@ -227,3 +227,55 @@ the specification.
        spilled lines.
      - fixed in the specification
      - ``test=hazards``
+
+ECO revision
+------------
+
+The refetch decision of the ECO revision was changed after its first
+attempts (runs eco-fifth and eco-sixth, where the selected compare left
+the refetch path about 370 ps short). The proposed change, a room flag in
+every stream record, was reviewed the same way, from the requirements, the
+plan and the change alone. The review worked the stepped cases, a margin
+write beside a release or a reservation, occupancy 0 and 1, enable,
+disable, reset and shift mode by hand and in a 200,000-cycle random run of
+the allocator against the rule, and found the flag right in every cycle.
+It found the two faults below. The form that the ECO now uses, one
+registered room decided a cycle early, is the fix that the review proposed
+for E-1, and it has not been reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - E-1
+     - Sixteen room flags, each a 12-bit subtract of three operands, two
+       compares and the stepped selects, map to 88 cells a stream and
+       1,239 with the candidate select, against the 150 added cells that
+       the ECO allows.
+     - high
+     - The room of the next candidate is decided in the cycle before its
+       examination, from its selected occupancy and window, stepped by its
+       own events, and registered. This still needs two 10-bit selects, so
+       ``cells_added`` stays over 150 and is listed in signoff/pending.
+     - run eco-seventh, ``cells_added``; ECO bench and
+       ``make eco-trace-match``
+   * - E-2
+     - Margin 0, windows of 8, streams 0, 1 and 2 each refused with a full
+       window and their retry flags clear, stream 2 the last candidate. A
+       global control write that only rewrites SPILL_EN lands in the cycle
+       in which stream 2 releases a slot. The base revision picks and
+       reserves stream 2 at once. The ECO revision, whose write set every
+       retry flag, picks stream 0 and then stream 1 first, and every later
+       refetch AR leaves two cycles later than in the base revision.
+     - medium
+     - Open. Setting the retry flags only on a write that lowers MARGIN
+       would keep margin 0 exactly the base revision, but the change
+       states that every write sets them, and the specification keeps that
+       rule. No bench run has this sequence, so ``make eco-trace-match``
+       passes without it.
+     - none yet; listed in signoff/pending (``eco_margin0_ctrl_write``)

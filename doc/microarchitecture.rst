@@ -96,8 +96,8 @@ refusal for want of ``refetch_space`` leaves it set, since the stream may
 have no release to come (its consumer may be waiting for this very line).
 The flag is set by a release, by a spill grant when spilled was 0, and by
 ``enable_valid``. A set and a clear in one cycle leave it set. (The later ECO adds a
-margin to the occupancy compare. Eligibility is computed only for the one
-candidate so that the ECO adds one compare.)
+margin to the occupancy compare. It decides the room of the next candidate
+in the cycle before it is examined and registers it.)
 
 DRAM release (``dram_release0`` and ``dram_release1``, up to two a cycle)
 takes one from DRAM lines for each.

@@ -412,20 +412,31 @@ window of 24 with MARGIN 9 settles at 15 lines, and one of 8 with MARGIN 15
 at one line.
 
 In the base revision bits [11:8] read as zero and ignore writes, and the
-decision is the window-full flag of the candidate. The ECO revision selects
-the candidate's occupancy and window size with the same one-hot AND-OR
-select as the reservation answers, adds MARGIN, compares, and checks the
-occupancy for zero. Because eligibility is computed only for the
-candidate, the ECO adds one compare rather than sixteen. Synthesized on its
-own with the flow's LVT library and ABC settings at SS, that select and
-compare map to 214 cells, most of them the two 10-bit selects. The
-register field adds 28 cells to the register module synthesized whole, and
-setting the sixteen retry flags about 32. This is above the 150 added
-cells that the ECO allows, and the sixteen flags that the review rejected
-would be about 200. A 4-bit compare is three logic levels, 70 to
-110 ps in LVT at SS, so the base closes the refetch path through the loop
-with at least 120 ps of setup slack at SS after routing, which leaves the
-ECO 10 ps to spare at the slow end (review finding DR-10).
+decision is the window-full flag of the candidate. The ECO revision keeps
+the candidate's room in one register, ``candidate_room``, which the
+candidate's examination reads directly. It is decided in the cycle before,
+when the next candidate is picked. That stream's occupancy and window size
+are taken with a one-hot AND-OR select, MARGIN of the next cycle is
+subtracted (the written value in the cycle of a global control write),
+and the result is stepped by that stream's events of the same cycle, the
+way its own record steps its occupancy. A release of the stream takes one
+line off, and a reservation of the present candidate, when it is picked
+again, adds one. A producer line never adds one, because a waiting stream
+has spilled lines and its producer lines spill too. Enabling the stream
+gives it room. The register therefore holds the rule above for the
+occupancy and MARGIN of the cycle in which it is read.
+
+A first ECO selected the candidate's occupancy and window after the
+candidate register, added MARGIN and compared. Because the restructured
+base has no selected record, that put two 10-bit selects, an adder and a
+compare on the refetch path through the loop, about 370 ps short of the
+120 ps of slack that review finding DR-10 keeps. A room flag in every
+stream record, stepped like its full flag, keeps the path short too, but
+costs about 1,240 cells. Deciding one cycle early costs the same selects
+as the first ECO, away from the loop. No form of the rule fits in the 150
+added cells that the ECO allows, because the base selects neither the
+candidate's occupancy nor its window. The cells that the ECO adds are
+reported by its sign-off (``cells_added``).
 
 Clocks, resets and modes
 ------------------------

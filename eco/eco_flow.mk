@@ -37,20 +37,21 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp flow/synth.tcl flow/rbm_clock_gate_
 	  $(FLOW_YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 	@grep -E '^SYNTH' $(ECO_BUILD)/synth.log
 
-# Patch and placement of the new cells. With ECO_ROUTE_MODE = reroute (run
-# eco-sixth on) the same session routes every signal net again around the
-# clock; held is run eco-fifth's route of the touched nets with every other
-# net held.
-ECO_ROUTE_MODE ?= reroute
-ECO_ROUTE_THREADS ?= 12
+# Patch and placement of the new cells. With ECO_ROUTE_MODE = incremental
+# (run eco-seventh on) the same session routes the nets that the patch
+# touched and keeps every other wire; reroute (run eco-sixth) routes every
+# signal net again around the clock; held is run eco-fifth's route of the
+# touched nets with every other net held as special wiring.
+ECO_ROUTE_MODE ?= incremental
+ECO_ROUTE_THREADS ?= 4
 
 $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/synth.v $(ECO_BASE_DB) eco/patch.tcl eco/patch_netlist.py $(BACKEND_COMMON)
 	$(ECO_ENV) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  $(if $(filter reroute,$(ECO_ROUTE_MODE)),FLOW_THREADS=$(ECO_ROUTE_THREADS)) \
+	  $(if $(filter reroute incremental,$(ECO_ROUTE_MODE)),FLOW_THREADS=$(ECO_ROUTE_THREADS)) \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/patch.log 2>&1 || { grep -E '^(ECO|REFETCH|ROUTE)' $(ECO_BUILD)/patch.log; tail -5 $(ECO_BUILD)/patch.log; exit 1; }
 	@grep -E '^(ECO|REFETCH|ROUTE)' $(ECO_BUILD)/patch.log
 
-ifeq ($(ECO_ROUTE_MODE),reroute)
+ifneq ($(filter reroute incremental,$(ECO_ROUTE_MODE)),)
 $(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb
 	test -s $@ && touch $@
 else
@@ -81,7 +82,7 @@ ECO_KEEP         = -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_DIR)/patched
 	@failed=""; \
-	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_FLOW_THREADS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_FLOW_THREADS) -D eco_build=$(ECO_BUILD) -D base_db=$(ECO_BASE_DB) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) $(ECO_KEEP) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_BUILD)/rtl || failed="$$failed xcheck"; \
 	$(MAKE) eco-trace-match || failed="$$failed eco-trace-match"; \

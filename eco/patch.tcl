@@ -18,17 +18,15 @@ read_db $base_db
 read_sdc $base_sdc
 apply_settings
 
-# Route of the touched nets. reroute: in this session every signal net is
-# routed again around the clock nets, which keep their wires unless the
-# patch changed them, as the base flow's full ECO round does. held: the
-# touched nets are routed with every other net held as special wiring
-# (eco/route.tcl and eco/hold_wires.py); on run eco-fifth the new cells
-# stood under held wires and 35,125 violations were left. An incremental
-# global route around the patch (global_route -start_incremental before
-# it) crashed in GlobalRouter::updateDirtyRoutes on route-sixth-eco4's
-# database, an hour into -end_incremental, once the patch had removed 922
-# cells and 919 nets.
-set route_mode reroute
+# Route of the touched nets. incremental: the global route follows the
+# patch incrementally, and the router takes the nets that lost their wires
+# while every other net keeps its own. reroute: in this session every
+# signal net is routed again around the clock nets, which keep their wires
+# unless the patch changed them, as the base flow's full ECO round does.
+# held: the touched nets are routed with every other net held as special
+# wiring (eco/route.tcl and eco/hold_wires.py); on run eco-fifth the new
+# cells stood under held wires and 35,125 violations were left.
+set route_mode incremental
 if {[info exists ::env(ECO_ROUTE_MODE)]} {
   set route_mode $::env(ECO_ROUTE_MODE)
 }
@@ -81,8 +79,19 @@ foreach net [$block getNets] {
 }
 close $dump
 
-exec python3 eco/patch_netlist.py --base-synth $base_dir/synth.v --eco-synth $build/synth.v \
-  --routed $build/base_netlist.txt --chains $base_dir/scan_chains.txt --out $build >@ stdout 2>@ stderr
+# The registered room of the candidate takes the place of every stream's
+# full flag in the candidate select, which no single cut of the routed
+# netlist expresses
+set takeover {u_allocator.g_stream[*].window_full_q=u_allocator.candidate_room}
+# ECO_PATCH_REUSE = 1 routes again with the patch that this build already
+# holds, which saves the twenty minutes of the search and its proof
+if {[info exists ::env(ECO_PATCH_REUSE)] && $::env(ECO_PATCH_REUSE) && [file exists $build/patch.tcl]} {
+  puts "ECO patch taken from $build/patch.tcl"
+} else {
+  exec python3 eco/patch_netlist.py --base-synth $base_dir/synth.v --eco-synth $build/synth.v \
+    --routed $build/base_netlist.txt --chains $base_dir/scan_chains.txt --takeover $takeover \
+    --out $build >@ stdout 2>@ stderr
+}
 
 # What each signal net connects to, before and after the patch
 proc net_signatures {} {
@@ -130,18 +139,29 @@ proc eco_connect {name pin net_name} {
   }
   [[$block findInst $name] findITerm $pin] connect $net
 }
+proc remove_empty_nets {} {
+  set emptied 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+  puts "ECO $emptied nets without pins removed"
+}
+
+# The incremental global route watches the patch. Nets that the patch
+# empties stay until it ends: on route-sixth-eco4's database, with 919 of
+# them destroyed inside it, -end_incremental crashed (signal 11 in
+# GlobalRouter::updateDirtyRoutes).
+if {$route_mode eq "incremental"} {
+  global_route -start_incremental
+}
 source $build/patch.tcl
 global_connect
-
-# Nets that the patch left without pins
-set emptied 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    incr emptied
-  }
+if {$route_mode ne "incremental"} {
+  remove_empty_nets
 }
-puts "ECO $emptied nets without pins removed"
 
 # Only new cells move: base cells are locked while the placer legalizes
 # them, and get their status back afterwards. The base is filled, so the
@@ -255,6 +275,68 @@ close $branches
 
 write_db $build/eco_placed.odb
 write_def $build/eco_placed.def
+
+# The router takes the nets without wires and keeps every other one. With
+# every other wire held it stopped on DRT-1231 at scan-enable pins of
+# unchanged flops (u_ingress.stored_stream_q[5]/SE, then
+# u_memory_engine.u_tracker.buffer[1504]/SE), with or without the base
+# route's access points, so the scan-enable nets are routed again too.
+# Where it still stops on a pin without an access point on a net that keeps
+# its wires, those nets lose them and the route starts again.
+if {$route_mode eq "incremental"} {
+  set scan_enable_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set scan_enable_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $scan_enable_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO [dict size $scan_enable_nets] scan-enable nets lose their wires"
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  remove_empty_nets
+  set iterations 64
+  if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set iterations $::env(ROUTE_ITERATIONS)
+  }
+  set released {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+      break
+    }
+    puts "ECO route attempt $attempt stopped: $message"
+    set log [open $build/patch.log]
+    set text [read $log]
+    close $log
+    set stops [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || [llength $stops] == 0} {
+      error "ECO route stopped: $message"
+    }
+    set freed 0
+    foreach {-> inst_name pin_name} $stops {
+      set inst [$block findInst $inst_name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+        incr freed
+      }
+    }
+    if {!$freed} {
+      error "ECO route stopped again on pins whose nets have no wires: $message"
+    }
+  }
+  if {$attempt > 4} {
+    error "ECO route stopped four times on pins without access points: $released"
+  }
+  check_antennas
+  puts "ECO nets that lost their wires at the router's stops: [llength $released] $released"
+  puts "ROUTE violations after the ECO [detailed_route_num_drvs]"
+  write_def $build/eco_routed.def
+}
 
 if {$route_mode eq "reroute"} {
   set cleared 0

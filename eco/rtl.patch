@@ -1,11 +1,11 @@
-diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
+diff -ruN a/rtl/klamath_rbm.sv c/rtl/klamath_rbm.sv
 --- a/rtl/klamath_rbm.sv
-+++ b/rtl/klamath_rbm.sv
++++ c/rtl/klamath_rbm.sv
 @@ -184,6 +184,8 @@
    logic                   reg_disable_valid;
    logic [STREAM_W-1:0]    reg_disable_stream;
    logic                   reg_spill_enable;
-+  logic [MARGIN_W-1:0]    reg_refetch_margin;
++  logic [MARGIN_W-1:0]    reg_refetch_margin_next;
 +  logic                   reg_ctrl_write;
    logic [STREAMS-1:0]     alloc_active;
    logic [STREAMS-1:0]     alloc_draining;
@@ -14,7 +14,7 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
      .disable_valid          (reg_disable_valid),
      .disable_stream         (reg_disable_stream),
      .spill_enable           (reg_spill_enable),
-+    .refetch_margin         (reg_refetch_margin),
++    .refetch_margin_next    (reg_refetch_margin_next),
 +    .retry_all              (reg_ctrl_write),
      .active                 (alloc_active),
      .draining               (alloc_draining),
@@ -23,19 +23,19 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
      .disable_valid          (reg_disable_valid),
      .disable_stream         (reg_disable_stream),
      .spill_enable           (reg_spill_enable),
-+    .refetch_margin         (reg_refetch_margin),
++    .refetch_margin_next    (reg_refetch_margin_next),
 +    .ctrl_write             (reg_ctrl_write),
      .active                 (alloc_active),
      .draining               (alloc_draining),
      .status_stream          (reg_status_stream),
-diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
+diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
 --- a/rtl/rbm_allocator.sv
-+++ b/rtl/rbm_allocator.sv
++++ c/rtl/rbm_allocator.sv
 @@ -68,6 +68,8 @@
    input  logic                        disable_valid,
    input  logic [STREAM_W-1:0]         disable_stream,
    input  logic                        spill_enable,
-+  input  logic [MARGIN_W-1:0]         refetch_margin,
++  input  logic [MARGIN_W-1:0]         refetch_margin_next,
 +  input  logic                        retry_all,
    output logic [STREAMS-1:0]          active,
    output logic [STREAMS-1:0]          draining,
@@ -55,47 +55,26 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
  
    // request decodes
    logic [STREAMS-1:0] prod_stream_hot;
-@@ -127,19 +129,31 @@
-   logic [STREAMS-1:0]  candidate_hot;
- 
+@@ -129,17 +131,10 @@
    // candidate record
--  logic candidate_active;
--  logic candidate_spilled;
+   logic candidate_active;
+   logic candidate_spilled;
 -  logic candidate_full;
-+  logic                candidate_active;
-+  logic                candidate_spilled;
-+  logic [WINDOW_W-1:0] candidate_occupancy;
-+  logic [WINDOW_W-1:0] candidate_window;
++  logic candidate_room;
  
    assign candidate_active  = |(candidate_hot & active);
    assign candidate_spilled = |(candidate_hot & spilled_nonzero);
 -  assign candidate_full    = |(candidate_hot & window_full);
- 
+-
 -  // Eligibility is decided once, for the candidate alone. A refetch margin
 -  // compare on the candidate's occupancy and window replaces this term.
 -  logic candidate_room;
-+  always_comb begin
-+    candidate_occupancy = '0;
-+    candidate_window = '0;
-+    for (int s = 0; s < STREAMS; s++) begin
-+      candidate_occupancy |= occupancy[s] & {WINDOW_W{candidate_hot[s]}};
-+      candidate_window |= window[s] & {WINDOW_W{candidate_hot[s]}};
-+    end
-+  end
-+
-+  // Eligibility is decided once, for the candidate alone. Occupancy is at
-+  // most 512, so the sum with the margin never wraps at the window width,
-+  // and an empty window takes a refetch whatever the margin.
-+  logic [WINDOW_W-1:0] candidate_demand;
-+  logic                candidate_room;
- 
+-
 -  assign candidate_room = ~candidate_full;
-+  assign candidate_demand = candidate_occupancy + WINDOW_W'(refetch_margin);
-+  assign candidate_room   = (candidate_demand < candidate_window) | (candidate_occupancy == '0);
  
    // refetch decision
    logic               refetch_examine;
-@@ -404,7 +418,8 @@
+@@ -404,7 +399,8 @@
                           | slot_taken[s] | spill_taken[s] | read_taken[s]
                           | reserved[s] | refused[s] | released[s] | stored[s]
                           | dram_released0[s] | dram_released1[s]
@@ -105,7 +84,7 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
  
      rbm_clock_gate u_record_gate (
        .clk         (clk),
-@@ -460,8 +475,8 @@
+@@ -460,8 +456,8 @@
            dram_full_q       <= dram_full_next;
          end
  
@@ -116,7 +95,7 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
            retry_q <= 1'b1;
          end else if (refused[s]) begin
            retry_q <= 1'b0;
-@@ -515,13 +530,13 @@
+@@ -515,18 +511,62 @@
      assign head[s]            = head_q;
      assign ring_log2[s]       = ring_log2_q;
      assign occupancy[s]       = occupancy_q;
@@ -131,9 +110,58 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
  
      assign active[s]   = stream_active;
      assign draining[s] = (state_q == STREAM_DRAINING);
-diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
+   end
+ 
++  // Refetch room of the next candidate, decided in the cycle before it is
++  // examined, so that the candidate register drives the decision directly.
++  // It is taken from the record as it stands and stepped by that stream's
++  // events of this cycle, against the margin of the next cycle. A waiting
++  // stream has spilled lines, so it never takes a producer slot, and its
++  // tail advances only by a reservation of the present candidate.
++  logic [WINDOW_W-1:0]        next_occupancy;
++  logic [WINDOW_W-1:0]        next_window;
++  logic signed [WINDOW_W+1:0] next_distance;
++  logic                       next_released;
++  logic                       next_advance;
++  logic                       next_enabling;
++  logic                       next_room_hold;
++  logic                       next_room_step;
++  logic                       next_room;
++
++  always_comb begin
++    next_occupancy = '0;
++    next_window = '0;
++    for (int s = 0; s < STREAMS; s++) begin
++      next_occupancy |= occupancy[s] & {WINDOW_W{next_candidate_hot[s]}};
++      next_window |= window[s] & {WINDOW_W{next_candidate_hot[s]}};
++    end
++  end
++
++  assign next_distance  = $signed({2'b0, next_window}) - $signed({2'b0, next_occupancy})
++                        - $signed({{(WINDOW_W+2-MARGIN_W){1'b0}}, refetch_margin_next});
++  assign next_released  = release_valid & (release_stream == next_candidate);
++  assign next_advance   = refetch_reserve & |(next_candidate_hot & candidate_hot);
++  assign next_enabling  = |(next_candidate_hot & enabling);
++  assign next_room_hold = next_released ? (next_distance >= 0) | (next_occupancy == WINDOW_W'(1))
++                                        : (next_distance >= 1) | (next_occupancy == '0);
++  assign next_room_step = next_released ? (next_distance >= 1) | (next_occupancy == '0)
++                                        : (next_distance >= 2);
++  assign next_room      = next_enabling | (next_advance ? next_room_step : next_room_hold);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      candidate_room <= 1'b1;
++    end else begin
++      candidate_room <= next_room;
++    end
++  end
++
+   // answer selects, AND-OR over the one-hot stream
+   logic [SLOT_W-1:0]      prod_slot_select;
+   logic [RING_LOG2_W-1:0] prod_ring_log2_select;
+diff -ruN a/rtl/rbm_pkg.sv c/rtl/rbm_pkg.sv
 --- a/rtl/rbm_pkg.sv
-+++ b/rtl/rbm_pkg.sv
++++ c/rtl/rbm_pkg.sv
 @@ -14,6 +14,7 @@
    localparam int MIN_WINDOW   = 8;
    localparam int MIN_RING_LOG2 = 3;
@@ -142,30 +170,39 @@ diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
  
    // tracker entries, chosen from the first synthesis
    localparam int TRACKER_ENTRIES = 16;
-diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
+diff -ruN a/rtl/rbm_registers.sv c/rtl/rbm_registers.sv
 --- a/rtl/rbm_registers.sv
-+++ b/rtl/rbm_registers.sv
++++ c/rtl/rbm_registers.sv
 @@ -31,6 +31,8 @@
    output logic                   disable_valid,
    output logic [STREAM_W-1:0]    disable_stream,
    output logic                   spill_enable,
-+  output logic [MARGIN_W-1:0]    refetch_margin,
++  output logic [MARGIN_W-1:0]    refetch_margin_next,
 +  output logic                   ctrl_write,
    input  logic [STREAMS-1:0]     active,
    input  logic [STREAMS-1:0]     draining,
    output logic [STREAM_W-1:0]    status_stream,
-@@ -144,6 +146,10 @@
+@@ -91,6 +93,7 @@
+   logic                    aborted;
+   logic [11:0]             access_addr;
+   logic                    access_write;
++  logic [MARGIN_W-1:0]     refetch_margin;
+   logic [31:0]             access_wdata;
+   logic [39:0]             table_data;
+   logic [16:0]             err_mem;
+@@ -144,6 +147,11 @@
    assign stream_offset = access_addr[4:2];
    assign stream = {access_addr[9], access_addr[7:5]};
  
 +  // The allocator takes a global control write as a possible new margin and
 +  // gives every stream another refetch try.
 +  assign ctrl_write = (step == ACCESS_DECODE) & access_write & global_hit & (global_offset == GLOBAL_CTRL);
++  assign refetch_margin_next = ctrl_write ? access_wdata[11:8] : refetch_margin;
 +
    assign stream_active = active[stream];
    assign stream_draining = draining[stream];
    assign stream_idle = !stream_active & !stream_draining;
-@@ -168,6 +174,7 @@
+@@ -168,6 +176,7 @@
        case (global_offset)
          GLOBAL_CTRL: begin
            decode_rdata[0] = spill_enable;
@@ -173,7 +210,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
          end
          GLOBAL_STATUS: begin
            decode_rdata = {draining, active};
-@@ -334,6 +341,7 @@
+@@ -334,6 +343,7 @@
        st_req <= 1'b0;
        st_write <= 1'b0;
        spill_enable <= 1'b1;
@@ -181,7 +218,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
        enable_valid <= 1'b0;
        disable_valid <= 1'b0;
      end else begin
-@@ -358,8 +366,9 @@
+@@ -358,8 +368,9 @@
          end
  
          ACCESS_DECODE: begin

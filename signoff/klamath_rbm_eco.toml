@@ -5,20 +5,25 @@ patience = 4
 
 # The ECO revision: the base's routed database with the refetch margin
 # patched in by eco/patch.tcl. The bench and the RTL are the patched copies
-# that eco/eco.mk writes under build/eco, with its design file.
+# that eco/eco.mk writes under build/eco, with its design file. make's
+# ECO_BUILD and ECO_BASE_DB come in as eco_build and base_db.
+[vars]
+eco_build = "build/eco-flow"
+base_db = "build/flow/final.odb"
+
 [files]
-synth = "build/eco-flow/synth.v"
-odb = "build/eco-flow/final.odb"
-gds = "build/eco-flow/final.gds"
+synth = "$eco_build/synth.v"
+odb = "$eco_build/final.odb"
+gds = "$eco_build/final.gds"
 
 # Macros, pins, outline, clock tree and power grid stay as in the base. The
 # power grid is all that lies on V7 to M9, since signals end on M7.
 [frozen]
-start = "build/flow/final.odb"
+start = "$base_db"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["reg_refetch_margin*"]
-reason = "the four flops of the refetch margin field are new sinks on existing leaf nets of the register clock tree"
+except = ["reg_refetch_margin*", "*refetch_margin*", "*candidate_room*"]
+reason = "the four flops of the refetch margin field and the registered refetch room of the candidate are new sinks on existing leaf nets of the register clock tree"
 
 # ECO budgets
 [[goal]]
