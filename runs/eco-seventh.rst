@@ -84,3 +84,26 @@ cells removed               56         922        53
 cells moved                 0          0          0
 nets changed                1,352      4,624      1,694
 ==========================  =========  =========  ===========
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants
+-j 4`` on the new ECO RTL (102 minutes)::
+
+    PASS  bench        16 of 16 items passed, 5814 s
+    PASS  coverage     3 of 3 items passed, 5816 s
+    PASS  mutants      2 of 2 items passed, 6170 s
+
+Lines are 99.7% covered and branches 99.0%. Of the 30 mutants drawn, 29
+were caught (96.7%), and all 20 of the control draw. The survivor sets
+``window_full_step`` of stream 10 to 0. The ECO bench's traffic run was
+moved to streams 0, 5 and 10 to reach it, and a copy of the ECO RTL with
+that mutant still passed the moved run with the same port trace. The
+reason is that the full flag that the mutant leaves clear on a step is set
+one cycle later by the hold compare, and a stream takes at most one
+producer line every two cycles; a refetch step comes only with spilled
+lines, when producer lines spill anyway. The mutant changes no port in
+any reachable state that we found, but this rests on that reasoning and
+was not proven. The moved run was taken back out, since it did not kill
+the mutant and the figures above were taken without it.

@@ -39,6 +39,10 @@ route-sixth-eco4   route-sixth-eco2 after    +8.6    0        +0.036 0         0
                    a full closure round                      (FF)                                 (6)
                    and a swap round, GDS,
                    SIGNOFF PASS
+clean-first        clean-checkout make      +11.8   0        +3.3   0         0 (5)   n/a         98,450
+                   signoff of 3d11fc7: GDS                   (FF)                                 (6)
+                   after two ECO rounds,
+                   SIGNOFF PASS
 eco-sixth          ECO revision on          -370.1  n/a      n/a    n/a       9,245   n/a         98,250
                    route-sixth-eco4, patch                                     (9)                + 2,356
                    and route, stopped in                                                          - 922
@@ -62,7 +66,7 @@ the router's count (global route had read -56.0 ps after repair).
 (5) sign-off's deck on 105 of the die's 522 windows. The router left 3
 violations on route-fifth (2 M2 shorts, which lvs also finds, and 1 M3
 spacing), 1 on route-sixth (an M3 spacing at a bank pin) and none on
-route-sixth-eco2 and route-sixth-eco4.
+route-sixth-eco2, route-sixth-eco4 and clean-first.
 
 (6) placed cells on the final database, sign-off's placement figure.
 
@@ -107,6 +111,9 @@ Records:
   delay, far sinks* covers the route-sixth-eco4 row (sign-off timing, drc
   and placed cells; the diagnosis of each class that route-sixth-eco2
   left open, and the whole sign-off run that passed).
+- *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
+  row (sign-off timing, drc and placed cells, the flow's stage lines and the
+  project's own checks on that run's final database).
 - *ECO revision on route-sixth-eco4: the patch again, and a route around
   the clock* covers the eco-sixth row.
 - *ECO revision on route-fifth: the refetch margin to GDS* covers the
