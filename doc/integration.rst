@@ -131,7 +131,8 @@ every port in mode ``shift``          its own  2,000 ps       0 ps          BUFx
 ====================================  =======  =============  ============  ===============
 
 The clock arrival after the clock pins was as follows in run
-route-sixth-eco4, the signed-off database of the base revision.
+clean-first, the base revision's database from a clean-checkout
+``make signoff``.
 The budgets count from the register that the SDC names as reference for
 each clock, one near the mean. The files ``klamath_rbm_ss_timing.tcl`` and
 ``klamath_rbm_ff_timing.tcl`` of each revision hold the figures that go
@@ -140,10 +141,10 @@ with its models.
 =========  ======  ============  ===================================
 clock      corner  mean          reference register, early to late
 =========  ======  ============  ===================================
-``clk``    SS      557.8 ps      520.2 to 595.5 ps
-``clk``    FF      336.1 ps      313.9 to 358.2 ps
-``hclk``   SS      54.0 ps       48.7 to 59.4 ps
-``hclk``   FF      35.1 ps       32.0 to 38.1 ps
+``clk``    SS      533.6 ps      496.7 to 570.5 ps
+``clk``    FF      323.0 ps      301.8 to 344.3 ps
+``hclk``   SS      53.9 ps       48.7 to 59.5 ps
+``hclk``   FF      35.0 ps       32.2 to 38.3 ps
 =========  ======  ============  ===================================
 
 The models' input arcs include the specification's port driver (BUFx4) at
@@ -153,20 +154,20 @@ the pin then comes on top, which is pessimistic by a few picoseconds. The
 clock pins carry no driver in the models.
 
 The worst port slack of the flat block against these budgets, extracted,
-in mode ``func``, was as follows in run route-sixth-eco4. Every port
+in mode ``func``, was as follows in run clean-first. Every port
 meets its budget.
 
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +29.3 ps   +22.4 ps   +459.4 ps  +48.0 ps
-producer and consumer  FF      +297.6 ps  +13.1 ps   +575.6 ps  +13.7 ps
-memory                 SS      +11.0 ps   +26.9 ps   +243.3 ps  +73.8 ps
-memory                 FF      +207.3 ps  +29.1 ps   +393.3 ps  +26.0 ps
-AHB-Lite               SS      +804.1 ps  +32.3 ps   +879.6 ps  +97.0 ps
-AHB-Lite               FF      +918.1 ps  +10.0 ps   +962.7 ps  +47.4 ps
-scan                   SS      +361.9 ps  +18.2 ps   +278.3 ps  +115.2 ps
-scan                   FF      +545.3 ps  +16.3 ps   +435.9 ps  +70.2 ps
+producer and consumer  SS      +13.6 ps   +14.1 ps   +451.5 ps  +51.2 ps
+producer and consumer  FF      +289.2 ps  +11.2 ps   +571.6 ps  +14.0 ps
+memory                 SS      +16.5 ps   +24.3 ps   +207.9 ps  +72.5 ps
+memory                 FF      +223.8 ps  +17.0 ps   +373.6 ps  +23.1 ps
+AHB-Lite               SS      +803.6 ps  +33.7 ps   +879.7 ps  +96.7 ps
+AHB-Lite               FF      +916.7 ps  +10.9 ps   +963.1 ps  +47.2 ps
+scan                   SS      +394.0 ps  +14.8 ps   +309.6 ps  +108.4 ps
+scan                   FF      +556.1 ps  +8.7 ps    +474.4 ps  +64.1 ps
 =====================  ======  =========  =========  =========  =========
 
 The timing models give a different picture. The same ports timed through
@@ -176,23 +177,23 @@ arrival, read as follows.
 =====================  ======  =========  =========  =========  =========
 ports                  corner  in setup   in hold    out setup  out hold
 =====================  ======  =========  =========  =========  =========
-producer and consumer  SS      +70.3 ps   +57.1 ps   +447.1 ps  +147.7 ps
-producer and consumer  FF      +318.8 ps  +32.3 ps   +576.6 ps  +66.3 ps
-memory                 SS      +42.9 ps   +65.1 ps   +204.0 ps  +172.9 ps
-memory                 FF      +235.6 ps  +48.8 ps   +380.5 ps  +73.1 ps
-AHB-Lite               SS      +819.7 ps  +41.0 ps   +876.5 ps  +129.1 ps
-AHB-Lite               FF      +926.1 ps  +14.3 ps   +962.0 ps  +64.2 ps
-scan                   SS      +409.6 ps  +52.3 ps   +328.6 ps  +140.7 ps
-scan                   FF      +568.1 ps  +26.9 ps   +468.3 ps  +84.0 ps
+producer and consumer  SS      +49.2 ps   +49.3 ps   +438.4 ps  +149.2 ps
+producer and consumer  FF      +310.3 ps  +30.8 ps   +569.9 ps  +65.6 ps
+memory                 SS      +58.6 ps   +56.5 ps   +162.9 ps  +174.4 ps
+memory                 FF      +248.1 ps  +37.6 ps   +357.3 ps  +76.4 ps
+AHB-Lite               SS      +819.1 ps  +42.4 ps   +876.6 ps  +128.8 ps
+AHB-Lite               FF      +924.8 ps  +15.2 ps   +962.4 ps  +64.0 ps
+scan                   SS      +439.1 ps  +48.7 ps   +356.8 ps  +133.8 ps
+scan                   FF      +577.4 ps  +26.8 ps   +504.2 ps  +77.7 ps
 =====================  ======  =========  =========  =========  =========
 
 A model holds one number for each setup and hold value and each clock to
 output arc, where the flat block times early and late clock paths apart.
-Through the models the inputs read up to 48 ps better than flat at SS, on
-setup and hold alike, and hold at the outputs up to 100 ps better (the
-model keeps only the late clock to output). Output setup reads up to 39 ps
-worse. At the memory inputs the model shows +42.9 ps where the flat block
-has +11.0 ps. So we use the models to place the block and build the slice's
+Through the models the inputs read up to 45 ps better than flat at SS, on
+setup and hold alike, and hold at the outputs up to 102 ps better (the
+model keeps only the late clock to output). Output setup reads up to 45 ps
+worse. At the memory inputs the model shows +58.6 ps where the flat block
+has +16.5 ps. So we use the models to place the block and build the slice's
 tree, and we time the ports flat for sign-off. The netlist, SPEF and SDC
 of the hand-off reproduce the block's own port slack to 0.1 ps.
 
@@ -215,11 +216,11 @@ computed at sign-off, so a sparser connection adds drop that the block's
 figure leaves out. Signal routing inside the block uses M2 to M7, and the
 M8 straps carry the current from the M9 pins to the M5 and M6 straps below.
 
-The drops of the block and of the slice grid add. In run route-sixth-eco4
-the block's static drop at SS was 1.61% of VDD from those points, at the
+The drops of the block and of the slice grid add. In run clean-first
+the block's static drop at SS was 1.62% of VDD from those points, at the
 stream table's bank 1, and 1.07% of VSS. The slice grid must keep its own
 drop to the points within what is left of the rail's budget after the
-block's share. The power behind that figure (112.3 mW on the workload at SS) includes 90.0 mW of SRAM
+block's share. The power behind that figure (112.2 mW on the workload at SS) includes 90.0 mW of SRAM
 power estimated at 2.0 mW a macro, so the drop is an estimate too.
 
 Scan
@@ -227,7 +228,7 @@ Scan
 
 The block has 32 scan chains. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 30 hold the ``clk`` flops and chain 31 the
-``hclk`` flops. In run route-sixth-eco4 the chains held 86 to 722 flops, 22,439
+``hclk`` flops. In run clean-first the chains held 86 to 722 flops, 22,439
 in all, chain 31 the 86 ``hclk`` flops. The scan flops have only an inverted
 output, so a chain of odd length delivers its input inverted.
 
@@ -267,17 +268,16 @@ firmware writes ``SPILL_EN`` as before.
 What was not checked
 --------------------
 
-- The base revision is signed off on run route-sixth-eco4, a database
-  built by ECO rounds run by hand. A clean-checkout build of the present
-  flow has not been signed off. Hold at FF passes by 0.036 ps on one
-  scan hop inside the block.
+- The base revision is signed off on run clean-first, a clean-checkout
+  ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
+  leaves little for the slice's flat timing to take away.
 - The ECO revision is not signed off, and its views are those of run
   eco-fifth, on route-fifth's database.
 - Every figure that involves the SRAMs rests on their typical-only views
   with a 10% derate, and their power on 2.0 mW a macro. Timing through the
   SRAMs, the power and the static drop are estimates.
 - The timing models hold mode ``func`` only, and they read port slack up
-  to 100 ps better than the flat block at SS (above).
+  to 102 ps better than the flat block at SS (above).
 - The figures in this note come from the base revision's views of run
-  route-sixth-eco4 (``make views`` on its final database, every read-back
+  clean-first (``make views`` on its final database, every read-back
   passing).

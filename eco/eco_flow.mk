@@ -43,7 +43,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp flow/synth.tcl flow/rbm_clock_gate_
 # signal net again around the clock; held is run eco-fifth's route of the
 # touched nets with every other net held as special wiring.
 ECO_ROUTE_MODE ?= incremental
-ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_THREADS ?= 12
 
 $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/synth.v $(ECO_BASE_DB) eco/patch.tcl eco/patch_netlist.py $(BACKEND_COMMON)
 	$(ECO_ENV) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \

@@ -69,10 +69,10 @@ Each row names the run its figure comes from.
 
 Timing that involves the SRAMs rests on their typical-only views with a
 10% derate and is an estimate. The hand-off views (`make views`) were
-built and read back on route-sixth-eco4's final database, and every
-read-back passes. Every port meets its budget on the flat netlist; the
-tightest is the memory inputs at SS, +11.0 ps. The Liberty models read
-the inputs up to 48 ps better than flat, so integration times the ports
+built and read back on clean-first's final database, and every read-back
+passes. Every port meets its budget on the flat netlist; the tightest is
+the producer and consumer inputs at SS, +13.6 ps. The Liberty models read
+the inputs up to 45 ps better than flat, so integration times the ports
 flat (*Klamath-RBM integration*).
 
 ## What is closed and what is open
