@@ -262,6 +262,9 @@ for E-1, and it has not been reviewed again.
        examination, from its selected occupancy and window, stepped by its
        own events, and registered. This still needs two 10-bit selects, so
        ``cells_added`` stays over 150 and is listed in signoff/pending.
+       Its selects then sit behind the pick of the next candidate, and run
+       eco-seventh found that input path 557 ps short of the refetch
+       target on placement estimates, so this fix is not closed either.
      - run eco-seventh, ``cells_added``; ECO bench and
        ``make eco-trace-match``
    * - E-2

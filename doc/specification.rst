@@ -433,10 +433,12 @@ compare on the refetch path through the loop, about 370 ps short of the
 120 ps of slack that review finding DR-10 keeps. A room flag in every
 stream record, stepped like its full flag, keeps the path short too, but
 costs about 1,240 cells. Deciding one cycle early costs the same selects
-as the first ECO, away from the loop. No form of the rule fits in the 150
-added cells that the ECO allows, because the base selects neither the
-candidate's occupancy nor its window. The cells that the ECO adds are
-reported by its sign-off (``cells_added``).
+as the first ECO, but puts them behind the pick of the next candidate,
+and that input path of ``candidate_room`` is itself about 440 ps longer
+than the period on placement estimates (run eco-seventh). No form of the
+rule fits in the 150 added cells that the ECO allows, because the base
+selects neither the candidate's occupancy nor its window. The cells that
+the ECO adds are reported by its sign-off (``cells_added``).
 
 Clocks, resets and modes
 ------------------------

@@ -5,7 +5,9 @@ Run eco-seventh is the third attempt at the ECO revision, again on the
 signed-off base database of run route-sixth-eco4. It changes the ECO's RTL
 and its patch step, and routes the patch incrementally. ``make eco-patch
 ECO_BUILD=build/eco-seventh ECO_BASE_DB=build/closure/final.odb`` drove the
-patch and the route at six router threads, beside another run.
+patch and the route. The route had no database at the end of the session,
+and the new register's input path misses timing (below), so this attempt
+closes neither the ECO's timing nor its cells.
 
 The RTL change
 --------------
@@ -107,3 +109,69 @@ lines, when producer lines spill anyway. The mutant changes no port in
 any reachable state that we found, but this rests on that reasoning and
 was not proven. The moved run was taken back out, since it did not kill
 the mutant and the figures above were taken without it.
+
+The route
+---------
+
+The patch session now follows the patch with an incremental global route
+and hands the router only the nets without wires. Five starts were needed:
+
+- With every other wire held, the router stopped in its first iteration
+  on ``DRT-1231`` at a scan-enable pin of an unchanged flop
+  (``u_ingress.stored_stream_q[5]/SE``). It stopped the same way, at
+  ``u_memory_engine.u_tracker.buffer[1504]/SE``, with the base route's
+  access points removed. The Tcl error carries only the code, so the
+  retry now reads the pins from the session's log.
+- The 916 scan-enable nets now lose their wires with the patch's own
+  nets, and the router passed that point. Two starts were stopped by a
+  memory guard while the base run's own ECO round and sign-off held
+  20 GB or more, and one at four threads was stopped to restart at twelve.
+
+The last start ran at twelve threads. The router's count after each
+iteration::
+
+    iteration    0       1      2      3      4      5      6      7      8
+    violations   26,398  6,275  4,820  2,322  1,760  1,582  1,427  1,298  1,221
+
+It was falling by less than 10% an iteration when the session ended, and
+it was stopped after its ninth, so there is no routed database, finish or
+sign-off. Most of what was left was M2 to M4 shorts and end-of-line
+keep-outs (213, 88 and 69 shorts on M2, M3 and M4; 195, 105 and 166
+keep-outs). The base's closure round eco3 had 454 after five iterations
+and none after twelve, with every signal net free to move.
+
+The new register's input path
+-----------------------------
+
+The candidate's room is now a register, so the examined refetch path is
+as short as the base's. Its input is not. Timed on placement estimates at
+SS against the flow's target for paths from the candidate registers (the
+period less DR-10's 120 ps), on the base and on the patched database::
+
+    REFETCH build/closure/final.odb placement estimate: setup slack at SS from the candidate registers 29.5 ps
+    REFETCH build/eco-seventh/eco_placed.odb placement estimate: setup slack at SS from the candidate registers -557.4 ps
+
+The worst path starts at ``u_allocator.candidate_hot[2]``, runs through
+the round-robin pick of the next candidate (12 cells, about 720 ps to
+``_138666_``, fanout 26), then through the patch's select (``eco_cell_383``,
+fanout 24, 126 ps), the subtract and the compares (15 cells) into
+``candidate_room``: 1,549 ps of data path against 1,056. At the full
+period that is -437 ps. Deciding a cycle early moved the selects off the
+refetch path, but onto the pick of the next candidate, which the base
+already spends 60% of the cycle on.
+
+What this attempt settled
+-------------------------
+
+- The patch step now expresses the new decision in 690 cells, proven,
+  and its first round needs 329. The renamed flops and the hint were the
+  causes of eco-sixth's 2,356.
+- Neither form of the early decision closes. Sixteen flags stepped like
+  the full flag (E-1) keep both the refetch path and the pick short, at
+  about 1,240 cells. The one register costs fewer cells but puts the
+  selects behind the pick. A form that fits both the clock and 150 cells
+  is not known: the base selects neither the candidate's occupancy nor
+  its window.
+- An incremental route of the patch needs the scan-enable nets routed
+  again, and then converges slowly, at about 2.5 minutes an iteration on
+  twelve threads.

@@ -43,6 +43,13 @@ clean-first        clean-checkout make      +11.8   0        +3.3   0         0 
                    signoff of 3d11fc7: GDS                   (FF)                                 (6)
                    after two ECO rounds,
                    SIGNOFF PASS
+eco-seventh        ECO revision on          -557.4  n/a      n/a    n/a       1,221   n/a         98,250
+                   route-sixth-eco4, room                                      (9)                + 690
+                   registered a cycle                                                             - 53
+                   early; patch and
+                   incremental route,
+                   stopped after the
+                   router's 9th iteration
 eco-sixth          ECO revision on          -370.1  n/a      n/a    n/a       9,245   n/a         98,250
                    route-sixth-eco4, patch                                     (9)                + 2,356
                    and route, stopped in                                                          - 922
@@ -75,9 +82,11 @@ ECO finish stage's own figures on its extraction.
 
 (8) route-fifth's 103,110 with 567 cells added and 56 removed by the patch.
 
-(9) the router's count after its sixth iteration; WNS is the refetch path
-against the flow's target on the base extraction, with placement
-estimates on the patch's nets.
+(9) the router's count when the route was stopped (after its sixth
+iteration for eco-sixth, its ninth for eco-seventh); WNS is the worst path
+from the candidate registers against the flow's target, on the base
+extraction with placement estimates on the patch's nets for eco-sixth and
+on placement estimates throughout for eco-seventh.
 
 Records:
 
@@ -114,6 +123,10 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *ECO revision on route-sixth-eco4: the room decided a cycle early*
+  covers the eco-seventh row (its WNS is the new register's input path on
+  placement estimates, against the flow's target for paths from the
+  candidate registers).
 - *ECO revision on route-sixth-eco4: the patch again, and a route around
   the clock* covers the eco-sixth row.
 - *ECO revision on route-fifth: the refetch margin to GDS* covers the

@@ -30,8 +30,9 @@ by hand.
 Still open:
 
 - The ECO revision is not signed off. Run eco-seventh moved its refetch
-  decision a cycle early and cut its patch to 690 cells, against 150; its
-  route and sign-off are below.
+  decision a cycle early and cut its patch to 690 cells, against 150, but
+  the new register's input path misses the clock by about 440 ps and its
+  route had not converged (1,221 violations) when it was stopped.
 - The ECO part of that `make signoff` ran the ECO flow of commit 3d11fc7,
   which was replaced meanwhile, and was stopped, so no one `make signoff`
   has yet covered both revisions.
@@ -64,7 +65,7 @@ Each row names the run its figure comes from.
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
 | ECO revision, `cells_added` | at most 150 | 690 (5 flops) on route-sixth-eco4, 53 removed, 0 moved (eco-seventh); 2,356 in eco-sixth and 567 on route-fifth (eco-fifth); each proven equal to the ECO synthesis (missed) | `make eco-patch`, *ECO revision on route-sixth-eco4: the room decided a cycle early* |
-| ECO revision, refetch path after route, SS | at least 120 ps | eco-seventh: the candidate's room is a register, so the path is the base's; its routed figure is in the run record; eco-sixth was 370 ps short of the target on placement estimates and eco-fifth -386.1 ps at the full period | `eco/patch.tcl`, `eco/finish.tcl` |
+| ECO revision, refetch path after route, SS | at least 120 ps | eco-seventh: the examined path reads a register, but that register's input path (the pick of the next candidate, then the selects and compares) is 557.4 ps short of the target on placement estimates, -437 ps at the full period; not routed; eco-sixth was 370 ps short and eco-fifth -386.1 ps at the full period (missed) | `eco/patch.tcl`, *ECO revision on route-sixth-eco4: the room decided a cycle early* |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-seventh | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
@@ -96,10 +97,15 @@ Open, each listed in `signoff/pending` with its figure:
   150 that the ECO allows (run eco-seventh, proven at every endpoint). No
   form of the margin rule fits in 150 cells, because the base selects
   neither the candidate's occupancy nor its window (*Klamath-RBM
-  specification*, Refetch margin).
+  specification*, Refetch margin). The registered room of eco-seventh
+  takes the selects off the refetch path but puts them behind the pick of
+  the next candidate, 557 ps short of the target on placement estimates.
+  Sixteen per-stream room flags would keep both paths short at about
+  1,240 cells; that form has not been run through the flow.
 - An ECO route that keeps every other wire stops on DRT-1231 at
   scan-enable pins of unchanged flops. The ECO flow therefore routes the
-  scan-enable nets again with the patch's own nets.
+  scan-enable nets again with the patch's own nets, and that route was at
+  1,221 violations after nine iterations when it was stopped.
 - Review finding E-2: at margin 0, a global control write can delay a
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
