@@ -239,9 +239,11 @@ plan and the change alone. The review worked the stepped cases, a margin
 write beside a release or a reservation, occupancy 0 and 1, enable,
 disable, reset and shift mode by hand and in a 200,000-cycle random run of
 the allocator against the rule, and found the flag right in every cycle.
-It found the two faults below. The form that the ECO now uses, one
-registered room decided a cycle early, is the fix that the review proposed
-for E-1, and it has not been reviewed again.
+It found the two faults below. The fix that it proposed for E-1, one
+registered room decided a cycle early, was tried in run eco-seventh and
+missed the clock by about 440 ps on the register's input path. Run
+eco-eighth went back to the reviewed form, the sixteen room flags, and
+lists its cells as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +260,14 @@ for E-1, and it has not been reviewed again.
        1,239 with the candidate select, against the 150 added cells that
        the ECO allows.
      - high
-     - The room of the next candidate is decided in the cycle before its
-       examination, from its selected occupancy and window, stepped by its
-       own events, and registered. This still needs two 10-bit selects, so
-       ``cells_added`` stays over 150 and is listed in signoff/pending.
-       Its selects then sit behind the pick of the next candidate, and run
-       eco-seventh found that input path 557 ps short of the refetch
-       target on placement estimates, so this fix is not closed either.
-     - run eco-seventh, ``cells_added``; ECO bench and
+     - Open. The proposed fix, the room of the next candidate decided in
+       the cycle before its examination and registered, still needs two
+       10-bit selects, and run eco-seventh found its input path, behind
+       the pick of the next candidate, 557 ps short of the refetch target
+       on placement estimates. The ECO keeps the sixteen flags (run
+       eco-eighth), whose paths are as short as the base's, and
+       ``cells_added`` is listed in signoff/pending as a miss.
+     - runs eco-seventh and eco-eighth, ``cells_added``; ECO bench and
        ``make eco-trace-match``
    * - E-2
      - Margin 0, windows of 8, streams 0, 1 and 2 each refused with a full

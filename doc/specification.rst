@@ -400,7 +400,10 @@ keeps a stream moving when MARGIN is not below its window. With a window of
 brings the oldest line back once the window empties (review finding DR-9).
 Since occupancy never exceeds the window size, a margin of 0 gives exactly
 the base revision's decision, and the ECO revision then gives the base
-revision's port trace.
+revision's port trace on every bench run. One sequence differs: a global
+control write sets every retry flag (below), and landing while streams
+refused for a full window wait, it can delay a refetch by two cycles against
+the base revision (*Klamath-RBM design review*, ECO revision, E-2).
 
 A refusal clears the stream's retry flag as in the base revision, and a
 slot release sets it again. In the ECO revision every write of the global
@@ -412,33 +415,43 @@ window of 24 with MARGIN 9 settles at 15 lines, and one of 8 with MARGIN 15
 at one line.
 
 In the base revision bits [11:8] read as zero and ignore writes, and the
-decision is the window-full flag of the candidate. The ECO revision keeps
-the candidate's room in one register, ``candidate_room``, which the
-candidate's examination reads directly. It is decided in the cycle before,
-when the next candidate is picked. That stream's occupancy and window size
-are taken with a one-hot AND-OR select, MARGIN of the next cycle is
-subtracted (the written value in the cycle of a global control write),
-and the result is stepped by that stream's events of the same cycle, the
-way its own record steps its occupancy. A release of the stream takes one
-line off, and a reservation of the present candidate, when it is picked
-again, adds one. A producer line never adds one, because a waiting stream
-has spilled lines and its producer lines spill too. Enabling the stream
-gives it room. The register therefore holds the rule above for the
-occupancy and MARGIN of the cycle in which it is read.
+decision is the window-full flag of the candidate. The ECO revision keeps a
+room flag, ``room_q``, in every stream record beside its full flag, and the
+candidate's examination selects the candidate's flag with the same one-hot
+AND-OR select, so the refetch path through the loop is as long as the
+base's. The flag is stepped the way the full flag is. Each cycle it takes
+the distance d = SIZE - occupancy - MARGIN of the next cycle (the written
+value in the cycle of a global control write), in 12 signed bits, and
+applies the stream's own events of the cycle:
 
-A first ECO selected the candidate's occupancy and window after the
+=====================  ================================  =====================
+own reservation        release of a slot                 no release
+=====================  ================================  =====================
+no                     d >= 0, or occupancy 1            d >= 1, or occupancy 0
+yes                    d >= 1, or occupancy 0            d >= 2
+=====================  ================================  =====================
+
+A producer line never steps the flag, because a waiting stream has spilled
+lines and its producer lines spill too. Enabling the stream sets the flag,
+and reset sets it. The flag runs on the free clock, not the record's gated
+one, since MARGIN can change while the record's clock is off. It therefore
+holds the rule above for the occupancy and MARGIN of the cycle in which it
+is read.
+
+The first ECO selected the candidate's occupancy and window after the
 candidate register, added MARGIN and compared. Because the restructured
 base has no selected record, that put two 10-bit selects, an adder and a
 compare on the refetch path through the loop, about 370 ps short of the
-120 ps of slack that review finding DR-10 keeps. A room flag in every
-stream record, stepped like its full flag, keeps the path short too, but
-costs about 1,240 cells. Deciding one cycle early costs the same selects
-as the first ECO, but puts them behind the pick of the next candidate,
-and that input path of ``candidate_room`` is itself about 440 ps longer
-than the period on placement estimates (run eco-seventh). No form of the
-rule fits in the 150 added cells that the ECO allows, because the base
-selects neither the candidate's occupancy nor its window. The cells that
-the ECO adds are reported by its sign-off (``cells_added``).
+120 ps of slack that review finding DR-10 keeps (runs eco-fifth and
+eco-sixth). Deciding one candidate's room a cycle early and registering it
+moved the selects behind the pick of the next candidate, and that register's
+input path was about 440 ps longer than the period on placement estimates
+(run eco-seventh). The sixteen flags keep both paths as short as the
+base's, but cost far more cells: about 1,240 in a synthesis of the flags
+alone, and the patch of the routed database adds more (run eco-eighth). No
+form of the rule found fits in the 150 added cells that the ECO allows,
+because the base selects neither the candidate's occupancy nor its window.
+The cells that the ECO adds are reported by its sign-off (``cells_added``).
 
 Clocks, resets and modes
 ------------------------

@@ -37,12 +37,14 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp flow/synth.tcl flow/rbm_clock_gate_
 	  $(FLOW_YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 	@grep -E '^SYNTH' $(ECO_BUILD)/synth.log
 
-# Patch and placement of the new cells. With ECO_ROUTE_MODE = incremental
-# (run eco-seventh on) the same session routes the nets that the patch
-# touched and keeps every other wire; reroute (run eco-sixth) routes every
-# signal net again around the clock; held is run eco-fifth's route of the
-# touched nets with every other net held as special wiring.
-ECO_ROUTE_MODE ?= incremental
+# Patch, placement and repair of the new cells, and their route. With
+# ECO_ROUTE_MODE = reroute (run eco-eighth on) the same session gives every
+# signal net a fresh global route and routes it again around the clock
+# nets; incremental (run eco-seventh) routes only the touched nets and the
+# scan-enable nets and keeps every other wire; held is run eco-fifth's
+# route of the touched nets with every other net held as special wiring.
+# ECO_REPAIR = 0 leaves out the repair of the patch on placement estimates.
+ECO_ROUTE_MODE ?= reroute
 ECO_ROUTE_THREADS ?= 12
 
 $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/synth.v $(ECO_BASE_DB) eco/patch.tcl eco/patch_netlist.py $(BACKEND_COMMON)
@@ -66,9 +68,20 @@ $(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb eco/route.tcl eco/hold_
 	  --nets $(ECO_BUILD)/eco_nets.txt --branches $(ECO_BUILD)/eco_clock_branches.txt --out $@
 endif
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_routed.def eco/finish.tcl
-	$(ECO_ENV) $(ECO_OPENROAD) eco/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
-	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/finish.log
+# The route as a database with its extraction, then the base flow's last
+# stages on the ECO build: the threshold-swap round (no wire moves) and the
+# finish (fill, final database and extraction)
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) eco/routed.tcl > $(ECO_BUILD)/routed.log 2>&1 || { tail -20 $(ECO_BUILD)/routed.log; exit 1; }
+	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/routed.log
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb flow/eco.tcl
+	$(ECO_ENV) ECO_MODE=swap ECO_FROM=route ECO_TO=eco $(ECO_OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|ECO|CLOCK)' $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb flow/finish.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+	@grep -E '^(CLOCK|SLACK|REFETCH|SRAM)' $(ECO_BUILD)/finish.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd in_def=$(ECO_BUILD)/final.def -rd out_gds=$@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }

@@ -29,7 +29,7 @@ def layer_widths(tech_lef):
 
 def sections(text):
     # OpenROAD writes soft partial blockages that its own DEF reader refuses.
-    # They lose SOFT here, and eco/finish.tcl gives it back.
+    # They lose SOFT here, and eco/routed.tcl gives it back.
     text = text.replace("+ SOFT + PARTIAL", "+ PARTIAL")
     head = text[:text.index("\nNETS ")]
     nets_start = text.index("\nNETS ")

@@ -18,15 +18,21 @@ read_db $base_db
 read_sdc $base_sdc
 apply_settings
 
-# Route of the touched nets. incremental: the global route follows the
-# patch incrementally, and the router takes the nets that lost their wires
-# while every other net keeps its own. reroute: in this session every
-# signal net is routed again around the clock nets, which keep their wires
-# unless the patch changed them, as the base flow's full ECO round does.
-# held: the touched nets are routed with every other net held as special
-# wiring (eco/route.tcl and eco/hold_wires.py); on run eco-fifth the new
-# cells stood under held wires and 35,125 violations were left.
-set route_mode incremental
+# Route of the touched nets. reroute: every signal net loses its wires, a
+# fresh global route with the base flow's settings gives new guides, and
+# the router routes them all again, while the clock nets keep their wires
+# unless the patch changed them. On run eco-eighth an incremental global
+# route of the patch (2,674 cells) was still in maze routing after 50
+# minutes, and on eco-sixth it crashed after an hour. incremental: the router takes only
+# the nets that lost their wires, and every other net keeps its own; on run
+# eco-seventh it stopped on pins without access points until the 916
+# scan-enable nets were freed too, and then fell by under 10% an iteration
+# (1,221 violations after nine). held: the touched nets are routed with
+# every other net held as special wiring (eco/route.tcl and
+# eco/hold_wires.py); on run eco-fifth the new cells stood under held wires
+# and 35,125 violations were left. Run eco-sixth's reroute followed a fresh
+# global route, not the base's guides, and had 9,245 after seven.
+set route_mode reroute
 if {[info exists ::env(ECO_ROUTE_MODE)]} {
   set route_mode $::env(ECO_ROUTE_MODE)
 }
@@ -79,10 +85,9 @@ foreach net [$block getNets] {
 }
 close $dump
 
-# The registered room of the candidate takes the place of every stream's
-# full flag in the candidate select, which no single cut of the routed
-# netlist expresses
-set takeover {u_allocator.g_stream[*].window_full_q=u_allocator.candidate_room}
+# Each stream's room flag takes the place of its full flag in the candidate
+# select, which no single cut of the routed netlist expresses
+set takeover {u_allocator.g_stream[*].window_full_q=u_allocator.g_stream[*].room_q}
 # ECO_PATCH_REUSE = 1 routes again with the patch that this build already
 # holds, which saves the twenty minutes of the search and its proof
 if {[info exists ::env(ECO_PATCH_REUSE)] && $::env(ECO_PATCH_REUSE) && [file exists $build/patch.tcl]} {
@@ -167,19 +172,170 @@ if {$route_mode ne "incremental"} {
 # them, and get their status back afterwards. The base is filled, so the
 # fillers go first and come back at the end of the ECO.
 remove_fillers
+set new_insts {}
 foreach inst [$block getInsts] {
-  if {[dict exists $instances_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $instances_before [$inst getName]]} {
+    lappend new_insts $inst
   }
 }
-detailed_placement -max_displacement {40 20}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $instances_before $name]} {
-    $inst setPlacementStatus [lindex [dict get $instances_before $name] 1]
+
+# The patch step puts each new cell at the plain mean of the cells it
+# connects to, so a cell on a wide net (the reset's 47 loads) went to that
+# net's middle, and on run eco-eighth wires of up to 57 fF joined two new
+# cells. Here each net pulls with a weight of one over its other pins, as
+# in a clique model, and clock, scan and supply pins do not pull.
+proc place_new_cells {new_insts iterations} {
+  for {set step 0} {$step < $iterations} {incr step} {
+    foreach inst $new_insts {
+      set sx 0.0
+      set sy 0.0
+      set sw 0.0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] < 2} continue
+        set weight [expr {1.0 / ([llength $pins] - 1)}]
+        foreach pin $pins {
+          set other [$pin getInst]
+          if {$other eq $inst} continue
+          set box [$other getBBox]
+          set sx [expr {$sx + $weight * ([$box xMin] + [$box xMax]) / 2.0}]
+          set sy [expr {$sy + $weight * ([$box yMin] + [$box yMax]) / 2.0}]
+          set sw [expr {$sw + $weight}]
+        }
+      }
+      if {$sw > 0} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {int($sx / $sw - [$master getWidth] / 2)}] [expr {int($sy / $sw - [$master getHeight] / 2)}]
+      }
+    }
   }
 }
-check_placement -verbose
+
+# Base cells keep their place, unless a repair gave them another width
+proc legalize_new_cells {instances_before} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name]
+        && [[$db findMaster [lindex [dict get $instances_before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {40 20}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $instances_before $name] 1]
+    }
+  }
+  check_placement -verbose
+}
+
+# Length of the wires that join the new cells, as half-perimeters
+proc new_cell_wires {new_insts label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set seen [dict create]
+  set total 0.0
+  set longest 0.0
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        set box [[$pin getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      set total [expr {$total + $length}]
+      set longest [expr {max($longest, $length)}]
+    }
+  }
+  puts [format "ECO wires of the new cells %s: %d nets, %.0f um in all, longest %.1f um" $label [dict size $seen] $total $longest]
+}
+
+new_cell_wires $new_insts "as the patch step placed them"
+place_new_cells $new_insts 30
+new_cell_wires $new_insts "placed by weighted means"
+legalize_new_cells $instances_before
+
+# The patch comes from synthesis alone, unsized and unbuffered. It is
+# repaired on placement estimates with the base held (dont_touch) apart from
+# the patch's nets and the base cells on them, so that only the patch and
+# its boundary are sized and buffered, and then legalized again. With the
+# boundary cells held too, repair_design stopped on RSZ-3006 (a load pin
+# that is dont_touch takes no buffer). Pin swaps and gate cloning would
+# connect a boundary cell to a held net (ODB-0373) and are left out.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  clock_wire_estimate
+  estimate_parasitics -placement
+  corner_slack "ECO placed, before repair"
+  set new_names [dict create]
+  foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  set held_net_list {}
+  set boundary [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set touched 0
+    if {[$net getSigType] ne "CLOCK"} {
+      foreach pin [$net getITerms] {
+        if {[dict exists $new_names [[$pin getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      foreach pin [$net getITerms] {
+        dict set boundary [[$pin getInst] getName] 1
+      }
+    } else {
+      $net setDoNotTouch 1
+      lappend held_net_list $net
+    }
+  }
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name] && ![dict exists $boundary $name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  # Placement estimates read the patch 13.8 ps positive at a margin of
+  # 20 ps on run eco-eighth, and the fitted global route estimate then read
+  # its longest data path (the margin from the register block to the
+  # sixteen room flags) about 60 ps longer, so the patch is repaired to a
+  # margin of 60 ps.
+  set patch_setup_margin 60
+  puts "ECO repair of the patch: [llength $new_insts] new cells and [dict size $boundary] cells on their nets free, [llength $held_insts] base cells and [llength $held_net_list] nets held"
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+  repair_timing -setup -setup_margin $patch_setup_margin -repair_tns 100 -max_utilization 90 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 90 -max_buffer_percent 10
+  repair_timing -setup -setup_margin $patch_setup_margin -repair_tns 100 -max_utilization 90 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_net_list {
+    $net setDoNotTouch 0
+  }
+  legalize_new_cells $instances_before
+  estimate_parasitics -placement
+  corner_slack "ECO placed, after repair"
+  set refetch [find_timing_paths -from [get_cells {u_allocator.candidate*}] -path_delay max -corner ss]
+  puts [format "REFETCH ECO placed, after repair: setup slack at SS from the candidate registers %.1f ps" [get_property [lindex $refetch 0] slack]]
+  report_checks -path_delay max -corner ss -group_path_count 3 -digits 1 -fields {fanout cap}
+}
 
 # Cells added, removed, resized and moved, against the ECO budgets
 set added 0
@@ -346,10 +502,23 @@ if {$route_mode eq "reroute"} {
     incr cleared
   }
   puts "ECO $cleared further signal nets lose their wires, clock nets keep theirs"
+  # Access points of the base route go, and the router finds them again
+  # beside the new cells
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
-  global_route -congestion_report_file $build/eco_congestion.rpt
+  # The base flow's global route: a tenth of M2 to M7 held back
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose
+  # Timing on the new guides with the flow's fitted wire figures, before
+  # the long detailed route
+  clock_wire_estimate
+  source flow/layer_rc.tcl
+  estimate_parasitics -global_routing
+  corner_slack "ECO at global route"
+  set refetch [find_timing_paths -from [get_cells {u_allocator.candidate*}] -path_delay max -corner ss]
+  puts [format "REFETCH ECO at global route: setup slack at SS from the candidate registers %.1f ps" [get_property [lindex $refetch 0] slack]]
+  write_db $build/eco_global_route.odb
   set iterations 64
   if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set iterations $::env(ROUTE_ITERATIONS)

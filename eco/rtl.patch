@@ -1,4 +1,4 @@
-diff -ruN a/rtl/klamath_rbm.sv c/rtl/klamath_rbm.sv
+diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
 --- a/rtl/klamath_rbm.sv
 +++ c/rtl/klamath_rbm.sv
 @@ -184,6 +184,8 @@
@@ -28,7 +28,7 @@ diff -ruN a/rtl/klamath_rbm.sv c/rtl/klamath_rbm.sv
      .active                 (alloc_active),
      .draining               (alloc_draining),
      .status_stream          (reg_status_stream),
-diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
+diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
 --- a/rtl/rbm_allocator.sv
 +++ c/rtl/rbm_allocator.sv
 @@ -68,6 +68,8 @@
@@ -40,22 +40,16 @@ diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
    output logic [STREAMS-1:0]          active,
    output logic [STREAMS-1:0]          draining,
    input  logic [STREAM_W-1:0]         status_stream,
-@@ -86,13 +88,13 @@
-   logic [STREAMS-1:0][SLOT_W-1:0]      head;
-   logic [STREAMS-1:0][RING_LOG2_W-1:0] ring_log2;
-   logic [STREAMS-1:0][WINDOW_W-1:0]    occupancy;
-+  logic [STREAMS-1:0][WINDOW_W-1:0]    window;
-   logic [STREAMS-1:0][LINE_W-1:0]      next_write;
-   logic [STREAMS-1:0][LINE_W-1:0]      spilled;
-   logic [STREAMS-1:0][LINE_W-1:0]      prod_count;
+@@ -92,7 +94,7 @@
    logic [STREAMS-1:0][LINE_W-1:0]      cons_count;
    logic [STREAMS-1:0]                  retry;
    logic [STREAMS-1:0]                  spilled_nonzero;
 -  logic [STREAMS-1:0]                  window_full;
++  logic [STREAMS-1:0]                  refetch_room;
  
    // request decodes
    logic [STREAMS-1:0] prod_stream_hot;
-@@ -129,17 +131,10 @@
+@@ -129,17 +131,14 @@
    // candidate record
    logic candidate_active;
    logic candidate_spilled;
@@ -69,12 +63,57 @@ diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
 -  // Eligibility is decided once, for the candidate alone. A refetch margin
 -  // compare on the candidate's occupancy and window replaces this term.
 -  logic candidate_room;
--
+ 
 -  assign candidate_room = ~candidate_full;
++  // Each stream keeps its refetch room in a flag stepped like its full flag,
++  // so the candidate's eligibility is one select, as in the base revision.
++  assign candidate_room    = |(candidate_hot & refetch_room);
  
    // refetch decision
    logic               refetch_examine;
-@@ -404,7 +399,8 @@
+@@ -318,6 +317,41 @@
+     assign window_full_step = (occupancy_step == window_q);
+     assign window_full_next = tail_advance ? window_full_step : window_full_hold;
+ 
++    // Refetch room of the next occupancy, against the margin of the next
++    // cycle. Occupancy is at most 512 and the distance is signed, so nothing
++    // wraps, and an empty window has room whatever the margin.
++    logic signed [WINDOW_W+1:0] room_distance;
++    logic                       room_above_0;
++    logic                       room_above_1;
++    logic                       room_above_2;
++    logic                       occupancy_zero;
++    logic                       occupancy_one;
++    logic                       room_hold;
++    logic                       room_step;
++    logic                       room_next;
++    logic                       room_q;
++
++    assign room_distance  = $signed({2'b0, window_q}) - $signed({2'b0, occupancy_q}) - $signed({{(WINDOW_W+2-MARGIN_W){1'b0}}, refetch_margin_next});
++    assign room_above_0   = (room_distance >= 0);
++    assign room_above_1   = (room_distance >= 1);
++    assign room_above_2   = (room_distance >= 2);
++    assign occupancy_zero = (occupancy_q == '0);
++    assign occupancy_one  = (occupancy_q == WINDOW_W'(1));
++    assign room_hold      = released[s] ? (room_above_0 | occupancy_one) : (room_above_1 | occupancy_zero);
++    assign room_step      = released[s] ? (room_above_1 | occupancy_zero) : room_above_2;
++    assign room_next      = tail_advance ? room_step : room_hold;
++
++    // on the free clock, since the margin can change while the record is gated
++    always_ff @(posedge clk) begin
++      if (!rst_n || enabling[s]) begin
++        room_q <= 1'b1;
++      end else begin
++        room_q <= room_next;
++      end
++    end
++
++    assign refetch_room[s] = room_q;
++
+     // unread
+     logic [WINDOW_W-1:0] unread_up;
+     logic [WINDOW_W-1:0] unread_down;
+@@ -404,7 +438,8 @@
                           | slot_taken[s] | spill_taken[s] | read_taken[s]
                           | reserved[s] | refused[s] | released[s] | stored[s]
                           | dram_released0[s] | dram_released1[s]
@@ -84,7 +123,7 @@ diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
  
      rbm_clock_gate u_record_gate (
        .clk         (clk),
-@@ -460,8 +456,8 @@
+@@ -460,8 +495,8 @@
            dram_full_q       <= dram_full_next;
          end
  
@@ -95,14 +134,7 @@ diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
            retry_q <= 1'b1;
          end else if (refused[s]) begin
            retry_q <= 1'b0;
-@@ -515,18 +511,62 @@
-     assign head[s]            = head_q;
-     assign ring_log2[s]       = ring_log2_q;
-     assign occupancy[s]       = occupancy_q;
-+    assign window[s]          = window_q;
-     assign next_write[s]      = next_write_q;
-     assign spilled[s]         = spilled_q;
-     assign prod_count[s]      = prod_count_q;
+@@ -521,7 +556,6 @@
      assign cons_count[s]      = cons_count_q;
      assign retry[s]           = retry_q;
      assign spilled_nonzero[s] = spilled_nonzero_q;
@@ -110,56 +142,7 @@ diff -ruN a/rtl/rbm_allocator.sv c/rtl/rbm_allocator.sv
  
      assign active[s]   = stream_active;
      assign draining[s] = (state_q == STREAM_DRAINING);
-   end
- 
-+  // Refetch room of the next candidate, decided in the cycle before it is
-+  // examined, so that the candidate register drives the decision directly.
-+  // It is taken from the record as it stands and stepped by that stream's
-+  // events of this cycle, against the margin of the next cycle. A waiting
-+  // stream has spilled lines, so it never takes a producer slot, and its
-+  // tail advances only by a reservation of the present candidate.
-+  logic [WINDOW_W-1:0]        next_occupancy;
-+  logic [WINDOW_W-1:0]        next_window;
-+  logic signed [WINDOW_W+1:0] next_distance;
-+  logic                       next_released;
-+  logic                       next_advance;
-+  logic                       next_enabling;
-+  logic                       next_room_hold;
-+  logic                       next_room_step;
-+  logic                       next_room;
-+
-+  always_comb begin
-+    next_occupancy = '0;
-+    next_window = '0;
-+    for (int s = 0; s < STREAMS; s++) begin
-+      next_occupancy |= occupancy[s] & {WINDOW_W{next_candidate_hot[s]}};
-+      next_window |= window[s] & {WINDOW_W{next_candidate_hot[s]}};
-+    end
-+  end
-+
-+  assign next_distance  = $signed({2'b0, next_window}) - $signed({2'b0, next_occupancy})
-+                        - $signed({{(WINDOW_W+2-MARGIN_W){1'b0}}, refetch_margin_next});
-+  assign next_released  = release_valid & (release_stream == next_candidate);
-+  assign next_advance   = refetch_reserve & |(next_candidate_hot & candidate_hot);
-+  assign next_enabling  = |(next_candidate_hot & enabling);
-+  assign next_room_hold = next_released ? (next_distance >= 0) | (next_occupancy == WINDOW_W'(1))
-+                                        : (next_distance >= 1) | (next_occupancy == '0);
-+  assign next_room_step = next_released ? (next_distance >= 1) | (next_occupancy == '0)
-+                                        : (next_distance >= 2);
-+  assign next_room      = next_enabling | (next_advance ? next_room_step : next_room_hold);
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      candidate_room <= 1'b1;
-+    end else begin
-+      candidate_room <= next_room;
-+    end
-+  end
-+
-   // answer selects, AND-OR over the one-hot stream
-   logic [SLOT_W-1:0]      prod_slot_select;
-   logic [RING_LOG2_W-1:0] prod_ring_log2_select;
-diff -ruN a/rtl/rbm_pkg.sv c/rtl/rbm_pkg.sv
+diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
 --- a/rtl/rbm_pkg.sv
 +++ c/rtl/rbm_pkg.sv
 @@ -14,6 +14,7 @@
@@ -170,7 +153,7 @@ diff -ruN a/rtl/rbm_pkg.sv c/rtl/rbm_pkg.sv
  
    // tracker entries, chosen from the first synthesis
    localparam int TRACKER_ENTRIES = 16;
-diff -ruN a/rtl/rbm_registers.sv c/rtl/rbm_registers.sv
+diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
 --- a/rtl/rbm_registers.sv
 +++ c/rtl/rbm_registers.sv
 @@ -31,6 +31,8 @@

@@ -81,3 +81,11 @@ endef
 
 views-check:
 	$(views_check)
+
+# Both revisions: the base from the flow's final database, the ECO revision
+# from the ECO flow's
+.PHONY: views-eco views-all
+views-eco:
+	$(MAKE) views VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS_GDS=$(ECO_BUILD)/final.gds VIEWS_OUT=build/views/eco
+
+views-all: views views-eco
