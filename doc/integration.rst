@@ -18,7 +18,8 @@ written to one folder (``build/views/base`` for the base revision)::
     make views VIEWS_DB=build/flow/final.odb VIEWS_GDS=build/flow/final.gds VIEWS_OUT=build/views/base
 
 The ECO revision names its own database, GDS and folder in the same
-command. ``make views`` ends by reading every view back with the tool that
+command, and ``make views-all`` builds both (the ECO revision's from the
+ECO flow's build, ``ECO_BUILD``, into ``build/views/eco``). ``make views`` ends by reading every view back with the tool that
 consumes it, and ``make views-check`` does that alone.
 
 ===============================  ======================================================================
@@ -257,10 +258,14 @@ ECO        ``MARGIN``, read and write, reset 0
 In the ECO revision, firmware sets ``MARGIN`` to hold refetch back
 until a stream's occupancy is that many lines below its window. A stream is
 then eligible for refetch while its occupancy plus the margin is below its
-window size, or while its occupancy is zero. A margin of 0 is specified to
-give the base revision's port trace. A write of ``CTRL`` also sets every
-stream's retry flag, so a stream that was passed over is tried again under
-the new margin. Because the base revision reads the field as zero, firmware can
+window size, or while its occupancy is zero. A margin of 0 gives the base
+revision's port trace on every bench run. A write of ``CTRL`` also sets
+every stream's retry flag, so a stream that was passed over is tried again
+under the new margin; at margin 0 such a write, landing while streams
+refused for a full window wait, can delay a refetch by two cycles against
+the base revision (*Klamath-RBM design review*, E-2), so firmware that
+needs the base revision's exact order writes ``CTRL`` only while traffic
+is stopped. Because the base revision reads the field as zero, firmware can
 tell the revisions apart by writing a non-zero margin and reading it back.
 The other fields of ``CTRL`` keep their meaning in both revisions, so
 firmware writes ``SPILL_EN`` as before.

@@ -261,9 +261,109 @@ proc new_cell_wires {new_insts label} {
   puts [format "ECO wires of the new cells %s: %d nets, %.0f um in all, longest %.1f um" $label [dict size $seen] $total $longest]
 }
 
+# Cell area in 5 um squares of the core, new cells where they now stand.
+# On run eco-eighth's first routed start, with the new cells legalized from
+# their weighted means, seven squares that held new cells were 90% full or
+# more, and the router was at 3,539 violations after its sixth iteration,
+# where the base flow's full ECO round had 292. New cells in a square over
+# SPREAD_FROM move, nearest first, to the nearest squares that stay under
+# SPREAD_TO with them, until their own square is down to SPREAD_FROM.
+proc spread_new_cells {new_insts spread_from spread_to} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set nx [expr {([$core xMax] - $x0) / $bin}]
+  set ny [expr {([$core yMax] - $y0) / $bin}]
+  set full [expr {double($bin) * $bin}]
+  array set used {}
+  array set members {}
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new $inst 1
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      # a macro fills the squares under it
+      for {set i [expr {([$box xMin] - $x0) / $bin}]} {$i <= ([$box xMax] - $x0) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $y0) / $bin}]} {$j <= ([$box yMax] - $y0) / $bin} {incr j} {
+          set used($i,$j) $full
+        }
+      }
+      continue
+    }
+    set key [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $bin}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {![info exists used($key)]} {
+      set used($key) 0.0
+    }
+    set used($key) [expr {$used($key) + $area}]
+    if {[dict exists $is_new $inst]} {
+      lappend members($key) $inst
+    }
+  }
+  set moved 0
+  set crowded 0
+  foreach key [array names members] {
+    if {$used($key) <= $spread_from * $full} continue
+    incr crowded
+    lassign [split $key ,] i j
+    foreach inst $members($key) {
+      if {$used($key) <= $spread_from * $full} break
+      set master [$inst getMaster]
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set target ""
+      for {set r 1} {$r <= 8 && $target eq ""} {incr r} {
+        set best inf
+        for {set di -$r} {$di <= $r} {incr di} {
+          for {set dj -$r} {$dj <= $r} {incr dj} {
+            if {max(abs($di), abs($dj)) != $r} continue
+            set ti [expr {$i + $di}]
+            set tj [expr {$j + $dj}]
+            if {$ti < 0 || $tj < 0 || $ti >= $nx || $tj >= $ny} continue
+            set other $ti,$tj
+            set load [expr {[info exists used($other)] ? $used($other) : 0.0}]
+            if {$load + $area > $spread_to * $full} continue
+            set distance [expr {abs($di) + abs($dj)}]
+            if {$distance < $best} {
+              set best $distance
+              set target $other
+            }
+          }
+        }
+      }
+      if {$target eq ""} continue
+      lassign [split $target ,] ti tj
+      $inst setLocation [expr {$x0 + $ti * $bin + $bin / 2 - [$master getWidth] / 2}] [expr {$y0 + $tj * $bin + $bin / 2 - [$master getHeight] / 2}]
+      set used($key) [expr {$used($key) - $area}]
+      if {![info exists used($target)]} {
+        set used($target) 0.0
+      }
+      set used($target) [expr {$used($target) + $area}]
+      incr moved
+    }
+  }
+  puts [format "ECO spread: %d squares of 5 um over %.0f%% held new cells, %d new cells moved to squares under %.0f%%" \
+    $crowded [expr {100 * $spread_from}] $moved [expr {100 * $spread_to}]]
+}
+
 new_cell_wires $new_insts "as the patch step placed them"
 place_new_cells $new_insts 30
 new_cell_wires $new_insts "placed by weighted means"
+set spread_from 0.75
+set spread_to 0.70
+if {[info exists ::env(ECO_SPREAD)] && !$::env(ECO_SPREAD)} {
+  puts "ECO spread left out (ECO_SPREAD = 0)"
+} else {
+  legalize_new_cells $instances_before
+  spread_new_cells $new_insts $spread_from $spread_to
+  new_cell_wires $new_insts "spread"
+}
 legalize_new_cells $instances_before
 
 # The patch comes from synthesis alone, unsized and unbuffered. It is
@@ -328,6 +428,18 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   }
   foreach net $held_net_list {
     $net setDoNotTouch 0
+  }
+  # The repair's buffers stand beside the cells they serve, and are spread
+  # with the patch
+  if {![info exists ::env(ECO_SPREAD)] || $::env(ECO_SPREAD)} {
+    set added_insts {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $instances_before [$inst getName]]} {
+        lappend added_insts $inst
+      }
+    }
+    legalize_new_cells $instances_before
+    spread_new_cells $added_insts $spread_from $spread_to
   }
   legalize_new_cells $instances_before
   estimate_parasitics -placement

@@ -9,8 +9,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build/eco_routed.def
-# DEF has no soft blockages: the base's partial ones come back soft
+# OpenROAD writes soft partial blockages that its own DEF reader refuses
+# (DEFPARS-6543): they are read without SOFT and given it back below
+set handle [open $build/eco_routed.def]
+set text [string map {"+ SOFT + PARTIAL" "+ PARTIAL"} [read $handle]]
+close $handle
+set handle [open $build/eco_routed_read.def w]
+puts -nonewline $handle $text
+close $handle
+unset text
+read_def $build/eco_routed_read.def
+file delete $build/eco_routed_read.def
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] < 100} {
     $blockage setSoft

@@ -134,7 +134,7 @@ sign-off timing report (*Sixth pass*).
 | `make place-detail` | synthesis, floorplan, power grid, placement, scan and detailed placement in `build/flow` |
 | `make cts global-route route eco finish gds` | clock tree, global route with repair on the fitted wire estimate, detailed route and its extraction, the ECO (threshold swaps on the extracted routed design, which move no wire; `ECO_MODE=full` for repairs with new cells and every signal net routed again around the clock), fill and extraction, GDS; each stage saves its database and runs again only when the content of its inputs changes |
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
-| `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back |
+| `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back; `make views-all` builds both revisions' (the ECO revision's from `ECO_BUILD` into `build/views/eco`) |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
 | `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`): the patch, its placement by weighted means and its repair on placement estimates with the rest of the base held, then the route. `ECO_ROUTE_MODE` reroute, the default, gives every signal net a fresh global route and routes it again around the clock nets; incremental routes the touched nets and the scan-enable nets and keeps every other wire; held routes only the touched nets with the others held as special wiring. `ECO_ROUTE_ITERATIONS` bounds its router, `ECO_PATCH_REUSE=1` routes again with the patch already built |
 | `make eco-signoff` | the ECO revision's `signoff run` and the project's own checks on its final database, each run even when one before it fails |
