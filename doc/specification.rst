@@ -448,7 +448,9 @@ moved the selects behind the pick of the next candidate, and that register's
 input path was about 440 ps longer than the period on placement estimates
 (run eco-seventh). The sixteen flags keep both paths as short as the
 base's, but cost far more cells: about 1,240 in a synthesis of the flags
-alone, and the patch of the routed database adds more (run eco-eighth). No
+alone, and 2,827 in the patch of the routed database (run eco-eighth).
+Their own limit is the route of MARGIN from the register block to the
+sixteen flags, which run eco-eighth missed by 1.5 ps after its swap round. No
 form of the rule found fits in the 150 added cells that the ECO allows,
 because the base selects neither the candidate's occupancy nor its window.
 The cells that the ECO adds are reported by its sign-off (``cells_added``).

@@ -5,60 +5,67 @@ One row per run that decided something. Timing is at SS with scan flops,
 clock gates, 5% OCV and the setup uncertainty; before the clock tree the
 clocks are ideal. Area is the placed standard-cell area without macros.
 
-=================  =======================  ======  =======  =====  ========  ======  ==========  ========
-run                stage reached            WNS ps  TNS ps   hold   overflow  DRC     area um2    cells
-=================  =======================  ======  =======  =====  ========  ======  ==========  ========
-placement-first    detailed placement       -26.7   -279.3   n/a    n/a       n/a     14,535      78,590
+=================  =======================  ======  =======  ======  ========  ======  ==========  ========
+run                stage reached            WNS ps  TNS ps   hold    overflow  DRC     area um2    cells
+=================  =======================  ======  =======  ======  ========  ======  ==========  ========
+placement-first    detailed placement       -26.7   -279.3   n/a     n/a       n/a     14,535      78,590
 (plain allocator)
-placement-first    detailed placement       +0.8    0        n/a    n/a       n/a     14,603      80,667
+placement-first    detailed placement       +0.8    0        n/a     n/a       n/a     14,603      80,667
 (restructured)
-backend-first      clock tree               -43.6   -990.7   -76.5  n/a       n/a     29,055 (1)  n/a
+backend-first      clock tree               -43.6   -990.7   -76.5   n/a       n/a     29,055 (1)  n/a
 (plain allocator)
-backend-first      global route, stopped    -115.4  -19,248  -99.3  478       n/a     29,055 (1)  n/a
-route-congestion   global route             -46.8   -422.3   -61.5  78        n/a     n/a         81,398
-(grid of 9-cut                                                                                    (placed)
+backend-first      global route, stopped    -115.4  -19,248  -99.3   478       n/a     29,055 (1)  n/a
+route-congestion   global route             -46.8   -422.3   -61.5   78        n/a     n/a         81,398
+(grid of 9-cut                                                                                     (placed)
 stacks)
-route-first        GDS, detailed route      -121.0  -13,920  -13.7  0         20,752  29,749 (1)  98,272
+route-first        GDS, detailed route      -121.0  -13,920  -13.7   0         20,752  29,749 (1)  98,272
                    bounded at 5 iterations                   (FF)
-route-second       GDS, detailed route      -62.0   -8,095   -9.5   0         32      29,634 (1)  103,345
+route-second       GDS, detailed route      -62.0   -8,095   -9.5    0         32      29,634 (1)  103,345
                    bounded at 6 iterations                   (FF)
-route-third        GDS, ECO and full        -42.8   -1,135   -29.9  0         8 (2)   29,907 (1)  104,977
+route-third        GDS, ECO and full        -42.8   -1,135   -29.9   0         8 (2)   29,907 (1)  104,977
                    route, patches lost                       (FF)
-route-fourth       detailed route           -95.6   -5,435   -10.4  0         1 (3)   29,459 (1)  109,425
-                   (3)                                       (FF)                                 (4)
-route-fifth        GDS, threshold-swap      -72.2   -5,779   -22.0  0         0 (5)   29,018 (1)  103,110
-                   ECO, sign-off in four                     (FF)                                 (6)
+route-fourth       detailed route           -95.6   -5,435   -10.4   0         1 (3)   29,459 (1)  109,425
+                   (3)                                       (FF)                                  (4)
+route-fifth        GDS, threshold-swap      -72.2   -5,779   -22.0   0         0 (5)   29,018 (1)  103,110
+                   ECO, sign-off in four                     (FF)                                  (6)
                    runs
-route-sixth        GDS, threshold-swap      -19.2   -73      -15.0  0         0 (5)   28,712 (1)  98,005
-                   ECO, one whole                            (FF)                                 (6)
+route-sixth        GDS, threshold-swap      -19.2   -73      -15.0   0         0 (5)   28,712 (1)  98,005
+                   ECO, one whole                            (FF)                                  (6)
                    sign-off run
-route-sixth-eco2   route-sixth's routed     -19.0   -67      +0.6   0         0 (5)   28,712 (1)  98,173
-                   database, two-round ECO                   (FF)                                 (6)
+route-sixth-eco2   route-sixth's routed     -19.0   -67      +0.6    0         0 (5)   28,712 (1)  98,173
+                   database, two-round ECO                   (FF)                                  (6)
                    and full reroute, GDS
-route-sixth-eco4   route-sixth-eco2 after    +8.6    0        +0.036 0         0 (5)   28,712 (1)  98,250
-                   a full closure round                      (FF)                                 (6)
+route-sixth-eco4   route-sixth-eco2 after   +8.6    0        +0.036  0         0 (5)   28,712 (1)  98,250
+                   a full closure round                      (FF)                                  (6)
                    and a swap round, GDS,
                    SIGNOFF PASS
-clean-first        clean-checkout make      +11.8   0        +3.3   0         0 (5)   n/a         98,450
-                   signoff of 3d11fc7: GDS                   (FF)                                 (6)
+clean-first        clean-checkout make      +11.8   0        +3.3    0         0 (5)   n/a         98,450
+                   signoff of 3d11fc7: GDS                   (FF)                                  (6)
                    after two ECO rounds,
                    SIGNOFF PASS
-eco-seventh        ECO revision on          -557.4  n/a      n/a    n/a       1,221   n/a         98,250
-                   route-sixth-eco4, room                                      (9)                + 690
-                   registered a cycle                                                             - 53
+eco-eighth         ECO revision on          -1.5    -4.0     -3.6    0         299     29,574 (1)  98,450
+                   clean-first, sixteen                      (FF)               (9)                + 2,827
+                   room flags; patch                                                               - 459
+                   spread and repaired,
+                   route bounded at 20
+                   iterations, swap round,
+                   GDS
+eco-seventh        ECO revision on          -557.4  n/a      n/a     n/a       1,221   n/a         98,250
+                   route-sixth-eco4, room                                       (9)                + 690
+                   registered a cycle                                                              - 53
                    early; patch and
                    incremental route,
                    stopped after the
                    router's 9th iteration
-eco-sixth          ECO revision on          -370.1  n/a      n/a    n/a       9,245   n/a         98,250
-                   route-sixth-eco4, patch                                     (9)                + 2,356
-                   and route, stopped in                                                          - 922
+eco-sixth          ECO revision on          -370.1  n/a      n/a     n/a       9,245   n/a         98,250
+                   route-sixth-eco4, patch                                      (9)                + 2,356
+                   and route, stopped in                                                           - 922
                    the router's 7th
                    iteration
-eco-fifth          ECO revision on          -506.1  -245119  -21.7  n/a       35,125  29,887 (1)  103,621
-                   route-fifth, GDS; route                   (FF)              (7)                (8)
+eco-fifth          ECO revision on          -506.1  -245119  -21.7   n/a       35,125  29,887 (1)  103,621
+                   route-fifth, GDS; route                   (FF)               (7)                (8)
                    bounded at 3 iterations
-=================  =======================  ======  =======  =====  ========  ======  ==========  ========
+=================  =======================  ======  =======  ======  ========  ======  ==========  ========
 
 (1) design area after the clock tree and its repair, macros included.
 
@@ -86,7 +93,9 @@ ECO finish stage's own figures on its extraction.
 iteration for eco-sixth, its ninth for eco-seventh); WNS is the worst path
 from the candidate registers against the flow's target, on the base
 extraction with placement estimates on the patch's nets for eco-sixth and
-on placement estimates throughout for eco-seventh.
+on placement estimates throughout for eco-seventh. For eco-eighth, the
+router's count at the end of its 21 iterations (bounded at 20), and WNS,
+TNS and hold from the flow's extraction after the swap round.
 
 Records:
 
@@ -123,6 +132,9 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *ECO revision on clean-first: sixteen room flags, the patch repaired*
+  covers the eco-eighth row (timing from the flow's extraction after the
+  swap round, DRC the router's count, area the flow's design area).
 - *ECO revision on route-sixth-eco4: the room decided a cycle early*
   covers the eco-seventh row (its WNS is the new register's input path on
   placement estimates, against the flow's target for paths from the

@@ -29,13 +29,19 @@ by hand.
 
 Still open:
 
-- The ECO revision is not signed off. Run eco-seventh moved its refetch
-  decision a cycle early and cut its patch to 690 cells, against 150, but
-  the new register's input path misses the clock by about 440 ps and its
-  route had not converged (1,221 violations) when it was stopped.
-- The ECO part of that `make signoff` ran the ECO flow of commit 3d11fc7,
-  which was replaced meanwhile, and was stopped, so no one `make signoff`
-  has yet covered both revisions.
+- The ECO revision is not signed off. Run eco-eighth, the fourth attempt
+  and the first on clean-first's database, keeps a refetch room flag in
+  every stream record, so the refetch path is as short as the base's. Its
+  patch is 2,827 cells against the 150 that the ECO allows, its route was
+  bounded at 20 router iterations and ended with 299 violations, and after
+  the flow's threshold-swap round it misses setup at SS by 1.5 ps, hold at
+  FF by 3.6 ps and review finding DR-10's 120 ps on the refetch path by
+  1.2 ps (*ECO revision on clean-first: sixteen room flags, the patch
+  repaired*).
+- No one `make signoff` has yet covered both revisions: the ECO part of
+  clean-first's ran an ECO flow that was replaced meanwhile and was
+  stopped. Such a run takes about seven hours (four to the base's GDS, the
+  base's sign-off, about two for the ECO to GDS, and its sign-off).
 - Release 1.0 is not declared.
 
 The figures below come from run `clean-first`, unless a row names another
@@ -64,9 +70,11 @@ Each row names the run its figure comes from.
 | DRC | clean | 0 violations on the 105 windows the deck ran (clean-first) | `signoff run` (drc) |
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
-| ECO revision, `cells_added` | at most 150 | 690 (5 flops) on route-sixth-eco4, 53 removed, 0 moved (eco-seventh); 2,356 in eco-sixth and 567 on route-fifth (eco-fifth); each proven equal to the ECO synthesis (missed) | `make eco-patch`, *ECO revision on route-sixth-eco4: the room decided a cycle early* |
-| ECO revision, refetch path after route, SS | at least 120 ps | eco-seventh: the examined path reads a register, but that register's input path (the pick of the next candidate, then the selects and compares) is 557.4 ps short of the target on placement estimates, -437 ps at the full period; not routed; eco-sixth was 370 ps short and eco-fifth -386.1 ps at the full period (missed) | `eco/patch.tcl`, *ECO revision on route-sixth-eco4: the room decided a cycle early* |
-| ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-seventh | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
+| ECO revision, `cells_added` | at most 150 | 2,827 (20 flops) on clean-first, 459 removed, 20 moved, 42 resized (eco-eighth); 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each proven equal to the ECO synthesis (missed) | `make eco-patch`, *ECO revision on clean-first: sixteen room flags, the patch repaired* |
+| ECO revision, setup and hold after route | met | eco-eighth after the swap round, flow's extraction: SS WNS -1.5 ps, TNS -4.0; FF hold -3.6 ps; before the swap round -96.7 ps at SS (missed) | `flow/finish.tcl` on the ECO build |
+| ECO revision, refetch path after route, SS | at least 120 ps | 118.8 ps (eco-eighth, flow's extraction; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
+| ECO revision, routing | clean | 299 violations after the router's 21 iterations, bounded at 20 (eco-eighth) (missed) | `eco/patch.tcl` |
+| ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-eighth | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
 10% derate and is an estimate. The hand-off views (`make views`) were
@@ -93,19 +101,19 @@ Open, each listed in `signoff/pending` with its figure:
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
   within 1.3 ps on the mean, but has not been repaired or routed.
-- The ECO revision is not signed off. Its patch is 690 cells against the
-  150 that the ECO allows (run eco-seventh, proven at every endpoint). No
-  form of the margin rule fits in 150 cells, because the base selects
-  neither the candidate's occupancy nor its window (*Klamath-RBM
-  specification*, Refetch margin). The registered room of eco-seventh
-  takes the selects off the refetch path but puts them behind the pick of
-  the next candidate, 557 ps short of the target on placement estimates.
-  Sixteen per-stream room flags would keep both paths short at about
-  1,240 cells; that form has not been run through the flow.
-- An ECO route that keeps every other wire stops on DRT-1231 at
-  scan-enable pins of unchanged flops. The ECO flow therefore routes the
-  scan-enable nets again with the patch's own nets, and that route was at
-  1,221 violations after nine iterations when it was stopped.
+- The ECO revision is not signed off (run eco-eighth). Its patch is 2,827
+  cells against the 150 that the ECO allows, proven at every endpoint. No
+  form of the margin rule found fits in 150 cells, because the base
+  selects neither the candidate's occupancy nor its window (*Klamath-RBM
+  specification*, Refetch margin); the sixteen room flags keep the refetch
+  path as short as the base's at about 1,240 cells of their own, and the forms with fewer cells
+  (eco-fifth to eco-seventh) missed the clock by 370 to 560 ps.
+- Its route, every signal net routed again around the clock along a fresh
+  global route, was bounded at 20 iterations and left 299 violations. Its
+  worst setup paths, from the register block into the room flags, lose
+  129 ps to clock skew, since the flags hang on the nearest leaf nets of
+  the register tree; after the swap round SS is 1.5 ps short and FF hold
+  3.6 ps.
 - Review finding E-2: at margin 0, a global control write can delay a
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
