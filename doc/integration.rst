@@ -276,8 +276,13 @@ What was not checked
 - The base revision is signed off on run clean-first, a clean-checkout
   ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
   leaves little for the slice's flat timing to take away.
-- The ECO revision is not signed off, and its views are those of run
-  eco-fifth, on route-fifth's database.
+- The ECO revision is not signed off. Its views are those of run
+  eco-eighth, on clean-first's database (``make views-eco``, all 95
+  read-backs passing): its route ends with 299 router violations, its SS
+  setup is 1.5 ps short and its FF hold 3.6 ps short inside the block, and
+  its tightest flat port is the memory inputs at SS, +9.1 ps (the base
+  revision's is the producer and consumer inputs, +13.6 ps). Its outline,
+  pins, power grid, macros and clock tree are the base revision's.
 - Every figure that involves the SRAMs rests on their typical-only views
   with a 10% derate, and their power on 2.0 mW a macro. Timing through the
   SRAMs, the power and the static drop are estimates.

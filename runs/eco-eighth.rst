@@ -261,3 +261,40 @@ The refetch path has 118.8 ps at the full period, 1.2 ps under DR-10's
 final DEF (100,818 standard cells). The patch has no module names, so the
 picture gives each new cell the unit of most of its neighbours on its
 nets.
+
+Hand-off views
+--------------
+
+``make views-eco ECO_BUILD=build/eco-eighth`` built the ECO revision's
+views, each timing view in a session of its own corner, and read them
+back::
+
+    VIEWS CHECK PASS ss
+    VIEWS CHECK PASS ff
+    VIEWS CHECK PASS func netlist
+    VIEWS CHECK PASS shift netlist
+    VIEWS CHECK PASS gds
+    VIEWS ss flat memory input setup 9.1 ps
+    VIEWS ss flat producer_consumer input setup 27.4 ps
+    VIEWS ff flat ahb input hold 11.2 ps
+    VIEWS ff flat scan input hold 7.8 ps
+
+All 95 read-backs pass, none fails.
+
+Frozen check
+------------
+
+The whole sign-off run below failed ``frozen`` on one item: its
+``except`` list still named ``reg_refetch_margin*``, a pattern from the
+first ECO that matches no cell of this netlist (the margin flops are
+``u_registers.refetch_margin[*]``). The pattern was taken out of
+``signoff/klamath_rbm_eco.toml``, and ``signoff run --only frozen`` on the
+same database then passed::
+
+    PASS  frozen       10 of 10 items passed, 184 s
+            note: clock_tree: frozen.except allows 20 changes
+    figures: cells_added=2827 cells_removed=459 cells_resized=790 cells_moved=20 nets_rerouted=85161
+
+Ports, pins, pin order, outline, clock tree (the 20 new flops excepted)
+and the power grid on V7 to M9 are the base's. 85,161 nets were routed
+again: every signal net, by the route mode's choice.

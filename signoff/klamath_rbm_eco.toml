@@ -22,7 +22,7 @@ gds = "$eco_build/final.gds"
 start = "$base_db"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["reg_refetch_margin*", "*refetch_margin*", "*room_q*"]
+except = ["*refetch_margin*", "*room_q*"]
 reason = "the four flops of the refetch margin field and the sixteen refetch room flags of the stream records are new sinks on existing leaf nets of the register clock tree"
 
 # ECO budgets

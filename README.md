@@ -82,7 +82,10 @@ built and read back on clean-first's final database, and every read-back
 passes. Every port meets its budget on the flat netlist; the tightest is
 the producer and consumer inputs at SS, +13.6 ps. The Liberty models read
 the inputs up to 45 ps better than flat, so integration times the ports
-flat (*Klamath-RBM integration*).
+flat (*Klamath-RBM integration*). The ECO revision's views were built
+the same way on eco-eighth's final database (`make views-eco`), and all
+95 read-backs pass; its tightest flat port is the memory inputs at SS,
++9.1 ps.
 
 ## What is closed and what is open
 
