@@ -278,8 +278,8 @@ What was not checked
   leaves little for the slice's flat timing to take away.
 - The ECO revision is not signed off. Its views are those of run
   eco-eighth, on clean-first's database (``make views-eco``, all 95
-  read-backs passing): its route ends with 299 router violations, its SS
-  setup is 1.5 ps short and its FF hold 3.6 ps short inside the block, and
+  read-backs passing): its route ends with 299 router violations, its
+  sign-off meets setup (SS +9.1 ps) and misses hold at FF by 3.6 ps, and
   its tightest flat port is the memory inputs at SS, +9.1 ps (the base
   revision's is the producer and consumer inputs, +13.6 ps). Its outline,
   pins, power grid, macros and clock tree are the base revision's.

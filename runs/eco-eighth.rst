@@ -298,3 +298,38 @@ same database then passed::
 Ports, pins, pin order, outline, clock tree (the 20 new flops excepted)
 and the power grid on V7 to M9 are the base's. 85,161 nets were routed
 again: every signal net, by the route mode's choice.
+
+Whole sign-off run
+------------------
+
+``make eco-signoff ECO_BUILD=build/eco-eighth ECO_BASE_DB=<clean-first>
+ECO_FLOW_THREADS=12`` ran the whole ``signoff run`` of
+``signoff/klamath_rbm_eco.toml`` (77 minutes, -j 12) before the frozen
+fix above::
+
+    SIGNOFF FAIL klamath_rbm_eco (not signed off): 22 passed; failed: frozen, record; open: routing, drc, lvs, slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults
+
+======================  =====================================================
+check                   result
+======================  =====================================================
+bench, coverage,        pass (16 of 16; mutants 2 of 2)
+mutants
+gatesim, equiv, rtl     pass (the final netlist equals the ECO synthesis)
+frozen                  failed on the stale except pattern; passes without it
+slack                   setup met at every corner, SS +9.1 ps; hold at FF
+                        -3.6 ps on 5 of 46,334 endpoints (open)
+electrical              11 pins over the slew limit at SS, all on patch
+                        cells, worst 345 ps against 320 (open)
+routing                 the bounded route's violations (open)
+drc                     4 M4.S.2 spacing violations (open)
+lvs                     27 shorts, among them VDD and VSS to signal nets
+                        (open)
+goals                   cells_added 2,827 against 150 (open); cells_moved 20
+ir, power, grid,        pass; power 112.52 mW at the workload
+clocks, macros
+record                  failed: runs/signoff.csv has no rows for the ECO
+                        revision (no run with --record)
+======================  =====================================================
+
+Sign-off's setup figure (+9.1 ps at SS) is better than the flow's own
+extraction (-1.5 ps), as the base's was (+11.8 against +7.6).

@@ -34,10 +34,12 @@ Still open:
   every stream record, so the refetch path is as short as the base's. Its
   patch is 2,827 cells against the 150 that the ECO allows, its route was
   bounded at 20 router iterations and ended with 299 violations, and after
-  the flow's threshold-swap round it misses setup at SS by 1.5 ps, hold at
-  FF by 3.6 ps and review finding DR-10's 120 ps on the refetch path by
-  1.2 ps (*ECO revision on clean-first: sixteen room flags, the patch
-  repaired*).
+  the flow's threshold-swap round its whole `signoff run` gives SIGNOFF
+  FAIL: setup is met (SS +9.1 ps), but hold at FF misses by 3.6 ps, 11
+  patch pins are over the slew limit, the route's leftovers give 4 DRC
+  violations and 27 LVS shorts, and the refetch path has 118.8 ps against
+  review finding DR-10's 120 on the flow's extraction (*ECO revision on
+  clean-first: sixteen room flags, the patch repaired*).
 - No one `make signoff` has yet covered both revisions: the ECO part of
   clean-first's ran an ECO flow that was replaced meanwhile and was
   stopped. Such a run takes about seven hours (four to the base's GDS, the
@@ -71,7 +73,8 @@ Each row names the run its figure comes from.
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
 | ECO revision, `cells_added` | at most 150 | 2,827 (20 flops) on clean-first, 459 removed, 20 moved, 42 resized (eco-eighth); 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each proven equal to the ECO synthesis (missed) | `make eco-patch`, *ECO revision on clean-first: sixteen room flags, the patch repaired* |
-| ECO revision, setup and hold after route | met | eco-eighth after the swap round, flow's extraction: SS WNS -1.5 ps, TNS -4.0; FF hold -3.6 ps; before the swap round -96.7 ps at SS (missed) | `flow/finish.tcl` on the ECO build |
+| ECO revision, setup and hold after route | met | eco-eighth after the swap round, sign-off: setup met at every corner, SS +9.1 ps; hold at FF -3.6 ps on 5 endpoints (missed); the flow's extraction before the swap round read SS -96.7 ps | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-eighth): 22 passed; open: routing, drc (4), lvs (27 shorts), slack (hold), electrical (11 slew pins), goals (cells_added); failed: frozen (a stale except pattern, passing once fixed) and record (no run with --record) | `make eco-signoff` |
 | ECO revision, refetch path after route, SS | at least 120 ps | 118.8 ps (eco-eighth, flow's extraction; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
 | ECO revision, routing | clean | 299 violations after the router's 21 iterations, bounded at 20 (eco-eighth) (missed) | `eco/patch.tcl` |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-eighth | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
@@ -115,8 +118,8 @@ Open, each listed in `signoff/pending` with its figure:
   global route, was bounded at 20 iterations and left 299 violations. Its
   worst setup paths, from the register block into the room flags, lose
   129 ps to clock skew, since the flags hang on the nearest leaf nets of
-  the register tree; after the swap round SS is 1.5 ps short and FF hold
-  3.6 ps.
+  the register tree; the swap round brought setup back (sign-off SS
+  +9.1 ps), and hold at FF is 3.6 ps short.
 - Review finding E-2: at margin 0, a global control write can delay a
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
