@@ -333,3 +333,15 @@ record                  failed: runs/signoff.csv has no rows for the ECO
 
 Sign-off's setup figure (+9.1 ps at SS) is better than the flow's own
 extraction (-1.5 ps), as the base's was (+11.8 against +7.6).
+
+The project's own checks on the ECO revision's final database, from the
+same ``make eco-signoff``::
+
+    SCAN PASS 32 chains, 22459 flops, lengths 86 to 722, 786 shift cycles on both clocks and 150 on hclk alone
+    XCHECK PASS 834 core and 393 fabric cycles checked, 3 B responses, 8 R beats, 12 AHB accesses
+    ECO-TRACE-MATCH PASS every run at margin 0 matches baseline 58826af40ef3
+    MEASURE slvt_pct 2.2675 0..35 PASS
+    MEASURE port_register_offset_ps 53.7018 <=58.8 PASS
+
+Every MEASURE line passes. ``make eco-signoff`` ended with ``failed:
+signoff``, the sign-off verdict above; its own checks all passed.
