@@ -36,15 +36,25 @@ signoff-early: $(FLOW_BUILD)/scan.odb
 ci: model-check eco-patch-check signoff-ci flow-ci signoff-early
 
 # Both revisions from RTL to GDS, the whole sign-off and the project's own
-# checks on each final database. Every check runs even when one before it fails.
+# checks on each final database. Every check runs even when one before it
+# fails. The ECO flow starts on the base's final database as soon as that
+# exists, beside the base's sign-off (SIGNOFF_BASE_JOBS jobs, so that the
+# ECO route's ECO_ROUTE_THREADS threads keep their cores), and the ECO's
+# sign-off follows once both have ended.
+SIGNOFF_BASE_JOBS ?= 3
+
 signoff: gds
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
+	@mkdir -p build/signoff; failed=""; \
+	{ $(MAKE) -o $(FLOW_BUILD)/final.odb eco-gds > build/signoff/eco-flow.log 2>&1; echo $$? > build/signoff/eco-flow.rc; } & eco_flow=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BASE_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) scan-sim SCAN_ODB=$(FLOW_BUILD)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) trace-match || failed="$$failed trace-match"; \
 	$(MAKE) measure MEASURE_ODB=$(FLOW_BUILD)/final.odb MEASURE_SPEF=$(FLOW_BUILD)/final.spef || failed="$$failed measure"; \
-	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
+	wait $$eco_flow; \
+	grep -E '^(SYNTH|ECO|REFETCH|ROUTE|SLACK|ELECTRICAL|GDS)' build/signoff/eco-flow.log; \
+	if [ "$$(cat build/signoff/eco-flow.rc)" != 0 ]; then tail -20 build/signoff/eco-flow.log; failed="$$failed eco-flow"; fi; \
+	$(MAKE) -o $(FLOW_BUILD)/final.odb eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:

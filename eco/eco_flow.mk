@@ -68,12 +68,19 @@ $(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_placed.odb eco/route.tcl eco/hold_
 	  --nets $(ECO_BUILD)/eco_nets.txt --branches $(ECO_BUILD)/eco_clock_branches.txt --out $@
 endif
 
-# The route as a database with its extraction, then the base flow's last
-# stages on the ECO build: the threshold-swap round (no wire moves) and the
-# finish (fill, final database and extraction)
-$(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl
+# The route as a database with its extraction (routed), a repair round on
+# it (run eco-ninth on: slew and hold on the routed parasitics, and every
+# signal net routed again around the clock nets), then the base flow's last
+# stages: the threshold-swap round (no wire moves) and the finish (fill,
+# final database and extraction)
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/routed.tcl > $(ECO_BUILD)/routed.log 2>&1 || { tail -20 $(ECO_BUILD)/routed.log; exit 1; }
 	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/routed.log
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/routed.odb eco/repair.tcl
+	$(ECO_ENV) FLOW_THREADS=$(ECO_ROUTE_THREADS) ECO_FROM=routed ECO_TO=route ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair.log 2>&1 || { grep -E '^(ECO|ROUTE)' $(ECO_BUILD)/repair.log; tail -20 $(ECO_BUILD)/repair.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|ECO|ROUTE|REFETCH|CLOCK)' $(ECO_BUILD)/repair.log
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb flow/eco.tcl
 	$(ECO_ENV) ECO_MODE=swap ECO_FROM=route ECO_TO=eco $(ECO_OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }

@@ -45,9 +45,9 @@ if {$unrouted} {
 }
 
 # The database comes before extraction, which drops the router's patches
-write_db $build/route.odb
+write_db $build/routed.odb
 define_process_corner -ext_model_index 0 X
-extract_routed $build/route.spef
+extract_routed $build/routed.spef
 corner_slack "ECO routed, extracted"
 
 # Refetch path through the allocator loop, as before the ECO
