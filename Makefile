@@ -39,7 +39,7 @@ ci: model-check eco-patch-check signoff-ci flow-ci signoff-early
 # checks on each final database. Every check runs even when one before it
 # fails. The ECO flow starts on the base's final database as soon as that
 # exists, beside the base's sign-off (SIGNOFF_BASE_JOBS jobs, so that the
-# ECO route's ECO_ROUTE_THREADS threads keep their cores), and the ECO's
+# ECO routes keep their cores), and the ECO's
 # sign-off follows once both have ended.
 SIGNOFF_BASE_JOBS ?= 3
 

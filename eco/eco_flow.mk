@@ -9,7 +9,13 @@ ECO_FLOW_THREADS ?= 4
 ECO_OPENROAD ?= openroad -no_init -exit -threads $(ECO_FLOW_THREADS)
 ECO_BASE_SDC ?= $(ECO_BASE_DIR)/final.sdc
 ECO_BASE_SPEF ?= $(ECO_BASE_DIR)/final.spef
-ECO_ROUTE_ITERATIONS ?= 64
+# The patch's route is bounded (run eco-eighth: 20 iterations, 299
+# violations left), since the repair round routes every signal net again
+# to the full count
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_REPAIR_ITERATIONS ?= 64
+# Router threads of the repair round (run eco-ninth: 14, as the base route)
+ECO_REPAIR_THREADS ?= 14
 ECO_ENV       = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_BASE_DB=$(ECO_BASE_DB) \
                 ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_BASE_SPEF=$(ECO_BASE_SPEF)
 
@@ -78,9 +84,12 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl
 	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/routed.log
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/routed.odb eco/repair.tcl
-	$(ECO_ENV) FLOW_THREADS=$(ECO_ROUTE_THREADS) ECO_FROM=routed ECO_TO=route ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair.log 2>&1 || { grep -E '^(ECO|ROUTE)' $(ECO_BUILD)/repair.log; tail -20 $(ECO_BUILD)/repair.log; exit 1; }
-	@grep -E '^(SLACK|ELECTRICAL|ECO|ROUTE|REFETCH|CLOCK)' $(ECO_BUILD)/repair.log
+	$(ECO_ENV) ECO_PHASE=repair ECO_FROM=routed ECO_TO=route \
+	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair.log 2>&1 || { grep -E '^(ECO|REFETCH)' $(ECO_BUILD)/repair.log; tail -20 $(ECO_BUILD)/repair.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|ECO|REFETCH)' $(ECO_BUILD)/repair.log | grep -v ' placed: '
+	$(ECO_ENV) FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_PHASE=route ECO_FROM=routed ECO_TO=route ROUTE_ITERATIONS=$(ECO_REPAIR_ITERATIONS) \
+	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair_route.log 2>&1 || { tail -20 $(ECO_BUILD)/repair_route.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|ROUTE|REFETCH|CLOCK)' $(ECO_BUILD)/repair_route.log
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb flow/eco.tcl
 	$(ECO_ENV) ECO_MODE=swap ECO_FROM=route ECO_TO=eco $(ECO_OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
@@ -98,11 +107,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 # database. Every check runs even when one before it fails. The checks' own
 # makes must not remake the ECO database, which this target has just built.
 ECO_SIGNOFF_OUT ?= build/signoff/eco
+# --record renews the ECO revision's rows of runs/signoff.csv
+ECO_SIGNOFF_ARGS ?=
 ECO_KEEP         = -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_DIR)/patched
 	@failed=""; \
-	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_FLOW_THREADS) -D eco_build=$(ECO_BUILD) -D base_db=$(ECO_BASE_DB) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/klamath_rbm_eco.toml -j $(ECO_FLOW_THREADS) -D eco_build=$(ECO_BUILD) -D base_db=$(ECO_BASE_DB) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) $(ECO_KEEP) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_BUILD)/rtl || failed="$$failed xcheck"; \
 	$(MAKE) eco-trace-match || failed="$$failed eco-trace-match"; \
