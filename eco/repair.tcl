@@ -40,6 +40,110 @@ proc refetch_report {label} {
   puts [format "REFETCH %s: setup slack at SS from the candidate registers %.1f ps" $label [get_property [lindex $refetch 0] slack]]
 }
 
+# Signal pins of the cells in squares of 5 um of the core. Movable cells
+# (patch cells, named eco_*, and cells that are not in the database before
+# this round, flops left out) in a square with more than FROM signal pins move, those with
+# the most pins first, to the nearest square that stays at or under TO
+# pins and AREA of its area with them, until their own square is at FROM.
+# The placer then legalizes them.
+set spread_pins_from 480
+set spread_pins_to 400
+set spread_area_to 0.70
+proc signal_pins {inst} {
+  set count 0
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc spread_pins {insts instances_before pins_from pins_to area_to} {
+  set block [ord::get_db_block]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set nx [expr {([$core xMax] - $x0) / $bin}]
+  set ny [expr {([$core yMax] - $y0) / $bin}]
+  set full [expr {double($bin) * $bin}]
+  array set pins {}
+  array set used {}
+  array set members {}
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      for {set i [expr {([$box xMin] - $x0) / $bin}]} {$i <= ([$box xMax] - $x0) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $y0) / $bin}]} {$j <= ([$box yMax] - $y0) / $bin} {incr j} {
+          set used($i,$j) $full
+          set pins($i,$j) $pins_to
+        }
+      }
+      continue
+    }
+    set key [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $bin}]
+    if {![info exists used($key)]} {
+      set used($key) 0.0
+      set pins($key) 0
+    }
+    set used($key) [expr {$used($key) + double([$master getWidth]) * [$master getHeight]}]
+    incr pins($key) [signal_pins $inst]
+    set name [$inst getName]
+    # Flops keep their place, and with it their clock wires
+    if {[$inst findITerm CLK] ne "NULL"} continue
+    if {[string match eco_* $name] || ![dict exists $instances_before $name]} {
+      lappend members($key) [list [signal_pins $inst] $inst]
+    }
+  }
+  set spread [dict create]
+  set crowded 0
+  foreach key [array names members] {
+    if {$pins($key) <= $pins_from} continue
+    incr crowded
+    lassign [split $key ,] i j
+    foreach item [lsort -integer -decreasing -index 0 $members($key)] {
+      if {$pins($key) <= $pins_from} break
+      lassign $item count inst
+      set master [$inst getMaster]
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set target ""
+      for {set r 1} {$r <= 6 && $target eq ""} {incr r} {
+        for {set di -$r} {$di <= $r && $target eq ""} {incr di} {
+          for {set dj -$r} {$dj <= $r} {incr dj} {
+            if {max(abs($di), abs($dj)) != $r} continue
+            set ti [expr {$i + $di}]
+            set tj [expr {$j + $dj}]
+            if {$ti < 0 || $tj < 0 || $ti >= $nx || $tj >= $ny} continue
+            set other $ti,$tj
+            set other_pins [expr {[info exists pins($other)] ? $pins($other) : 0}]
+            set other_used [expr {[info exists used($other)] ? $used($other) : 0.0}]
+            if {$other_pins + $count <= $pins_to && $other_used + $area <= $area_to * $full} {
+              set target $other
+              break
+            }
+          }
+        }
+      }
+      if {$target eq ""} continue
+      lassign [split $target ,] ti tj
+      $inst setLocation [expr {$x0 + $ti * $bin + $bin / 2 - [$master getWidth] / 2}] [expr {$y0 + $tj * $bin + $bin / 2 - [$master getHeight] / 2}]
+      incr pins($key) -$count
+      set used($key) [expr {$used($key) - $area}]
+      if {![info exists pins($target)]} {
+        set pins($target) 0
+        set used($target) 0.0
+      }
+      incr pins($target) $count
+      set used($target) [expr {$used($target) + $area}]
+      dict set spread [$inst getName] 1
+    }
+  }
+  puts "ECO spread: $crowded squares of 5 um over $pins_from signal pins held movable cells, [dict size $spread] of them moved to squares at or under $pins_to pins and [expr {int($area_to * 100)}]% of the area"
+  return $spread
+}
+
 if {$phase eq "repair"} {
   load_design $source
   apply_settings
@@ -92,17 +196,27 @@ if {$phase eq "repair"} {
   repair_timing -hold -hold_margin 8 -max_utilization 85 -max_buffer_percent 10
   repair_design -slew_margin 5 -cap_margin 5 -max_utilization 85
 
+  # Patch cells (eco_*) and this round's new cells leave the squares of
+  # 5 um with the most pins. On the first start of this round every signal
+  # net was routed again and the router stayed at about 210 violations
+  # from its 15th iteration on, as eco-eighth's route had stayed in one
+  # spot (x 163 to 183, y 42 to 56 um), whose squares hold 560 to 600
+  # signal pins each, the most of the core.
+  set spread [spread_pins [$block getInsts] $instances_before $spread_pins_from $spread_pins_to $spread_area_to]
+
   # Locked cells keep their place while the placer legalizes the rest
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $instances_before $name]
+    if {[dict exists $instances_before $name] && ![dict exists $spread $name]
         && [footprint [lindex [dict get $instances_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
     } else {
       lappend moved $inst
-      set old [expr {[dict exists $instances_before $name] ? [lindex [dict get $instances_before $name] 0] : "new"}]
-      puts "ECO $target placed: $name $old -> [[$inst getMaster] getName]"
+      if {![dict exists $spread $name]} {
+        set old [expr {[dict exists $instances_before $name] ? [lindex [dict get $instances_before $name] 0] : "new"}]
+        puts "ECO $target placed: $name $old -> [[$inst getMaster] getName]"
+      }
     }
   }
   detailed_placement -max_displacement {30 60}
@@ -143,7 +257,9 @@ if {$phase eq "repair"} {
   }
   puts "ECO $target: [llength $moved] new or resized cells legalized, $changed nets changed ($clocks clock nets), $cleared further signal nets routed again"
 
-  global_route -end_incremental
+  # The incremental global route is left open: the second session's fresh
+  # global route takes its place, and closing it with 1,726 changed nets
+  # was still routing after 18 minutes
   write_db $build/repaired.odb
 } else {
   # The incremental global route gives guides only to the nets that it saw
