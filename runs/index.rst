@@ -43,6 +43,13 @@ clean-first        clean-checkout make      +11.8   0        +3.3    0         0
                    signoff of 3d11fc7: GDS                   (FF)                                  (6)
                    after two ECO rounds,
                    SIGNOFF PASS
+eco-ninth          eco-eighth's route and   n/a     n/a      n/a     0         239     n/a         98,450
+                   a repair round: hold,                                        (9)                + 2,827
+                   slew, patch spread,                                                             - 459
+                   every signal net routed
+                   again; stopped after
+                   the router's 17th
+                   iteration
 eco-eighth         ECO revision on          -1.5    -4.0     -3.6    0         299     29,574 (1)  98,450
                    clean-first, sixteen                      (FF)               (9)                + 2,827
                    room flags; patch                                                               - 459
@@ -132,6 +139,10 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *ECO revision on clean-first: a repair round after the route* covers the
+  eco-ninth row (no timing: the repair round's route was stopped before
+  its database was written; DRC the router's count; cells those of
+  eco-eighth's final database, before the round's 133 buffers).
 - *ECO revision on clean-first: sixteen room flags, the patch repaired*
   covers the eco-eighth row (timing from the flow's extraction after the
   swap round, DRC the router's count, area the flow's design area).

@@ -40,10 +40,22 @@ Still open:
   violations and 27 LVS shorts, and the refetch path has 118.8 ps against
   review finding DR-10's 120 on the flow's extraction (*ECO revision on
   clean-first: sixteen room flags, the patch repaired*).
+- Run eco-ninth, the fifth attempt, added a repair round after
+  eco-eighth's route (hold and slew on the routed parasitics, every signal
+  net routed again). Routing only the changed nets stopped on pins of
+  unchanged scan flops (DRT-1231); routing every net again stayed at about
+  210 router violations after an hour, and with the patch's cells moved
+  out of the squares with the most pins it was at 239 violations after
+  its 17th iteration when it was stopped so that this work could land.
+  It produced no final database, so eco-eighth stays the ECO revision of
+  record (*ECO revision on clean-first: a repair round after the route*).
 - No one `make signoff` has yet covered both revisions: the ECO part of
   clean-first's ran an ECO flow that was replaced meanwhile and was
-  stopped. Such a run takes about seven hours (four to the base's GDS, the
-  base's sign-off, about two for the ECO to GDS, and its sign-off).
+  stopped. With the repair round, such a run is estimated at about ten
+  hours (four to the base's GDS; about two for the patch's bounded route
+  and one to two for the repair round's route; the ECO's sign-off, about
+  an hour and a quarter), longer than a working session here, so it cannot
+  be started and landed in one.
 - Release 1.0 is not declared.
 
 The figures below come from run `clean-first`, unless a row names another
@@ -76,7 +88,7 @@ Each row names the run its figure comes from.
 | ECO revision, setup and hold after route | met | eco-eighth after the swap round, sign-off: setup met at every corner, SS +9.1 ps; hold at FF -3.6 ps on 5 endpoints (missed); the flow's extraction before the swap round read SS -96.7 ps | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
 | ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-eighth): 22 passed; open: routing, drc (4), lvs (27 shorts), slack (hold), electrical (11 slew pins), goals (cells_added); failed: frozen (a stale except pattern, passing once fixed) and record (no run with --record) | `make eco-signoff` |
 | ECO revision, refetch path after route, SS | at least 120 ps | 118.8 ps (eco-eighth, flow's extraction; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
-| ECO revision, routing | clean | 299 violations after the router's 21 iterations, bounded at 20 (eco-eighth) (missed) | `eco/patch.tcl` |
+| ECO revision, routing | clean | 299 violations after the router's 21 iterations, bounded at 20 (eco-eighth); the repair round of eco-ninth stopped at about 210 after 18 iterations, and at 239 after 18 with the patch spread (missed) | `eco/patch.tcl`, `eco/repair.tcl` |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-eighth | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
@@ -124,7 +136,11 @@ Open, each listed in `signoff/pending` with its figure:
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions.
+  both revisions; with the repair round such a run is estimated at about
+  ten hours.
+- Run eco-ninth's repair round (hold, slew and the route's leftovers after
+  eco-eighth's route) has not yet routed clean (*ECO revision on
+  clean-first: a repair round after the route*).
 
 ## RTL freeze
 
@@ -150,10 +166,10 @@ sign-off timing report (*Sixth pass*).
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
 | `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back; `make views-all` builds both revisions' (the ECO revision's from `ECO_BUILD` into `build/views/eco`) |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
-| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`): the patch, its placement by weighted means and its repair on placement estimates with the rest of the base held, then the route. `ECO_ROUTE_MODE` reroute, the default, gives every signal net a fresh global route and routes it again around the clock nets; incremental routes the touched nets and the scan-enable nets and keeps every other wire; held routes only the touched nets with the others held as special wiring. `ECO_ROUTE_ITERATIONS` bounds its router, `ECO_PATCH_REUSE=1` routes again with the patch already built |
+| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`): the patch, its placement by weighted means and its repair on placement estimates with the rest of the base held, then the route. `ECO_ROUTE_MODE` reroute, the default, gives every signal net a fresh global route and routes it again around the clock nets, bounded at `ECO_ROUTE_ITERATIONS` (20); incremental routes the touched nets and the scan-enable nets and keeps every other wire; held routes only the touched nets with the others held as special wiring. `ECO_PATCH_REUSE=1` routes again with the patch already built. A repair round on the routed database follows (`eco/repair.tcl`: slew and hold on the routed parasitics, the patch's cells moved out of the squares with the most pins, every signal net routed again, bounded at `ECO_REPAIR_ITERATIONS`), then the base flow's swap round, finish and GDS |
 | `make eco-signoff` | the ECO revision's `signoff run` and the project's own checks on its final database, each run even when one before it fails |
 | `make eco-patch-check` | the ECO patch step's formal check on small netlists, shown failing on a patch that misses a register write (in CI) |
-| `make signoff` | both revisions from a clean checkout to GDS, the whole `signoff run` of each in both modes, and the project's own checks on each final database |
+| `make signoff` | both revisions from a clean checkout to GDS, the whole `signoff run` of each in both modes, and the project's own checks on each final database; the ECO flow runs beside the base's sign-off |
 | `make scan-sim xcheck measure` | the scan shift simulation, the four-state check and the target measurement (`SCAN_ODB` and `SCAN_CHAINS`, `MEASURE_ODB` and `MEASURE_SPEF` name another database, its chains and its extraction, `XCHECK_RTL` another RTL folder) |
 
 The test command that CI runs is `make ci` (through `.ci/run`).
