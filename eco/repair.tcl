@@ -13,6 +13,15 @@
 # four times on DRT-1231, each time at a pin of an unchanged scan flop far
 # from the changes (D or SE of SDFHx1, at x 52 to 195 um), as on runs
 # eco-seventh and route-second, so every signal net is routed again here.
+#
+# The patch's cells stay where the patch step placed them. Run eco-tenth
+# timed three ways of moving them out of the crowded squares on the same
+# placement estimate, which read SS WNS +2.5 ps before any move: eco-ninth's
+# move of 446 cells out of squares over 480 signal pins gave -201.7 ps, a
+# move of 1,382 out of squares over 420 pins or 66% of the area gave
+# -789.4 ps, and a global placement of the 2,787 movable cells among the
+# fixed rest did not converge. The global route steers wires that only pass
+# away from the crowded squares instead (crowded_square_adjustments).
 source flow/corners.tcl
 set ::clock_tree_built 1
 set source $::env(ECO_FROM)
@@ -40,15 +49,7 @@ proc refetch_report {label} {
   puts [format "REFETCH %s: setup slack at SS from the candidate registers %.1f ps" $label [get_property [lindex $refetch 0] slack]]
 }
 
-# Signal pins of the cells in squares of 5 um of the core. Movable cells
-# (patch cells, named eco_*, and cells that are not in the database before
-# this round, flops left out) in a square with more than FROM signal pins move, those with
-# the most pins first, to the nearest square that stays at or under TO
-# pins and AREA of its area with them, until their own square is at FROM.
-# The placer then legalizes them.
-set spread_pins_from 480
-set spread_pins_to 400
-set spread_area_to 0.70
+# Signal pins of the cells in each square of 5 um of the core
 proc signal_pins {inst} {
   set count 0
   foreach pin [$inst getITerms] {
@@ -58,90 +59,57 @@ proc signal_pins {inst} {
   }
   return $count
 }
-proc spread_pins {insts instances_before pins_from pins_to area_to} {
+proc square_pins {} {
   set block [ord::get_db_block]
   set bin [expr {5 * [$block getDbUnitsPerMicron]}]
   set core [$block getCoreArea]
-  set x0 [$core xMin]
-  set y0 [$core yMin]
-  set nx [expr {([$core xMax] - $x0) / $bin}]
-  set ny [expr {([$core yMax] - $y0) / $bin}]
-  set full [expr {double($bin) * $bin}]
-  array set pins {}
-  array set used {}
-  array set members {}
-  foreach inst $insts {
-    set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$master isBlock]} {
-      for {set i [expr {([$box xMin] - $x0) / $bin}]} {$i <= ([$box xMax] - $x0) / $bin} {incr i} {
-        for {set j [expr {([$box yMin] - $y0) / $bin}]} {$j <= ([$box yMax] - $y0) / $bin} {incr j} {
-          set used($i,$j) $full
-          set pins($i,$j) $pins_to
-        }
-      }
-      continue
-    }
-    set key [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $bin}]
-    if {![info exists used($key)]} {
-      set used($key) 0.0
-      set pins($key) 0
-    }
-    set used($key) [expr {$used($key) + double([$master getWidth]) * [$master getHeight]}]
-    incr pins($key) [signal_pins $inst]
-    set name [$inst getName]
-    # Flops keep their place, and with it their clock wires
-    if {[$inst findITerm CLK] ne "NULL"} continue
-    if {[string match eco_* $name] || ![dict exists $instances_before $name]} {
-      lappend members($key) [list [signal_pins $inst] $inst]
-    }
+    set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]]
+    dict incr pins $key [signal_pins $inst]
   }
-  set spread [dict create]
-  set crowded 0
-  foreach key [array names members] {
-    if {$pins($key) <= $pins_from} continue
-    incr crowded
-    lassign [split $key ,] i j
-    foreach item [lsort -integer -decreasing -index 0 $members($key)] {
-      if {$pins($key) <= $pins_from} break
-      lassign $item count inst
-      set master [$inst getMaster]
-      set area [expr {double([$master getWidth]) * [$master getHeight]}]
-      set target ""
-      for {set r 1} {$r <= 6 && $target eq ""} {incr r} {
-        for {set di -$r} {$di <= $r && $target eq ""} {incr di} {
-          for {set dj -$r} {$dj <= $r} {incr dj} {
-            if {max(abs($di), abs($dj)) != $r} continue
-            set ti [expr {$i + $di}]
-            set tj [expr {$j + $dj}]
-            if {$ti < 0 || $tj < 0 || $ti >= $nx || $tj >= $ny} continue
-            set other $ti,$tj
-            set other_pins [expr {[info exists pins($other)] ? $pins($other) : 0}]
-            set other_used [expr {[info exists used($other)] ? $used($other) : 0.0}]
-            if {$other_pins + $count <= $pins_to && $other_used + $area <= $area_to * $full} {
-              set target $other
-              break
-            }
-          }
-        }
-      }
-      if {$target eq ""} continue
-      lassign [split $target ,] ti tj
-      $inst setLocation [expr {$x0 + $ti * $bin + $bin / 2 - [$master getWidth] / 2}] [expr {$y0 + $tj * $bin + $bin / 2 - [$master getHeight] / 2}]
-      incr pins($key) -$count
-      set used($key) [expr {$used($key) - $area}]
-      if {![info exists pins($target)]} {
-        set pins($target) 0
-        set used($target) 0.0
-      }
-      incr pins($target) $count
-      set used($target) [expr {$used($target) + $area}]
-      dict set spread [$inst getName] 1
-    }
+  return $pins
+}
+
+# The global route holds back more of M3 and M4, the layers just over the
+# pin layers, over squares of 5 um with more than 400 signal pins: a tenth
+# more for each 40 pins over 400, up to a half, so that wires that only pass
+# go round them. The fresh global route of run eco-ninth had no overflow and
+# used about 35% of M2 and 39% of M3, yet the router held at about 210
+# violations, and eco-eighth's last 299 lay on M2 to M4 (shorts and
+# end-of-line keep-outs) in squares that the patch took from 355 to 490
+# signal pins to 470 to 640. M2 keeps the base flow's setting: a region
+# adjustment on it underflowed in cells where M2 has no room left
+# (GRT-0113), which gave M2 more room than it has.
+proc crowded_square_adjustments {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  # Each region ends one global-route cell short of the next square, so
+  # that no cell takes two reductions
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
+    error "ECO global route: the database has no global-route cell grid"
   }
-  puts "ECO spread: $crowded squares of 5 um over $pins_from signal pins held movable cells, [dict size $spread] of them moved to squares at or under $pins_to pins and [expr {int($area_to * 100)}]% of the area"
-  return $spread
+  lassign [$grid getGridX] first second
+  set cell [expr {double($second - $first) / $dbu}]
+  set count 0
+  set sum 0.0
+  dict for {key pins} [square_pins] {
+    if {$pins <= 400} continue
+    set adjustment [expr {min(0.5, 0.10 + 0.10 * ($pins - 400) / 40.0)}]
+    lassign $key i j
+    set x0 [expr {([$core xMin] + $i * 5 * $dbu) / double($dbu)}]
+    set y0 [expr {([$core yMin] + $j * 5 * $dbu) / double($dbu)}]
+    foreach layer {M3 M4} {
+      set_global_routing_region_adjustment [list $x0 $y0 [expr {$x0 + 5 - $cell}] [expr {$y0 + 5 - $cell}]] -layer $layer -adjustment $adjustment
+    }
+    incr count
+    set sum [expr {$sum + $adjustment}]
+  }
+  puts [format "ECO global route: %d squares of 5 um over 400 signal pins hold back %.2f of M3 and M4 on average" $count [expr {$count ? $sum / $count : 0}]]
 }
 
 if {$phase eq "repair"} {
@@ -196,27 +164,22 @@ if {$phase eq "repair"} {
   repair_timing -hold -hold_margin 8 -max_utilization 85 -max_buffer_percent 10
   repair_design -slew_margin 5 -cap_margin 5 -max_utilization 85
 
-  # Patch cells (eco_*) and this round's new cells leave the squares of
-  # 5 um with the most pins. On the first start of this round every signal
-  # net was routed again and the router stayed at about 210 violations
-  # from its 15th iteration on, as eco-eighth's route had stayed in one
-  # spot (x 163 to 183, y 42 to 56 um), whose squares hold 560 to 600
-  # signal pins each, the most of the core.
-  set spread [spread_pins [$block getInsts] $instances_before $spread_pins_from $spread_pins_to $spread_area_to]
+  # The same placement estimate before and after legalization
+  estimate_parasitics -placement
+  corner_slack "placement estimate, before legalization"
+  refetch_report "placement estimate, before legalization"
 
   # Locked cells keep their place while the placer legalizes the rest
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $instances_before $name] && ![dict exists $spread $name]
+    if {[dict exists $instances_before $name]
         && [footprint [lindex [dict get $instances_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
     } else {
       lappend moved $inst
-      if {![dict exists $spread $name]} {
-        set old [expr {[dict exists $instances_before $name] ? [lindex [dict get $instances_before $name] 0] : "new"}]
-        puts "ECO $target placed: $name $old -> [[$inst getMaster] getName]"
-      }
+      set old [expr {[dict exists $instances_before $name] ? [lindex [dict get $instances_before $name] 0] : "new"}]
+      puts "ECO $target placed: $name $old -> [[$inst getMaster] getName]"
     }
   }
   detailed_placement -max_displacement {30 60}
@@ -232,6 +195,9 @@ if {$phase eq "repair"} {
     }
   }
   check_placement -verbose
+  estimate_parasitics -placement
+  corner_slack "placement estimate, after legalization"
+  refetch_report "placement estimate, after legalization"
 
   # Nets whose pins changed or moved are counted, and every signal net loses
   # its wires; the clock nets keep theirs
@@ -270,13 +236,16 @@ if {$phase eq "repair"} {
   apply_settings
   set block [ord::get_db_block]
   set_global_routing_layer_adjustment M2-M7 0.10
+  crowded_square_adjustments
   global_route -congestion_iterations 50 -congestion_report_file $build/repair_congestion.rpt -verbose
 
   # Access points of the last route go, and the router finds them again
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
-  detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter $iterations -verbose 1
+  # A violation report every fifth iteration, so that a route stopped
+  # before its end still shows where its violations lie
+  detailed_route -output_drc $build/repair_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
   check_antennas
   puts "ROUTE violations after $target [detailed_route_num_drvs]"
 
