@@ -43,6 +43,12 @@ clean-first        clean-checkout make      +11.8   0        +3.3    0         0
                    signoff of 3d11fc7: GDS                   (FF)                                  (6)
                    after two ECO rounds,
                    SIGNOFF PASS
+eco-tenth          ECO revision on          -35.9   -73.6    -11.5   0         1       29,586 (1)  98,450
+                   clean-first: repair                       (SS)               (10)               + 2,960
+                   round with the crowded                                                          - 459
+                   squares held back in
+                   the global route, swap
+                   round, GDS
 eco-ninth          eco-eighth's route and   n/a     n/a      n/a     0         239     n/a         98,450
                    a repair round: hold,                                        (9)                + 2,827
                    slew, patch spread,                                                             - 459
@@ -104,6 +110,10 @@ on placement estimates throughout for eco-seventh. For eco-eighth, the
 router's count at the end of its 21 iterations (bounded at 20), and WNS,
 TNS and hold from the flow's extraction after the swap round.
 
+(10) the router's count at the end of the repair round's route (64
+iterations), as sign-off's routing check read it; timing is the flow's
+extraction after the swap round, hold at SS (FF +0.4).
+
 Records:
 
 - *First legal placement* covers the two placement rows.
@@ -139,6 +149,11 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *ECO revision on clean-first: the crowded squares held back in the
+  global route* covers the eco-tenth row (timing from the flow's
+  extraction after the swap round, DRC the router's count, area the flow's
+  design area, cells those of sign-off's frozen check); its whole sign-off
+  run, own checks and a closing round that was not landed are in it.
 - *ECO revision on clean-first: a repair round after the route* covers the
   eco-ninth row (no timing: the repair round's route was stopped before
   its database was written; DRC the router's count; cells those of

@@ -29,33 +29,29 @@ by hand.
 
 Still open:
 
-- The ECO revision is not signed off. Run eco-eighth, the fourth attempt
-  and the first on clean-first's database, keeps a refetch room flag in
-  every stream record, so the refetch path is as short as the base's. Its
-  patch is 2,827 cells against the 150 that the ECO allows, its route was
-  bounded at 20 router iterations and ended with 299 violations, and after
-  the flow's threshold-swap round its whole `signoff run` gives SIGNOFF
-  FAIL: setup is met (SS +9.1 ps), but hold at FF misses by 3.6 ps, 11
-  patch pins are over the slew limit, the route's leftovers give 4 DRC
-  violations and 27 LVS shorts, and the refetch path has 118.8 ps against
-  review finding DR-10's 120 on the flow's extraction (*ECO revision on
-  clean-first: sixteen room flags, the patch repaired*).
-- Run eco-ninth, the fifth attempt, added a repair round after
-  eco-eighth's route (hold and slew on the routed parasitics, every signal
-  net routed again). Routing only the changed nets stopped on pins of
-  unchanged scan flops (DRT-1231); routing every net again stayed at about
-  210 router violations after an hour, and with the patch's cells moved
-  out of the squares with the most pins it was at 239 violations after
-  its 17th iteration when it was stopped so that this work could land.
-  It produced no final database, so eco-eighth stays the ECO revision of
-  record (*ECO revision on clean-first: a repair round after the route*).
+- The ECO revision is not signed off. Its revision of record is run
+  eco-tenth, the sixth attempt, on clean-first's database: a refetch room
+  flag in every stream record (2,960 cells added against the 150 that the
+  ECO allows), a repair round after the patch's route, and a global route
+  that holds back more of M3 and M4 over the squares with the most pins,
+  after which the router left one violation where eco-eighth had left 299
+  and eco-ninth about 210. Its whole `signoff run` (with `--record`) gives
+  SIGNOFF FAIL: LVS, DRC and the frozen check pass; the open misses are
+  one M3 spacing between VDD and a held clock net, setup at SS -27.9 ps on
+  2 endpoints and hold at SS -11.5 ps on 1 (base paths moved by routing
+  every signal net again), 18 pins over the slew limit at SS, and the
+  cells; the refetch path has 113.2 ps against review finding DR-10's 120
+  on the flow's extraction; drc, lvs and record fail only on pending rows
+  that no longer cover a miss, removed since (*ECO revision on
+  clean-first: the crowded squares held back in the global route*).
 - No one `make signoff` has yet covered both revisions: the ECO part of
   clean-first's ran an ECO flow that was replaced meanwhile and was
-  stopped. With the repair round, such a run is estimated at about ten
-  hours (four to the base's GDS; about two for the patch's bounded route
-  and one to two for the repair round's route; the ECO's sign-off, about
-  an hour and a quarter), longer than a working session here, so it cannot
-  be started and landed in one.
+  stopped. With the repair round, such a run is estimated at about nine
+  and a half hours (four to the base's GDS; about two and a quarter for
+  the patch's bounded route and one for the repair round; the ECO's
+  sign-off and own checks, about an hour and a half), longer than a
+  working session here, so from an empty build it can only run across two
+  sessions, resumed from its saved stages.
 - Release 1.0 is not declared.
 
 The figures below come from run `clean-first`, unless a row names another
@@ -84,12 +80,12 @@ Each row names the run its figure comes from.
 | DRC | clean | 0 violations on the 105 windows the deck ran (clean-first) | `signoff run` (drc) |
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
-| ECO revision, `cells_added` | at most 150 | 2,827 (20 flops) on clean-first, 459 removed, 20 moved, 42 resized (eco-eighth); 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each proven equal to the ECO synthesis (missed) | `make eco-patch`, *ECO revision on clean-first: sixteen room flags, the patch repaired* |
-| ECO revision, setup and hold after route | met | eco-eighth after the swap round, sign-off: setup met at every corner, SS +9.1 ps; hold at FF -3.6 ps on 5 endpoints (missed); the flow's extraction before the swap round read SS -96.7 ps | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-eighth): 22 passed; open: routing, drc (4), lvs (27 shorts), slack (hold), electrical (11 slew pins), goals (cells_added); failed: frozen (a stale except pattern, passing once fixed) and record (no run with --record) | `make eco-signoff` |
-| ECO revision, refetch path after route, SS | at least 120 ps | 118.8 ps (eco-eighth, flow's extraction; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
-| ECO revision, routing | clean | 299 violations after the router's 21 iterations, bounded at 20 (eco-eighth); the repair round of eco-ninth stopped at about 210 after 18 iterations, and at 239 after 18 with the patch spread (missed) | `eco/patch.tcl`, `eco/repair.tcl` |
-| ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-eighth | `signoff run signoff/klamath_rbm_eco.toml --only bench,coverage,mutants` |
+| ECO revision, `cells_added` | at most 150 | 2,960 (20 flops) on clean-first, 459 removed, 21 moved, 895 resized, 85,702 nets routed again (eco-tenth, sign-off's frozen check); 2,827 in eco-eighth, 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each patch proven equal to the ECO synthesis (missed) | `signoff run signoff/klamath_rbm_eco.toml` (frozen, goals), *ECO revision on clean-first: the crowded squares held back in the global route* |
+| ECO revision, setup and hold after route | met | eco-tenth after the swap round, sign-off: setup at SS -27.9 ps on 2 endpoints, hold at SS -11.5 ps on 1 (missed), TT and FF met; eco-eighth had SS +9.1 ps and FF hold -3.6 ps | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-tenth): 23 passed; open: routing (1), slack, electrical (18 slew pins at SS), goals (cells_added); failed: drc, lvs and record only on pending rows that no longer cover a miss (LVS clean, DRC clean, 17 figures recorded) | `make eco-signoff` |
+| ECO revision, refetch path after route, SS | at least 120 ps | 113.2 ps (eco-tenth, flow's extraction; eco-eighth 118.8; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
+| ECO revision, routing | clean | 1 violation (M3 spacing, VDD to a held clock net) from the repair round's 16th router iteration to its end (eco-tenth); 299 after eco-eighth's bounded route; about 210 on eco-ninth's (missed) | `eco/repair.tcl`, `signoff run` (routing) |
+| ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-tenth | `signoff run signoff/klamath_rbm_eco.toml` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
 10% derate and is an estimate. The hand-off views (`make views`) were
@@ -119,19 +115,21 @@ Open, each listed in `signoff/pending` with its figure:
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
   within 1.3 ps on the mean, but has not been repaired or routed.
-- The ECO revision is not signed off (run eco-eighth). Its patch is 2,827
-  cells against the 150 that the ECO allows, proven at every endpoint. No
-  form of the margin rule found fits in 150 cells, because the base
-  selects neither the candidate's occupancy nor its window (*Klamath-RBM
-  specification*, Refetch margin); the sixteen room flags keep the refetch
-  path as short as the base's at about 1,240 cells of their own, and the forms with fewer cells
-  (eco-fifth to eco-seventh) missed the clock by 370 to 560 ps.
-- Its route, every signal net routed again around the clock along a fresh
-  global route, was bounded at 20 iterations and left 299 violations. Its
-  worst setup paths, from the register block into the room flags, lose
-  129 ps to clock skew, since the flags hang on the nearest leaf nets of
-  the register tree; the swap round brought setup back (sign-off SS
-  +9.1 ps), and hold at FF is 3.6 ps short.
+- The ECO revision is not signed off (run eco-tenth). Its patch and
+  repairs are 2,960 cells against the 150 that the ECO allows, the patch
+  proven at every endpoint. No form of the margin rule found fits in 150
+  cells, because the base selects neither the candidate's occupancy nor
+  its window (*Klamath-RBM specification*, Refetch margin); the sixteen
+  room flags keep the refetch path as short as the base's at about 1,240
+  cells of their own, and the forms with fewer cells (eco-fifth to
+  eco-seventh) missed the clock by 370 to 560 ps.
+- Its routes route every signal net again around the clock, since routing
+  only the changed nets stops on DRT-1231 at unchanged scan flops' pins.
+  The new routes moved two base setup paths to -27.9 ps and one scan
+  hold path to -11.5 ps at SS, and left one spacing violation at a held
+  clock net; a closing round that routes only its own nets repaired the
+  timing on the extraction but lost every wire in the router's write-back,
+  so it is not in the flow.
 - Review finding E-2: at margin 0, a global control write can delay a
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
