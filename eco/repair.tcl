@@ -20,7 +20,8 @@
 # move of 446 cells out of squares over 480 signal pins gave -201.7 ps, a
 # move of 1,382 out of squares over 420 pins or 66% of the area gave
 # -789.4 ps, and a global placement of the 2,787 movable cells among the
-# fixed rest did not converge. The global route steers wires that only pass
+# fixed rest was stopped at its 1,440th iteration, still at 25% overflow
+# with 1.6 times the wirelength. The global route steers wires that only pass
 # away from the crowded squares instead (crowded_square_adjustments).
 source flow/corners.tcl
 set ::clock_tree_built 1

@@ -145,6 +145,22 @@ resized (mostly the swap round's threshold swaps) and 85,702 nets routed
 again; macros, pins, power grid and clock tree pass unchanged, the 20 new
 flops under ``except``.
 
+Own checks
+----------
+
+``make eco-signoff`` then ran the project's own checks on the final
+database; each passed::
+
+    SCAN PASS 32 chains, 22459 flops, lengths 86 to 722, 786 shift cycles on both clocks and 150 on hclk alone
+    XCHECK PASS 834 core and 393 fabric cycles checked, 3 B responses, 8 R beats, 12 AHB accesses
+    ECO-TRACE-MATCH PASS every run at margin 0 matches baseline 58826af40ef3
+    MEASURE slvt_pct 2.3536 0..35 PASS
+    MEASURE port_register_offset_ps 52.0537 <=58.8 PASS
+
+and the other 26 measure lines pass too (clock insertion 548.0 ps mean,
+skew 127.9 ps, 20 SRAMs). The make target ends in failure because the
+sign-off run failed.
+
 A closing round that was not landed
 -----------------------------------
 
