@@ -161,6 +161,18 @@ and the other 26 measure lines pass too (clock insertion 548.0 ps mean,
 skew 127.9 ps, 20 SRAMs). The make target ends in failure because the
 sign-off run failed.
 
+Hand-off views
+--------------
+
+``make views-eco ECO_BUILD=build/eco-tenth`` built and read back the ECO
+revision's views: 94 of 95 read-backs pass, and one fails on the same path
+as sign-off's setup miss::
+
+    VIEWS FAIL ss memory inputs setup: model +11.0 ps, flat -27.9 ps, budget missed
+    VIEWS CHECK FAIL build/views/eco
+
+The producer and consumer inputs keep +44.0 ps at SS on the flat netlist.
+
 A closing round that was not landed
 -----------------------------------
 

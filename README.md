@@ -94,9 +94,11 @@ passes. Every port meets its budget on the flat netlist; the tightest is
 the producer and consumer inputs at SS, +13.6 ps. The Liberty models read
 the inputs up to 45 ps better than flat, so integration times the ports
 flat (*Klamath-RBM integration*). The ECO revision's views were built
-the same way on eco-eighth's final database (`make views-eco`), and all
-95 read-backs pass; its tightest flat port is the memory inputs at SS,
-+9.1 ps.
+the same way on eco-tenth's final database (`make views-eco`): 94 of the
+95 read-backs pass, and the memory inputs at SS miss their budget on the
+flat netlist by 27.9 ps (the Liberty model reads +11.0 ps), the same
+mem_wready path that sign-off's setup check fails; on eco-eighth's
+database all 95 had passed.
 
 ## What is closed and what is open
 
