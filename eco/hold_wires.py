@@ -6,7 +6,8 @@ hold:   every routed net that the ECO did not touch becomes a special net with
         with low wires over a new cell, which are routed again with the ECO
         nets
 splice: the wiring of every net that the router had, from its DEF, goes into
-        the patched DEF
+        the patched DEF; with --only-listed, that of the listed nets alone
+        (the router's DEF of a whole database, eco/close.tcl)
 
 A clock net that only gained sinks is held too. Its new sinks go to the
 router as a net of their own (a branch) with the old sink nearest to them,
@@ -123,7 +124,8 @@ def cell_boxes(text, lefs):
             sizes[match[1]] = (round(float(match[2]) * 1000), round(float(match[3]) * 1000))
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
     boxes = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
+    # Cells that the resizer added carry "+ SOURCE TIMING" before their place
+    for match in re.finditer(r"^\s*- (\S+) (\S+)\s+(?:\+ SOURCE \S+\s+)?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
         name, master, x, y, orient = match[1], match[2], int(match[3]), int(match[4]), match[5]
         width, height = sizes.get(master, (0, 0))
         if orient in ("E", "W", "FE", "FW"):
@@ -229,11 +231,13 @@ def hold(patched, routed_nets, branches, added, lefs, margin, output):
           f"{released} of them because they have M1 to M3 wires within {margin / 1000:g} um of a new cell")
 
 
-def splice(patched, routed, routed_nets, branches, output):
+def splice(patched, routed, routed_nets, branches, output, only_listed=False):
     branch_names = {branch: name for name, (branch, pins) in branches.items()}
     wiring = {}
     for statement in statements(sections(open(routed).read())[1]):
-        wiring[branch_names.get(net_name(statement), net_name(statement))] = statement
+        name = branch_names.get(net_name(statement), net_name(statement))
+        if not only_listed or name in routed_nets or name in branches:
+            wiring[name] = statement
     missing = sorted(routed_nets - set(wiring))
     text = open(patched).read()
     head, nets, tail = sections(text)
@@ -269,6 +273,7 @@ def main():
     parser.add_argument("--branches")
     parser.add_argument("--patch", help="the patch step's commands, for the names of the new cells")
     parser.add_argument("--margin", type=float, default=0.3, help="um around each new cell in which other nets are routed again")
+    parser.add_argument("--only-listed", action="store_true", help="splice the listed nets' wiring alone")
     arguments = parser.parse_args()
     nets = set(open(arguments.nets).read().split())
     branches = read_branches(arguments.branches)
@@ -278,7 +283,7 @@ def main():
         added = re.findall(r"^eco_add \{(\S+)\}", open(arguments.patch).read(), re.M) if arguments.patch else []
         hold(arguments.patched, nets, branches, added, lefs, round(arguments.margin * 1000), arguments.out)
     else:
-        splice(arguments.patched, arguments.routed, nets, branches, arguments.out)
+        splice(arguments.patched, arguments.routed, nets, branches, arguments.out, arguments.only_listed)
 
 
 if __name__ == "__main__":

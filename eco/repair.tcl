@@ -39,16 +39,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
 
-proc electrical_report {label} {
-  puts "ELECTRICAL $label: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
-}
-proc refetch_report {label} {
-  set refetch [find_timing_paths -from [get_cells {u_allocator.candidate*}] -path_delay max -corner ss]
-  if {[llength $refetch] == 0} {
-    error "REFETCH no timed path from the candidate registers"
-  }
-  puts [format "REFETCH %s: setup slack at SS from the candidate registers %.1f ps" $label [get_property [lindex $refetch 0] slack]]
-}
+source eco/eco_common.tcl
 
 # Signal pins of the cells in each square of 5 um of the core
 proc signal_pins {inst} {
@@ -125,31 +116,8 @@ if {$phase eq "repair"} {
   refetch_report "$source, extracted"
 
   # What each signal net connects to, before and after the repairs
-  proc footprint {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
-    return $name
-  }
-  proc net_signatures {} {
-    set result [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial]} continue
-      set items {}
-      foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        lappend items [list [$inst getName] [[$pin getMTerm] getName] [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
-      }
-      foreach port [$net getBTerms] {
-        lappend items [list port [$port getName]]
-      }
-      dict set result [$net getName] [lsort $items]
-    }
-    return $result
-  }
   set before [net_signatures]
-  set instances_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set instances_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
+  set instances_before [instance_records]
 
   # The base flow's global route settings, and an incremental global route
   # that watches the repairs
@@ -171,31 +139,7 @@ if {$phase eq "repair"} {
   refetch_report "placement estimate, before legalization"
 
   # Locked cells keep their place while the placer legalizes the rest
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name]
-        && [footprint [lindex [dict get $instances_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      lappend moved $inst
-      set old [expr {[dict exists $instances_before $name] ? [lindex [dict get $instances_before $name] 0] : "new"}]
-      puts "ECO $target placed: $name $old -> [[$inst getMaster] getName]"
-    }
-  }
-  detailed_placement -max_displacement {30 60}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name]} {
-      set status [lindex [dict get $instances_before $name] 1]
-      if {[$inst getPlacementStatus] ne $status} {
-        $inst setPlacementStatus $status
-      }
-    } else {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
+  set moved [legalize_changed $target $instances_before]
   estimate_parasitics -placement
   corner_slack "placement estimate, after legalization"
   refetch_report "placement estimate, after legalization"
@@ -250,13 +194,7 @@ if {$phase eq "repair"} {
   check_antennas
   puts "ROUTE violations after $target [detailed_route_num_drvs]"
 
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
+  set unrouted [unrouted_nets]
   if {$unrouted} {
     error "ECO $unrouted nets have no wires after $target"
   }
