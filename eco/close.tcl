@@ -30,23 +30,12 @@ set target $::env(ECO_TO)
 # routed again
 set drc_report $::env(ECO_DRC_REPORT)
 
-load_design $source
-apply_settings
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/$source.spef
-}
+load_extracted $source
 set block [ord::get_db_block]
-corner_slack "$source, extracted"
-electrical_report "$source, extracted"
-refetch_report "$source, extracted"
 
-set before [net_signatures]
-set instances_before [instance_records]
-
-# An incremental global route follows the repairs, for the guides of the
-# nets that are routed again
-set_global_routing_layer_adjustment M2-M7 0.10
-global_route -start_incremental
+# The incremental global route gives the guides of the nets that are
+# routed again
+lassign [begin_repairs] before instances_before
 
 # Slew, then setup with a margin of 10 ps, hold with 5 and slew again
 # behind the hold buffers, as in the base flow's routed round

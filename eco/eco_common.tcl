@@ -38,6 +38,30 @@ proc net_signatures {} {
   return $result
 }
 
+# A database and its extraction at both corners, with the reports of its
+# slack, slew and refetch path
+proc load_extracted {source} {
+  global build
+  load_design $source
+  apply_settings
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$source.spef
+  }
+  corner_slack "$source, extracted"
+  electrical_report "$source, extracted"
+  refetch_report "$source, extracted"
+}
+
+# Records of the nets and instances before a round's repairs, and the
+# incremental global route that watches them, at the base flow's layer
+# settings. Returns the net signatures and the instance records.
+proc begin_repairs {} {
+  set records [list [net_signatures] [instance_records]]
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route -start_incremental
+  return $records
+}
+
 # Master and placement status of every instance
 proc instance_records {} {
   set result [dict create]

@@ -105,24 +105,12 @@ proc crowded_square_adjustments {} {
 }
 
 if {$phase eq "repair"} {
-  load_design $source
-  apply_settings
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/$source.spef
-  }
+  load_extracted $source
   set block [ord::get_db_block]
-  corner_slack "$source, extracted"
-  electrical_report "$source, extracted"
-  refetch_report "$source, extracted"
 
-  # What each signal net connects to, before and after the repairs
-  set before [net_signatures]
-  set instances_before [instance_records]
-
-  # The base flow's global route settings, and an incremental global route
-  # that watches the repairs
-  set_global_routing_layer_adjustment M2-M7 0.10
-  global_route -start_incremental
+  # What each signal net connects to, before and after the repairs, and an
+  # incremental global route that watches the repairs
+  lassign [begin_repairs] before instances_before
 
   # Slew first, then hold with setup kept, then slew again behind the weak
   # hold buffers, as in the base flow's routed round. The hold margin of 8 ps
