@@ -21,6 +21,11 @@
 # With every net held as special wiring in a session of its own instead,
 # the router left 1,105 violations after 11 iterations on these 1,347 nets
 # (176 routed nets and those with low wires near the 58 new cells).
+#
+# This route is not sound: on run eco-twelfth the router reported no
+# violation, but LVS found 36 shorts between the routed nets and nets that
+# kept their wires, so the router does not see the wires of nets without
+# guides either. The round is left out of the flow (ECO_CLOSE = 0).
 source flow/corners.tcl
 source eco/eco_common.tcl
 set ::clock_tree_built 1

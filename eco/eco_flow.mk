@@ -77,8 +77,8 @@ endif
 # The route as a database with its extraction (routed), a repair round on
 # it (run eco-ninth on: slew and hold on the routed parasitics, and every
 # signal net routed again around the clock nets), the base flow's
-# threshold-swap round (no wire moves), a closing round that routes only
-# its own nets, and the finish (fill, final database and extraction)
+# threshold-swap round (no wire moves), and the finish (fill, final
+# database and extraction)
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl eco/eco_common.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/routed.tcl > $(ECO_BUILD)/routed.log 2>&1 || { tail -20 $(ECO_BUILD)/routed.log; exit 1; }
 	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/routed.log
@@ -91,16 +91,20 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/routed.odb eco/repair.tcl eco/eco_common.tc
 	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair_route.log 2>&1 || { tail -20 $(ECO_BUILD)/repair_route.log; exit 1; }
 	@grep -E '^(SLACK|ELECTRICAL|ROUTE|REFETCH|CLOCK)' $(ECO_BUILD)/repair_route.log
 
+# The closing round (eco/close.tcl, ECO_CLOSE = 1): slew, setup and hold
+# repaired on the swap round's extraction, and only the nets whose pins
+# changed or moved and those of the repair round's last violations routed
+# again, their wiring spliced into the DEF written before the route, which
+# is read into the database. It stays out of the flow by default: on run
+# eco-twelfth the router, given guides for those nets alone, routed them
+# through the other nets' wires, and LVS found 36 shorts.
+ECO_CLOSE ?= 0
+ECO_CLOSE_THREADS ?= 8
+ifeq ($(ECO_CLOSE),1)
 $(ECO_BUILD)/swap.odb: $(ECO_BUILD)/route.odb flow/eco.tcl
 	$(ECO_ENV) ECO_MODE=swap ECO_FROM=route ECO_TO=swap $(ECO_OPENROAD) flow/eco.tcl > $(ECO_BUILD)/swap.log 2>&1 || { tail -20 $(ECO_BUILD)/swap.log; exit 1; }
 	@grep -E '^(SLACK|ELECTRICAL|ECO|CLOCK)' $(ECO_BUILD)/swap.log
 
-# Closing round (eco/close.tcl): slew, setup and hold repaired on the swap
-# round's extraction, and only the nets whose pins changed or moved and
-# those of the repair round's last violations routed again around every
-# other wire; their wiring goes into the DEF written before the route, which
-# is read into the database
-ECO_CLOSE_THREADS ?= 8
 $(ECO_BUILD)/close_routed.def: $(ECO_BUILD)/swap.odb eco/close.tcl eco/eco_common.tcl eco/hold_wires.py
 	$(ECO_ENV) FLOW_THREADS=$(ECO_CLOSE_THREADS) ECO_FROM=swap ECO_TO=close ECO_DRC_REPORT=$(ECO_BUILD)/repair_drc.rpt \
 	  ROUTE_ITERATIONS=$(ECO_REPAIR_ITERATIONS) $(ECO_OPENROAD) eco/close.tcl > $(ECO_BUILD)/close.log 2>&1 || { grep -E '^(SLACK|ECO)' $(ECO_BUILD)/close.log; tail -20 $(ECO_BUILD)/close.log; exit 1; }
@@ -111,6 +115,11 @@ $(ECO_BUILD)/close_routed.def: $(ECO_BUILD)/swap.odb eco/close.tcl eco/eco_commo
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/close_routed.def eco/routed.tcl eco/eco_common.tcl
 	$(ECO_ENV) ECO_DEF=close_routed ECO_TO=eco $(ECO_OPENROAD) eco/routed.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	@grep -E '^(ECO|SLACK|ELECTRICAL|REFETCH)' $(ECO_BUILD)/eco.log
+else
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb flow/eco.tcl
+	$(ECO_ENV) ECO_MODE=swap ECO_FROM=route ECO_TO=eco $(ECO_OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|ECO|CLOCK)' $(ECO_BUILD)/eco.log
+endif
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb flow/finish.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }

@@ -166,7 +166,7 @@ sign-off timing report (*Sixth pass*).
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
 | `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back; `make views-all` builds both revisions' (the ECO revision's from `ECO_BUILD` into `build/views/eco`) |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
-| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`): the patch, its placement by weighted means and its repair on placement estimates with the rest of the base held, then the route. `ECO_ROUTE_MODE` reroute, the default, gives every signal net a fresh global route and routes it again around the clock nets, bounded at `ECO_ROUTE_ITERATIONS` (20); incremental routes the touched nets and the scan-enable nets and keeps every other wire; held routes only the touched nets with the others held as special wiring. `ECO_PATCH_REUSE=1` routes again with the patch already built. A repair round on the routed database follows (`eco/repair.tcl`: slew and hold on the routed parasitics, every signal net routed again with M3 and M4 held back over the squares with the most pins, bounded at `ECO_REPAIR_ITERATIONS`), then the base flow's swap round, a closing round (`eco/close.tcl`: slew, setup and hold on the swap round's extraction, a buffer halfway along any wire over 80 um on a setup path that still misses, and only the changed nets and those of the repair round's last violations routed again around every other wire), finish and GDS |
+| `make eco-flow` | the ECO revision from the base's final routed database (`ECO_BASE_DB`): the patch, its placement by weighted means and its repair on placement estimates with the rest of the base held, then the route. `ECO_ROUTE_MODE` reroute, the default, gives every signal net a fresh global route and routes it again around the clock nets, bounded at `ECO_ROUTE_ITERATIONS` (20); incremental routes the touched nets and the scan-enable nets and keeps every other wire; held routes only the touched nets with the others held as special wiring. `ECO_PATCH_REUSE=1` routes again with the patch already built. A repair round on the routed database follows (`eco/repair.tcl`: slew and hold on the routed parasitics, every signal net routed again with M3 and M4 held back over the squares with the most pins, bounded at `ECO_REPAIR_ITERATIONS`), then the base flow's swap round, finish and GDS. `ECO_CLOSE=1` adds a closing round after the swap round (`eco/close.tcl`: slew, setup and hold on the swap round's extraction, a buffer halfway along any wire over 80 um on a setup path that still misses, and only the changed nets and those of the repair round's last violations routed again, spliced into the DEF of every other wire); its route ran through other nets' wires on run eco-twelfth (36 shorts in LVS), so it is off by default |
 | `make eco-signoff` | the ECO revision's `signoff run` and the project's own checks on its final database, each run even when one before it fails |
 | `make eco-patch-check` | the ECO patch step's formal check on small netlists, shown failing on a patch that misses a register write (in CI) |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole `signoff run` of each in both modes, and the project's own checks on each final database; the ECO flow runs beside the base's sign-off |
