@@ -2,8 +2,8 @@
 # and its extraction: slew, setup and hold are repaired, the new and resized
 # cells are legalized with every other cell locked, and only the nets whose
 # pins changed or moved, and the nets of the last route's violations, lose
-# their wires and are routed again, around every other wire (the route of
-# the ECO section in signoff help closing).
+# their wires and are routed again while every other net keeps its wires (the
+# route of the ECO section in signoff help closing; see the note below).
 #
 # Run eco-tenth's repair round routed every signal net again, and the new
 # routes moved base paths both ways: after its swap round the flow read SS

@@ -43,6 +43,11 @@ clean-first        clean-checkout make      +11.8   0        +3.3    0         0
                    signoff of 3d11fc7: GDS                   (FF)                                  (6)
                    after two ECO rounds,
                    SIGNOFF PASS
+eco-twelfth        eco-tenth after its      +2.7    0        -1.7    n/a       0       29,592 (1)  98,450
+                   swap round: closing                       (FF)               (11)               + 3,019
+                   round, only its own                                                             - 459
+                   nets routed again, GDS;                                                         (11)
+                   LVS 36 shorts
 eco-tenth          ECO revision on          -35.9   -73.6    -11.5   0         1       29,586 (1)  98,450
                    clean-first: repair                       (SS)               (10)               + 2,960
                    round with the crowded                                                          - 459
@@ -114,6 +119,13 @@ TNS and hold from the flow's extraction after the swap round.
 iterations), as sign-off's routing check read it; timing is the flow's
 extraction after the swap round, hold at SS (FF +0.4).
 
+(11) the router's count at the end of the closing round's route of its
+182 nets, which did not see the other nets' wires: sign-off's LVS found 36
+shorts. Timing is the flow's extraction after the finish, hold at FF (SS
++17.6); no overflow figure, since the round's global route is
+incremental. Cells: eco-tenth's frozen-check figures and the round's 59
+new cells.
+
 Records:
 
 - *First legal placement* covers the two placement rows.
@@ -149,6 +161,10 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *ECO revision on clean-first: a closing round that routes only its own
+  nets* covers the eco-twelfth row (timing from the flow's extraction after
+  the finish, DRC the router's count, area the flow's design area); the
+  sign-off lines that its run had printed when it was recorded are in it.
 - *ECO revision on clean-first: the crowded squares held back in the
   global route* covers the eco-tenth row (timing from the flow's
   extraction after the swap round, DRC the router's count, area the flow's

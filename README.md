@@ -44,14 +44,22 @@ Still open:
   on the flow's extraction; drc, lvs and record fail only on pending rows
   that no longer cover a miss, removed since (*ECO revision on
   clean-first: the crowded squares held back in the global route*).
-- No one `make signoff` has yet covered both revisions: the ECO part of
-  clean-first's ran an ECO flow that was replaced meanwhile and was
-  stopped. With the repair round, such a run is estimated at about nine
-  and a half hours (four to the base's GDS; about two and a quarter for
-  the patch's bounded route and one for the repair round; the ECO's
-  sign-off and own checks, about an hour and a half), longer than a
-  working session here, so from an empty build it can only run across two
-  sessions, resumed from its saved stages.
+  Run eco-twelfth added a closing round on eco-tenth's database that
+  repaired slew, setup and hold and routed only its own 182 nets: sign-off
+  read setup met at every corner, hold met at SS and -1.7 ps at FF on one
+  SRAM input, and 2 slew pins, but LVS found 36 shorts, since the router
+  did not see the other nets' wires; the round is out of the default flow
+  (*ECO revision on clean-first: a closing round that routes only its own
+  nets*).
+- No one `make signoff` has yet covered both revisions. A run from an
+  empty build, across two sessions, built the base to GDS with every
+  stage line equal to clean-first's, then its ECO patch route was killed
+  by the kernel's out-of-memory handler at 24.5 GB beside two sign-off
+  runs, and it was stopped; its saved base stages stand for the next run.
+  The ECO part is estimated at about five and a half hours after the
+  base's GDS (the patch's bounded route about two and a quarter, the
+  repair round about one, the ECO's sign-off and own checks about an hour
+  and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
 
 The figures below come from run `clean-first`, unless a row names another
@@ -81,10 +89,10 @@ Each row names the run its figure comes from.
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
 | ECO revision, `cells_added` | at most 150 | 2,960 (20 flops) on clean-first, 459 removed, 21 moved, 895 resized, 85,702 nets routed again (eco-tenth, sign-off's frozen check); 2,827 in eco-eighth, 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each patch proven equal to the ECO synthesis (missed) | `signoff run signoff/klamath_rbm_eco.toml` (frozen, goals), *ECO revision on clean-first: the crowded squares held back in the global route* |
-| ECO revision, setup and hold after route | met | eco-tenth after the swap round, sign-off: setup at SS -27.9 ps on 2 endpoints, hold at SS -11.5 ps on 1 (missed), TT and FF met; eco-eighth had SS +9.1 ps and FF hold -3.6 ps | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
+| ECO revision, setup and hold after route | met | eco-tenth after the swap round, sign-off: setup at SS -27.9 ps on 2 endpoints, hold at SS -11.5 ps on 1 (missed), TT and FF met; eco-eighth had SS +9.1 ps and FF hold -3.6 ps; eco-twelfth's closing round met setup everywhere and missed FF hold by 1.7 ps on 1 endpoint, on a layout with 36 shorts | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
 | ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-tenth): 23 passed; open: routing (1), slack, electrical (18 slew pins at SS), goals (cells_added); failed: drc, lvs and record only on pending rows that no longer cover a miss (LVS clean, DRC clean, 17 figures recorded) | `make eco-signoff` |
 | ECO revision, refetch path after route, SS | at least 120 ps | 113.2 ps (eco-tenth, flow's extraction; eco-eighth 118.8; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
-| ECO revision, routing | clean | 1 violation (M3 spacing, VDD to a held clock net) from the repair round's 16th router iteration to its end (eco-tenth); 299 after eco-eighth's bounded route; about 210 on eco-ninth's (missed) | `eco/repair.tcl`, `signoff run` (routing) |
+| ECO revision, routing | clean | 1 violation (M3 spacing, VDD to a held clock net) from the repair round's 16th router iteration to its end (eco-tenth); 299 after eco-eighth's bounded route; about 210 on eco-ninth's; eco-twelfth's closing route reported 0 but LVS found 36 shorts with nets it did not see (missed) | `eco/repair.tcl`, `signoff run` (routing) |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-tenth | `signoff run signoff/klamath_rbm_eco.toml` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
@@ -98,7 +106,8 @@ the same way on eco-tenth's final database (`make views-eco`): 94 of the
 95 read-backs pass, and the memory inputs at SS miss their budget on the
 flat netlist by 27.9 ps (the Liberty model reads +11.0 ps), the same
 mem_wready path that sign-off's setup check fails; on eco-eighth's
-database all 95 had passed.
+database all 95 had passed, and on eco-twelfth's, whose layout has
+shorts, all 95 pass (memory inputs +10.8 ps flat).
 
 ## What is closed and what is open
 
@@ -129,15 +138,18 @@ Open, each listed in `signoff/pending` with its figure:
   only the changed nets stops on DRT-1231 at unchanged scan flops' pins.
   The new routes moved two base setup paths to -27.9 ps and one scan
   hold path to -11.5 ps at SS, and left one spacing violation at a held
-  clock net; a closing round that routes only its own nets repaired the
-  timing on the extraction but lost every wire in the router's write-back,
-  so it is not in the flow.
+  clock net. A closing round that routes only its own nets (run
+  eco-twelfth, `ECO_CLOSE=1`) met setup and SS hold at sign-off, but its
+  router did not see the other nets' wires and LVS found 36 shorts; with
+  the other nets held as special wiring its route was still at 1,105
+  violations after 11 iterations. It is not in the default flow.
 - Review finding E-2: at margin 0, a global control write can delay a
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions; with the repair round such a run is estimated at about
-  ten hours.
+  both revisions: the last one reached the base's GDS (equal to
+  clean-first's) and lost its ECO patch route to the out-of-memory
+  handler.
 - Run eco-ninth's repair round (hold, slew and the route's leftovers after
   eco-eighth's route) has not yet routed clean (*ECO revision on
   clean-first: a repair round after the route*).
