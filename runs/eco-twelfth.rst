@@ -117,8 +117,9 @@ Sign-off
 jobs). A first start of it, with 8 jobs, ended after about 85 minutes
 without a verdict or a report, with only its first two lines printed; the
 kernel's out-of-memory handler had killed another run's router on the
-machine during it. It was started again, and the second start had printed
-these lines when this record was written::
+machine during it. It was started again; the second start gave its verdict after
+about 66 minutes, its last check ending at 3,948 s (its checks' lines,
+trimmed)::
 
     PASS  frozen       10 of 10 items passed, 246 s
     PASS  placement    4 of 4 items passed, 1048 s
@@ -135,18 +136,39 @@ these lines when this record was written::
             fail hold/shift/FF: -0.00174 ns (at least 0), (the same path)
     PASS  corners      11 of 11 items passed, 2526 s
     PASS  coverage     3 of 3 items passed, 2663 s
+    PASS  power        4 of 4 items passed, 3304 s
+    PASS  gatesim      24 of 24 items passed, 3326 s
+    FAIL  drc          3 of 11 items passed, 3429 s
+            fail rule/M2.S.6: 26 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (158.50, 43.88) in klamath_rbm, ...
+            fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (167.25, 43.61) in klamath_rbm, ...
+            fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at (169.09, 47.72) in klamath_rbm, ...
+            (and M5.S.2 10, M6.S.2 4, V4.S.1-2-3 13, V5.S.1-2-3 11, V6.S.1-2-3 2: 91 markers in 8 rules, on 105 of the die's 522 windows)
+    PASS  ir           2 of 2 items passed, 3494 s
+    OPEN  routing      3 of 43 items passed, 3551 s
+            fail rules/Corner_Spacing/M2: 55 in .../routing/violations.txt: _000083_ and _060402_ at 271.611 39.897 um, ...
+            (40 items fail; the 12 printed hold 171 corner spacings, 121 cut shorts and 89 cut spacings)
+    PASS  mutants      2 of 2 items passed, 3584 s
+    PASS  rtl          6 of 6 items passed, 3646 s
+    PASS  equiv        6 of 6 items passed, 3948 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail cells_added: 3019 (at most 150)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL klamath_rbm_eco (not signed off): 23 passed; failed: drc, lvs; open: routing, slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup passes at every corner and in both modes, and hold at SS; eco-tenth
-had SS setup -27.9 ps on 2 endpoints and SS hold -11.5 ps. But the layout
-is not usable: LVS found 36 shorts between nets of the round and nets
-that kept their wires (``_000083_``, ``_000084_`` and ``mem_wready`` are
-changed nets, ``mem_wdata[226]`` kept its wires). The router had reported
-no violation: given guides for the round's nets alone, it did not see the
-wires of the other nets, so its count says nothing about them. The
-remaining checks (routing, drc, equivalence, mutants, power, IR, goals,
-record) had not ended when this was written, and the project's own checks
-had not started; the run's rows are not taken into runs/signoff.csv,
-which keeps eco-tenth's.
+Setup passes at every corner and in both modes (SS +10.7 ps), and hold
+at SS (+17.6 ps); eco-tenth had SS setup -27.9 ps on 2 endpoints and SS
+hold -11.5 ps. The frozen check's figures: 3,019 cells added (eco-tenth's
+2,960 and this round's 59), 459 removed, 29 moved, 904 resized and 85,763
+nets routed again. But the layout is not usable: LVS found 36 shorts
+between nets of the round and nets that kept their wires (``_000083_``,
+``_000084_`` and ``mem_wready`` are changed nets, ``mem_wdata[226]`` kept
+its wires), and the deck and the routing check found spacing violations
+and cut shorts around them. The router had reported no violation: given
+guides for the round's nets alone, it did not see the wires of the other
+nets, so its count says nothing about them. ``--record`` wrote the run's
+17 figures into runs/signoff.csv; that change is not taken, and the file
+keeps eco-tenth's rows. The project's own checks on this database were
+still running when this was written and are not recorded.
 
 What is left
 ------------

@@ -123,8 +123,7 @@ extraction after the swap round, hold at SS (FF +0.4).
 182 nets, which did not see the other nets' wires: sign-off's LVS found 36
 shorts. Timing is the flow's extraction after the finish, hold at FF (SS
 +17.6); no overflow figure, since the round's global route is
-incremental. Cells: eco-tenth's frozen-check figures and the round's 59
-new cells.
+incremental. Cells from sign-off's frozen check.
 
 Records:
 
@@ -163,8 +162,8 @@ Records:
   project's own checks on that run's final database).
 - *ECO revision on clean-first: a closing round that routes only its own
   nets* covers the eco-twelfth row (timing from the flow's extraction after
-  the finish, DRC the router's count, area the flow's design area); the
-  sign-off lines that its run had printed when it was recorded are in it.
+  the finish, DRC the router's count, area the flow's design area); its
+  whole sign-off run is in it.
 - *ECO revision on clean-first: the crowded squares held back in the
   global route* covers the eco-tenth row (timing from the flow's
   extraction after the swap round, DRC the router's count, area the flow's

@@ -46,9 +46,11 @@ Still open:
   clean-first: the crowded squares held back in the global route*).
   Run eco-twelfth added a closing round on eco-tenth's database that
   repaired slew, setup and hold and routed only its own 182 nets: sign-off
-  read setup met at every corner, hold met at SS and -1.7 ps at FF on one
-  SRAM input, and 2 slew pins, but LVS found 36 shorts, since the router
-  did not see the other nets' wires; the round is out of the default flow
+  read setup met at every corner (SS +10.7 ps), hold met at SS and -1.7 ps
+  at FF on one SRAM input, and 2 slew pins, but LVS found 36 shorts and
+  the deck and routing checks spacing violations around them, since the
+  router did not see the other nets' wires (SIGNOFF FAIL, 3,019 cells
+  added); the round is out of the default flow
   (*ECO revision on clean-first: a closing round that routes only its own
   nets*).
 - No one `make signoff` has yet covered both revisions. A run from an
