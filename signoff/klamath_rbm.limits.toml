@@ -113,6 +113,12 @@ min = 980
 figure = "bench_refetch_permille"
 min = 950
 
+# Spill writes at a memory write round trip (AW handshake to B) of twice the
+# tracker depth: the tracker holds full memory rate in both directions
+[[goal]]
+figure = "bench_spill_permille"
+min = 950
+
 # Uncontended consumer hit, AR handshake to first R beat
 [[goal]]
 figure = "bench_hit_latency_cycles"
