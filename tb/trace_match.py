@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Runs every bench run on the trace baseline RTL and on the current RTL and
-compares the port digest that each run prints (TRACE line)."""
+"""Runs every bench run on the trace baseline RTL, with the repairs in
+tb/baseline_mends applied in name order, and on the current RTL, and compares
+the port digest that each run prints (TRACE line)."""
 import json
 import os
 import pathlib
@@ -46,6 +47,14 @@ snapshot.mkdir(parents=True)
 archive = subprocess.run(["git", "-C", str(root), "archive", baseline, "rtl"], capture_output=True, check=True)
 subprocess.run(["tar", "-x", "-C", str(snapshot)], input=archive.stdout, check=True)
 
+# repairs made after the baseline, in the baseline's own form
+mends = sorted((root / "tb" / "baseline_mends").glob("*.patch"))
+for mend in mends:
+    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-r", "-", "-d", str(snapshot),
+                             "-i", str(mend)], capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"TRACE-MATCH FAIL {mend.name} does not apply to baseline {baseline[:12]}\n{result.stdout}")
+
 baseline_bin = build_bench("baseline", snapshot)
 current_bin = build_bench("current", root)
 
@@ -60,5 +69,5 @@ for plusargs in design["bench"]["plusargs"]:
         failures += 1
 
 if failures:
-    sys.exit(f"TRACE-MATCH FAIL {failures} runs differ or fail against baseline {baseline[:12]}")
-print(f"TRACE-MATCH PASS every run matches baseline {baseline[:12]}")
+    sys.exit(f"TRACE-MATCH FAIL {failures} runs differ or fail against baseline {baseline[:12]} with {len(mends)} mends")
+print(f"TRACE-MATCH PASS every run matches baseline {baseline[:12]} with {len(mends)} mends")
