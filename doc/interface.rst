@@ -9,7 +9,8 @@ the specification and is not needed to verify the block.
 The block has two revisions. The ECO revision adds the refetch margin, the
 field MARGIN in bits [11:8] of CTRL, and differs from the base revision
 only where this document says so. With MARGIN at 0 the two revisions behave
-identically at every port.
+identically at every port, except that a CTRL write can change when waiting
+streams are refetched.
 
 Terms
 -----
@@ -188,7 +189,8 @@ streams are served in turn. A stream that was passed over because its window
 was full is tried again once it frees a slot or spills its first line. At
 full rate with a memory round trip (AR handshake to last R beat) of up to
 twice the tracker depth in cycles, the refetch path brings back at least 950
-lines' worth of beats per 1,000 cycles.
+beats per 1,000 cycles. The round trip of a spill write is from its AW
+handshake to its B.
 
 In the ECO revision a stream with spilled lines is eligible while it is
 enabled and not draining and either its occupancy plus MARGIN is below its
@@ -200,7 +202,7 @@ rest, with no transfer in flight on any port, S_LEVEL shows:
 
 - with spilled lines, an occupancy of at least L, which is exactly L when
   the consumer has read the window down to L or below since the producer
-  last filled it, or when MARGIN was lowered since
+  last filled it and since MARGIN was last raised
 - without spilled lines, an occupancy equal to the lines taken and not yet
   read out
 
@@ -240,9 +242,12 @@ The registers are 32 bits wide at word addresses of a 4 KB region. An access
 must be a word (``hsize`` 2) at an aligned address, else it ends with an
 ERROR response. An AHB transfer is taken when ``hsel``, ``hready`` and
 ``htrans[1]`` are 1. Every access crosses to the core clock and back, so it
-inserts wait states (about 10 ``hclk`` cycles). An ERROR response takes two
-cycles, as AHB-Lite requires. Addresses that name no register read as zero
-and ignore writes.
+inserts wait states (about 10 ``hclk`` cycles). A write takes effect in the
+core before its response. An ERROR response takes two cycles, as AHB-Lite
+requires. Addresses that name no register read as zero and ignore writes.
+Writes to RO registers are ignored and end with OKAY. Bits that name no
+field read as zero and ignore writes. ``hclk`` may stop while no access is
+in progress, also from power-up. The core does not need it.
 
 ================  =====  ======================================================
 address           kind   fields
@@ -251,9 +256,11 @@ address           kind   fields
                          margin in lines (reset 0), in the ECO revision. The
                          base revision reads [11:8] as zero and ignores
                          writes to them
-0x004 STATUS      RO     [15:0] stream enabled, [31:16] stream draining
+0x004 STATUS      RO     [15:0] stream enabled, [31:16] stream draining. A
+                         draining stream reads as not enabled
 0x008 ERR_MEM     W1C    [15:0] memory error response on a line of stream s,
-                         [16] memory response with an unknown ID
+                         [16] memory response with an unknown ID. An error in
+                         the cycle of its clearing write leaves its bit set
 0x00C ERR_PORT    W1C    [15:0] producer line or burst refused, stream s,
                          [31:16] consumer line or burst refused, stream s
 0x100 + 0x20 s    RW     S_CTRL. [0] ENABLE. Reads [0] ENABLE, [1] enabled,
@@ -278,16 +285,20 @@ Writing ENABLE = 1 to an idle stream enables it when its descriptor is
 valid: SIZE from 8 to 512, BASE + SIZE at most 512, RING_LOG2 from 3 to 19.
 The stream then starts empty with next write line and next read line 0, and
 S_PROD_COUNT and S_CONS_COUNT read 0 once copied. With an invalid descriptor
-the write ends with ERROR and the stream stays idle. Windows of enabled
-streams must not overlap. The block does not check that.
+the write ends with ERROR and the stream stays idle. Windows of streams
+that are not idle must not overlap. The block does not check that.
 
 Writing ENABLE = 0 to an enabled stream starts a drain. The stream takes no
-new lines on either port. Granted reads finish, lines that are taken are
-stored, spill writes wait for their B, and refetches in flight complete.
-Lines still in DRAM are abandoned. Then the stream is idle, and STATUS and
-S_CTRL show it. A write of ENABLE = 1 to a draining stream, and a write to
+new lines on either port. Granted reads are read out of the window, which
+waits for room in the R buffer. Lines that are taken are stored, spill
+writes wait for their B, and refetches in flight complete. Lines still in
+DRAM are abandoned. Then the stream is idle, and STATUS and S_CTRL show it.
+Until the next enable, S_LEVEL shows the lines left unread in the window
+with a spilled count of 0, and S_PROD_COUNT and S_CONS_COUNT keep their
+values. A write of ENABLE = 1 to a draining stream, and a write to
 S_WINDOW, S_DRAM_LO or S_DRAM_HI of a stream that is not idle, ends with ERROR
-and changes nothing. Writing the value a stream already has does nothing.
+and changes nothing. Writing the ENABLE value that a stream already has does
+nothing and ends with OKAY.
 
 Resets
 ------
@@ -308,8 +319,10 @@ sweep ends every AXI ready and valid output is low. ``prod_awready``,
 rises.
 
 While the core is in reset or sweeping, an AHB access ends with ERROR. An
-access that was waiting for the core when its reset came ends with ERROR too.
-A write that ends so may or may not have taken effect.
+access that the slave ends at once while the core is in reset or sweeping
+has no effect. An access that was waiting for the core when its reset came
+ends with ERROR too, and a write that ends so may or may not have taken
+effect.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
