@@ -277,15 +277,18 @@ What was not checked
   ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
   leaves little for the slice's flat timing to take away.
 - The ECO revision is not signed off. Its views are those of run
-  eco-eighth, on clean-first's database (``make views-eco``, all 95
-  read-backs passing): its route ends with 299 router violations, its
-  sign-off meets setup (SS +9.1 ps) and misses hold at FF by 3.6 ps, and
-  its tightest flat port is the memory inputs at SS, +9.1 ps (the base
-  revision's is the producer and consumer inputs, +13.6 ps). Its outline,
-  pins, power grid, macros and clock tree are the base revision's.
+  eco-tenth, its revision of record, on clean-first's database
+  (``make views-eco``, 94 of 95 read-backs passing): its route ends with
+  one router violation, its sign-off misses setup at SS by 27.9 ps on 2
+  endpoints and hold at SS by 11.5 ps on 1, and its memory inputs at SS
+  miss their budget on the flat netlist by 27.9 ps (the base revision's
+  tightest port is the producer and consumer inputs, +13.6 ps). Its
+  outline, pins, power grid, macros and clock tree are the base revision's.
 - Every figure that involves the SRAMs rests on their typical-only views
-  with a 10% derate, and their power on 2.0 mW a macro. Timing through the
-  SRAMs, the power and the static drop are estimates.
+  with a 10% derate, and their power on 2.0 mW a macro. The derate covers
+  the macros' delays and setup checks, and their hold checks use the
+  typical value. Timing through the SRAMs, the power and the static drop
+  are estimates.
 - The timing models hold mode ``func`` only, and they read port slack up
   to 102 ps better than the flat block at SS (above).
 - The figures in this note come from the base revision's views of run

@@ -98,7 +98,9 @@ Each row names the run its figure comes from.
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-tenth | `signoff run signoff/klamath_rbm_eco.toml` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
-10% derate and is an estimate. The hand-off views (`make views`) were
+10% derate and is an estimate. The derate covers the macros' delays and
+setup checks, and their hold checks use the typical value. The hand-off
+views (`make views`) were
 built and read back on clean-first's final database, and every read-back
 passes. Every port meets its budget on the flat netlist; the tightest is
 the producer and consumer inputs at SS, +13.6 ps. The Liberty models read
