@@ -262,7 +262,9 @@ address           kind   fields
                          [16] memory response with an unknown ID. An error in
                          the cycle of its clearing write leaves its bit set
 0x00C ERR_PORT    W1C    [15:0] producer line or burst refused, stream s,
-                         [31:16] consumer line or burst refused, stream s
+                         [31:16] consumer line or burst refused, stream s.
+                         An error in the cycle of its clearing write leaves
+                         its bit set
 0x100 + 0x20 s    RW     S_CTRL. [0] ENABLE. Reads [0] ENABLE, [1] enabled,
                          [2] draining
 0x104 + 0x20 s    RW     S_WINDOW. [8:0] BASE slot, [18:9] SIZE in lines,
