@@ -250,7 +250,10 @@ After its own reset neither side starts a transfer until the other side's
 level is low. The core's ``core_ready`` level reaches the slave through a
 synchronizer. While it is low the slave ends every access at once with
 ERROR and lowers ``req``. The synchronizers on ``req``, ``ack`` and
-``core_ready`` have no reset.
+``core_ready`` have no reset, and neither have ``ack_rdata`` and
+``ack_error``. After a core reset has cleared ``ack`` the slave can still
+see it high for two ``hclk`` edges and take the result, which therefore
+stays that of the last access until the next one ends.
 
 Wrappers
 --------

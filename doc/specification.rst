@@ -741,7 +741,10 @@ by one run only.
        count, with the committed counts read back over AHB.
    * - ``test=core_reset``
      - A core reset alone in mid-traffic and during a register access, with
-       AW, AR and a register access from the first cycle after release.
+       AW, AR and a register access from the first cycle after release. A
+       refused descriptor write then meets a reset 0 to 32 core cycles after
+       its address phase, held 2 to 12 cycles, with the hclk edge in each
+       third of the core period, and all 99 must end with ERROR.
    * - ``test=fabric_reset``
      - A fabric reset alone in the middle of a register access, then an
        access in the first cycle after release that must complete exactly

@@ -26,11 +26,17 @@ $(ECO_BIN): $(ECO_DIR)/patched
 	@mkdir -p $(ECO_DIR)/bench
 	$(call eco_verilate,$(ECO_DIR)/bench,$(ECO_DIR)/rtl)
 
-# the first passing RTL from its commit, with the ECO bench
-$(ECO_BASELINE_BIN): $(ECO_DIR)/patched tb/trace_baseline
+# the first passing RTL from its commit with the repairs in tb/baseline_mends,
+# with the ECO bench
+ECO_BASELINE_MENDS := $(sort $(wildcard tb/baseline_mends/*.patch))
+
+$(ECO_BASELINE_BIN): $(ECO_DIR)/patched tb/trace_baseline $(ECO_BASELINE_MENDS)
 	rm -rf $(ECO_DIR)/baseline
 	mkdir -p $(ECO_DIR)/baseline/src
 	git archive $(ECO_BASELINE) rtl | tar -x -C $(ECO_DIR)/baseline/src
+	for mend in $(ECO_BASELINE_MENDS); do \
+	  patch -p1 -s --forward --no-backup-if-mismatch -r - -d $(ECO_DIR)/baseline/src -i $(CURDIR)/$$mend || exit 1; \
+	done
 	$(call eco_verilate,$(ECO_DIR)/baseline,$(ECO_DIR)/baseline/src/rtl)
 
 .PHONY: eco-rtl eco-bench eco-trace-match $(addprefix eco-bench-,$(ECO_ALL_RUNS))

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
 --- a/rtl/klamath_rbm.sv
-+++ c/rtl/klamath_rbm.sv
++++ b/rtl/klamath_rbm.sv
 @@ -184,6 +184,8 @@
    logic                   reg_disable_valid;
    logic [STREAM_W-1:0]    reg_disable_stream;
@@ -30,7 +30,7 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
      .status_stream          (reg_status_stream),
 diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
 --- a/rtl/rbm_allocator.sv
-+++ c/rtl/rbm_allocator.sv
++++ b/rtl/rbm_allocator.sv
 @@ -68,6 +68,8 @@
    input  logic                        disable_valid,
    input  logic [STREAM_W-1:0]         disable_stream,
@@ -144,7 +144,7 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
      assign draining[s] = (state_q == STREAM_DRAINING);
 diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
 --- a/rtl/rbm_pkg.sv
-+++ c/rtl/rbm_pkg.sv
++++ b/rtl/rbm_pkg.sv
 @@ -14,6 +14,7 @@
    localparam int MIN_WINDOW   = 8;
    localparam int MIN_RING_LOG2 = 3;
@@ -155,7 +155,7 @@ diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
    localparam int TRACKER_ENTRIES = 16;
 diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
 --- a/rtl/rbm_registers.sv
-+++ c/rtl/rbm_registers.sv
++++ b/rtl/rbm_registers.sv
 @@ -31,6 +31,8 @@
    output logic                   disable_valid,
    output logic [STREAM_W-1:0]    disable_stream,
@@ -193,7 +193,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
          end
          GLOBAL_STATUS: begin
            decode_rdata = {draining, active};
-@@ -334,6 +343,7 @@
+@@ -333,6 +342,7 @@
        st_req <= 1'b0;
        st_write <= 1'b0;
        spill_enable <= 1'b1;
@@ -201,7 +201,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
        enable_valid <= 1'b0;
        disable_valid <= 1'b0;
      end else begin
-@@ -358,8 +368,9 @@
+@@ -357,8 +367,9 @@
          end
  
          ACCESS_DECODE: begin

@@ -1,7 +1,7 @@
 diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 --- a/tb/klamath_rbm_tb.sv
 +++ b/tb/klamath_rbm_tb.sv
-@@ -342,6 +342,8 @@
+@@ -344,6 +344,8 @@
    int          sb_ring_log2[16];
    logic [39:0] sb_dram[16];
    bit          sb_spill_en;
@@ -10,7 +10,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    logic [31:0] exp_err_mem;
    logic [31:0] exp_err_port;
    int          spill_queue[16][$];
-@@ -471,6 +473,7 @@
+@@ -473,6 +475,7 @@
        clear_scoreboard_stream(s);
      end
      sb_spill_en = 1;
@@ -18,7 +18,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      exp_err_mem = 0;
      exp_err_port = 0;
      aw_queue.delete();
-@@ -1505,7 +1508,7 @@
+@@ -1515,7 +1518,7 @@
    endtask
  
    task automatic set_spill_enable(bit enable);
@@ -27,7 +27,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      @(negedge clk);
      sb_spill_en = enable;
    endtask
-@@ -2480,13 +2483,14 @@
+@@ -2577,13 +2580,14 @@
        reg_check(unmapped[i], 32'h0);
      end
  
@@ -46,7 +46,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      reg_check(A_CTRL, 32'h1);
      reg_write(A_STATUS, 32'hffff_ffff);
      reg_check(A_STATUS, 32'h0);
-@@ -3062,6 +3066,201 @@
+@@ -3171,6 +3175,201 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -248,7 +248,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    // start
  
    initial begin
-@@ -3170,6 +3369,10 @@
+@@ -3279,6 +3478,10 @@
        "registers": run_registers();
        "hazards": run_hazards();
        "random": run_random(seed);

@@ -4,8 +4,8 @@
 // address and data into our own registers, and step through the access:
 // flop registers answer at once, while descriptors and committed counts take
 // one stream table read and, for a descriptor write, one table write. The
-// result is held on ack_rdata and ack_error while ack is high, and ack falls
-// once the synchronized request has fallen.
+// result is held on ack_rdata and ack_error until the next access ends, and
+// ack falls once the synchronized request has fallen.
 module rbm_registers
   import rbm_pkg::*;
 (
@@ -330,7 +330,6 @@ module rbm_registers
       req_seen_low <= 1'b0;
       aborted <= 1'b0;
       ack <= 1'b0;
-      ack_error <= 1'b0;
       st_req <= 1'b0;
       st_write <= 1'b0;
       spill_enable <= 1'b1;
@@ -401,7 +400,6 @@ module rbm_registers
       // The last step of every access ends here and overrides the moves
       // above. An aborted access ends without an acknowledge.
       if (finishing) begin
-        ack_error <= finish_error;
         st_req <= 1'b0;
         if (req_sync && !aborted) begin
           ack <= 1'b1;
@@ -413,7 +411,11 @@ module rbm_registers
     end
   end
 
-  // held access and table data
+  // held access, table data and result
+  //
+  // The result has no reset, since the slave can still see ack high through
+  // its synchronizer after a core reset has cleared it, and then takes the
+  // result.
   always_ff @(posedge clk) begin
     if (start) begin
       access_addr <= req_addr;
@@ -427,6 +429,7 @@ module rbm_registers
 
     if (finishing) begin
       ack_rdata <= finish_rdata;
+      ack_error <= finish_error;
     end
   end
 

@@ -107,7 +107,7 @@ reason = "the AHB request, the core-ready level and the acknowledge are levels o
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_addr", "ahb_write", "ahb_wdata", "reg_rdata", "reg_error"]
-reason = "address, direction and write data are held while the request is high, read data and error while the acknowledge is high"
+reason = "address, direction and write data are held while the request is high, read data and error from the rise of the acknowledge until the slave has seen it fall, since no reset clears them"
 
 # The slice grid joins each M9 strap of the block every 21.6 um along its
 # length (Klamath-RBM interface, Integration), so each strap is fed at those

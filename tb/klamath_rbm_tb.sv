@@ -123,11 +123,13 @@ module klamath_rbm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  localparam real HCLK_PERIOD = 2.5;
+
   // hclk starts off a picosecond grid that clk edges never reach
   initial begin
     hclk = 1'b0;
     #0.301;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   klamath_rbm dut (
@@ -1255,6 +1257,14 @@ module klamath_rbm_tb;
   // so its inputs never race the slave's flops.
   localparam real DRIVE_DELAY = 0.1;
 
+  // third of the core period in which a time falls, counted from a rising clk edge
+  function automatic int core_third(realtime t);
+    real offset;
+    offset = t - period_ns / 2.0;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    return int'($floor(3.0 * offset / period_ns));
+  endfunction
+
   task automatic ahb_idle();
     hsel = 1'b0;
     htrans = 2'b00;
@@ -2293,6 +2303,8 @@ module klamath_rbm_tb;
     bit error;
     bit aborted;
     int errors_seen;
+    int okay_count;
+    logic [31:0] new_window;
     for (int s = 0; s < 3; s++) stream_start(s, 16 * s, 8 + 4 * s, 4, default_ring(s));
     mem_in_order = 0;
     mem_r_min = 10;
@@ -2400,6 +2412,43 @@ module klamath_rbm_tb;
     finish_streams();
     for (int s = 0; s < 3; s++) check_counts(s);
     check_errors();
+
+    // A refused write meets a core reset at every point of its handshake,
+    // from the address phase on, with the hclk edge in each third of the
+    // core period. Every one must end with a two-cycle ERROR.
+    step("a refused write cut by a core reset at every point of its handshake");
+    okay_count = 0;
+    new_window = {8'd0, 5'(sb_ring_log2[1]), 10'(sb_size[1] + 4), 9'(sb_base[1])};
+    for (int third = 0; third < 3; third++) begin
+      for (int delay = 0; delay <= 32; delay++) begin
+        if (!sb_enabled[1]) stream_enable(1);
+        do @(posedge hclk); while (core_third($realtime + 2.0 * HCLK_PERIOD) != third);
+        fork
+          begin
+            ahb_transfer(1, s_addr(1, S_WINDOW), new_window, 3'd2, data, error, aborted);
+            if (aborted) fail("core_reset: a refused write was aborted");
+            if (!error) begin
+              okay_count++;
+              $display("INFO refused write ended with OKAY, reset %0d cycles after the address phase, third %0d", delay, third);
+            end
+          end
+          begin
+            do @(posedge hclk); while (!(hsel && htrans[1]));
+            if (core_third($realtime) != third) fail("core_reset: address phase in the wrong third of the core period");
+            repeat (delay) @(posedge clk);
+            #0.17;
+            rst_n = 1'b0;
+            repeat (2 + (delay + 4 * third) % 11) @(posedge clk);
+            #0.21;
+            rst_n = 1'b1;
+          end
+        join
+        wait_sweep();
+      end
+    end
+    $display("INFO refused writes cut by a core reset: %0d of 99 ended with OKAY", okay_count);
+    if (okay_count != 0) fail($sformatf("core_reset: %0d of 99 refused writes cut by a core reset ended with OKAY", okay_count));
+    reg_check(s_addr(1, S_WINDOW), window_word(1));
   endtask
 
   // fabric reset alone, in the middle of register accesses while traffic runs
