@@ -193,22 +193,29 @@ beats per 1,000 cycles. The round trip of a spill write is from its AW
 handshake to its B.
 
 In the ECO revision a stream with spilled lines is eligible while it is
-enabled and not draining and either its occupancy plus MARGIN is below its
-window size, or its occupancy is zero. The sum does not wrap. A stream that
-was passed over is also tried again after every write of CTRL. Refetch
-therefore never raises a window above L = max(SIZE - MARGIN, 1) lines, and
-a stream that still has spilled lines is never left at rest below L. At
-rest, with no transfer in flight on any port, S_LEVEL shows:
+enabled and not draining and either its occupancy plus M is below its
+window size, or its occupancy is zero. M is MARGIN while the stream can
+spill, that is while SPILL_EN is 1 and fewer than 2^RING_LOG2 of its lines
+are in DRAM or on their way back, and 0 otherwise, since a producer line of
+a stream that cannot spill waits for its spilled lines. The sum does not
+wrap. A stream that was passed over is also tried again after every write
+of CTRL, and at any time while its ring is full and its window is not.
+While M is MARGIN, refetch never raises a window above L = max(SIZE -
+MARGIN, 1) lines, and a stream that still has spilled lines is never left
+at rest below L. At rest, with no transfer in flight on any port, S_LEVEL
+shows:
 
-- with spilled lines, an occupancy of at least L, which is exactly L when
-  the consumer has read the window down to L or below since the producer
-  last filled it and since MARGIN was last raised
+- with spilled lines and M at 0, an occupancy of SIZE
+- with spilled lines and M at MARGIN, an occupancy of at least L, which is
+  exactly L when the consumer has read the window down to L or below since
+  the producer last filled it and since MARGIN was last raised
 - without spilled lines, an occupancy equal to the lines taken and not yet
   read out
 
 For example, SIZE 8 and MARGIN 15 give L = 1, so the window refills one
 line at a time once it is empty, and SIZE 24 with MARGIN 9 gives L = 15.
-Neither margin stops a stream or lets its occupancy exceed SIZE.
+Neither margin stops a stream or lets its occupancy exceed SIZE, and no
+producer line waits for a read of a line that is in DRAM.
 
 Outcome where requests meet
 ---------------------------

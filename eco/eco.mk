@@ -3,7 +3,7 @@ ECO_DIR := build/eco
 ECO_BIN := $(ECO_DIR)/bench/obj/Vklamath_rbm_tb
 ECO_BASELINE_BIN := $(ECO_DIR)/baseline/obj/Vklamath_rbm_tb
 ECO_BASELINE := $(firstword $(shell cat tb/trace_baseline))
-ECO_RUNS := margin0 margin15 margin_traffic margin_register
+ECO_RUNS := margin0 margin15 margin_traffic margin_register margin_wait
 ECO_ALL_RUNS := $(BENCH_RUNS) $(ECO_RUNS)
 
 # The copies are made from scratch, so a half-applied patch never survives.

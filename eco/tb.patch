@@ -46,7 +46,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      reg_check(A_CTRL, 32'h1);
      reg_write(A_STATUS, 32'hffff_ffff);
      reg_check(A_STATUS, 32'h0);
-@@ -3171,6 +3175,201 @@
+@@ -3171,6 +3175,271 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -198,6 +198,76 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +    check_errors();
 +  endtask
 +
++  // The encoder reads a burst only after its write response. Lines 0 to 7
++  // fill a window of 8, and the lines after them cannot all spill. With
++  // spill_off, burst X sends lines 8 to 11, which spill, SPILL_EN is then
++  // written 0, and lines 12 to 15 follow 400 cycles later. Otherwise lines
++  // 8 to 15 fill a ring of 8 and burst X carries lines 16 to 23. X's write
++  // response must come once lines 0 to 7 are read, with no read of X's
++  // lines.
++  task automatic margin_wait_case(int s, int margin, bit spill_off);
++    wbeat_t later[$];
++    longint start;
++    int last;
++    stream_start(s, 8 * s, 8, spill_off ? 6 : 3, default_ring(s));
++    set_margin(margin);
++    write_lines(s, 0, 8);
++    wait_until_taken(s, 8);
++
++    if (spill_off) begin
++      step("lines 8 to 11 of burst X spill, then SPILL_EN goes to 0");
++      push_prod(s, 8, 8, ap_attempt[s], E_NONE, 0, 4'h8, -1);
++      repeat (8) later.push_front(w_queue.pop_back());
++      wait_spill_write(s, 11, 1, "margin");
++      wait_cycles(400);
++      set_spill_enable(0);
++      expect_no_spill = 1;
++      last = 16;
++    end else begin
++      step("lines 8 to 15 fill the ring, then burst X waits");
++      push_prod(s, 8, 8, ap_attempt[s], E_NONE, 0, 4'h8, -1);
++      wait_until_taken(s, 16);
++      push_prod(s, 16, 8, ap_attempt[s], E_NONE, 0, 4'h9, -1);
++      wait_cycles(400);
++      last = 24;
++    end
++
++    step("lines 0 to 7 read, then X's write response awaited");
++    read_lines(s, 0, 8);
++    wait_consumed(s, 8);
++    foreach (later[i]) w_queue.push_back(later[i]);
++    start = cycle;
++    while (exp_b.size() > 0) begin
++      @(negedge clk);
++      if (cycle - start > 20000) begin
++        if (spill_off) begin
++          fail($sformatf("margin: no write response for burst X of stream %0d with MARGIN %0d and SPILL_EN 0", s, margin));
++        end else begin
++          fail($sformatf("margin: no write response for burst X of stream %0d with MARGIN %0d and a ring of 8 lines", s, margin));
++        end
++      end
++    end
++
++    $display("INFO margin: write response for burst X of stream %0d %0d cycles after lines 0 to 7 were read", s, cycle - start);
++
++    read_lines(s, 8, last - 8);
++    wait_consumed(s, last);
++    expect_no_spill = 0;
++    if (spill_off) set_spill_enable(1);
++    check_counts(s);
++  endtask
++
++  // producer lines that cannot spill, with the refetch level below the lines spilled
++  task automatic run_margin_wait();
++    margin_wait_case(0, 7, 1);
++    margin_wait_case(1, 5, 1);
++    margin_wait_case(2, 7, 0);
++    margin_wait_case(3, 5, 0);
++    wait_quiet(40);
++    for (int s = 0; s < 4; s++) check_level(s);
++    check_errors();
++  endtask
++
 +  // the margin field, its reset and both resets alone
 +  task automatic run_margin_register();
 +    logic [31:0] data;
@@ -248,7 +318,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    // start
  
    initial begin
-@@ -3279,6 +3478,10 @@
+@@ -3279,6 +3548,11 @@
        "registers": run_registers();
        "hazards": run_hazards();
        "random": run_random(seed);
@@ -256,6 +326,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +      "margin15": run_margin(15);
 +      "margin_traffic": run_margin_traffic();
 +      "margin_register": run_margin_register();
++      "margin_wait": run_margin_wait();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  

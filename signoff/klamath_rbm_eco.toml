@@ -39,7 +39,7 @@ max = 400
 [[extra_bench]]
 top = "klamath_rbm_tb"
 files = ["build/eco/tb/rbm_tb_pkg.sv", "build/eco/tb/rbm_tb_memory.sv", "build/eco/tb/klamath_rbm_tb.sv"]
-plusargs = ["+test=margin0", "+test=margin15", "+test=margin_traffic", "+test=margin_register"]
+plusargs = ["+test=margin0", "+test=margin15", "+test=margin_traffic", "+test=margin_register", "+test=margin_wait"]
 timescale = "1ns/1ps"
 
 [[mode]]
