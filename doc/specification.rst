@@ -749,11 +749,16 @@ by one run only.
      - Uncontended consumer hits. Prints ``FIGURE hit_latency_cycles``, the
        largest count from AR handshake to first R beat, at most 8.
    * - ``test=refetch``
-     - Spilled streams with a memory round trip of 2 x ``TRACKER_DEPTH``
-       cycles, from AR handshake to last R beat. Prints ``FIGURE
-       refetch_permille``, at least 950. An entry lives one cycle longer
-       than the round trip, so 2 *D* / (2 *D* + 1) gives 64 / 65 = 985 at
-       32 entries and 32 / 33 = 970 at 16.
+     - One stream with a memory round trip of 2 x ``TRACKER_DEPTH`` cycles
+       both ways, from AW handshake to B and from AR handshake to last R
+       beat. The producer writes 8-line bursts at full rate with the
+       consumer stopped, then the consumer reads slowly while the producer
+       finishes, then at full rate. Prints ``FIGURE spill_permille``, the
+       memory W beats in the worst 1,000-cycle window over 2,000 spilled
+       lines, and ``FIGURE refetch_permille``, the memory R beats per 1,000
+       cycles over a steady window, at least 950 each. A refetch entry
+       lives one cycle longer than the round trip, so 2 *D* / (2 *D* + 1)
+       gives 64 / 65 = 985 at 32 entries and 32 / 33 = 970 at 16.
    * - ``test=stalls``
      - Full windows with random ``cons_rready`` stalls and contending
        refetch and producer traffic, every beat checked.

@@ -389,6 +389,7 @@ module klamath_rbm_tb;
   int          ap_gen[16];
   int          ap_attempt[16];
   int          ap_max_lines;
+  int          ap_burst_lines;
   int          ap_one_line_pct;
   int          ap_error_pct;
   int          ap_run_stream;
@@ -410,6 +411,7 @@ module klamath_rbm_tb;
   longint      prod_w_beats;
   longint      cons_r_beats;
   longint      mem_r_beats;
+  longint      mem_w_beats;
   longint      mem_aw_count;
   longint      mem_ar_count;
   int          latency_max;
@@ -762,6 +764,7 @@ module klamath_rbm_tb;
     // W
     if (mem_wvalid && mem_wready) begin
       if (mem_wstrb !== '1) fail($sformatf("mem: wstrb %h", mem_wstrb));
+      mem_w_beats++;
       mw_beats.push_back(mem_wdata);
       mw_lasts.push_back(mem_wlast);
     end
@@ -785,6 +788,9 @@ module klamath_rbm_tb;
       id = int'(mem_bid);
       if (show_steps) $display("INFO cycle %0d: mem B id %0d resp %0d", cycle, id, mem_bresp);
       if (mw_busy[id]) begin
+        if (mem_write_round_trip != 0 && cycle - mw_aw_cycle[id] != longint'(mem_write_round_trip)) begin
+          fail($sformatf("mem: B id %0d came %0d cycles after its AW, the model was set to %0d", id, cycle - mw_aw_cycle[id], mem_write_round_trip));
+        end
         if (mw_key[id] < 0) begin
           fail($sformatf("mem: B id %0d before its W data", id));
         end else begin
@@ -1052,7 +1058,7 @@ module klamath_rbm_tb;
       end
       if (s < 0) return;
       ap_pointer = s;
-      lines = 1 + int'(ap_draw(ap_max_lines));
+      lines = (ap_burst_lines > 0) ? ap_burst_lines : 1 + int'(ap_draw(ap_max_lines));
       if (int'(ap_draw(100)) < ap_one_line_pct) begin
         ap_run_stream = s;
         ap_run_left = 3 + int'(ap_draw(6));
@@ -1500,6 +1506,7 @@ module klamath_rbm_tb;
     cons_ar_gap_pct = 0;
     cons_rready_pct = 100;
     ap_max_lines = 8;
+    ap_burst_lines = 0;
     ap_one_line_pct = 0;
     ap_error_pct = 0;
     ac_mode = 1;
@@ -1761,21 +1768,45 @@ module klamath_rbm_tb;
     wait_quiet(20);
   endtask
 
-  // spill with a slow consumer, then refetch at full rate
+  // spill at full rate with the consumer stopped, then refetch at full rate
+  // Both directions see a memory round trip of twice the tracker depth, from
+  // AR handshake to last R beat and from AW handshake to B.
   task automatic run_refetch();
     longint start;
     longint beats;
     longint rate;
+    longint spill_rate;
     int lines;
+    int spill_first;
     mem_fixed_round_trip = 1;
     mem_round_trip = ROUND_TRIP;
-    mem_b_min = 20;
-    mem_b_max = 20;
-    lines = 3300;
+    mem_write_round_trip = ROUND_TRIP;
+    lines = 3600;
     stream_start(0, 0, 256, 12, default_ring(0));
+    ap_burst_lines = 8;
+    ac_limit[0] = lines;
+    ap_limit[0] = lines;
+    ap_on[0] = 1;
+
+    // worst 1,000-cycle window over 2,000 lines spilled into a steady stream
+    while (sb_last_spill[0] < 256 + 32) @(negedge clk);
+    spill_first = sb_last_spill[0];
+    spill_rate = 1000;
+    while (sb_last_spill[0] - spill_first < 2000) begin
+      start = cycle;
+      beats = mem_w_beats;
+      wait_cycles(1000);
+      rate = (mem_w_beats - beats) * 1000 / (cycle - start);
+      if (rate < spill_rate) spill_rate = rate;
+    end
+    if (ap_next[0] >= lines && aw_queue.size() == 0) fail("spill ran dry inside the measuring window");
+    $display("FIGURE spill_permille %0d", spill_rate);
+
+    // the rest of the lines with a slow consumer, which refetches while spilling
+    ap_burst_lines = 0;
     ac_interval = 12;
     ac_max_lines = 1;
-    run_stream(0, lines);
+    ac_on[0] = 1;
     while (ap_next[0] < lines || aw_queue.size() > 0 || exp_b.size() > 0) @(negedge clk);
     $display("INFO producer done at cycle %0d, %0d lines read, %0d spilled", cycle, sb_cons_done[0], sb_last_spill[0] + 1);
     ac_interval = 0;
@@ -1788,8 +1819,9 @@ module klamath_rbm_tb;
     if (sb_last_spill[0] - sb_last_ar[0] < 64) fail("refetch ran dry inside the measuring window");
     rate = (mem_r_beats - beats) * 1000 / (cycle - start);
     $display("FIGURE refetch_permille %0d", rate);
-    if (rate < 950) fail($sformatf("refetch: %0d beats per 1000 cycles, below 950", rate));
     $display("INFO memory beats sent late by R channel contention: %0d", mem_late_beats);
+    if (spill_rate < 950) fail($sformatf("spill: %0d memory W beats per 1000 cycles, below 950", spill_rate));
+    if (rate < 950) fail($sformatf("refetch: %0d beats per 1000 cycles, below 950", rate));
     finish_streams();
     check_counts(0);
     check_level(0);
@@ -3193,6 +3225,7 @@ module klamath_rbm_tb;
     prod_w_beats = 0;
     cons_r_beats = 0;
     mem_r_beats = 0;
+    mem_w_beats = 0;
     mem_aw_count = 0;
     mem_ar_count = 0;
     cons_error_beats = 0;

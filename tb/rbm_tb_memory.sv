@@ -34,6 +34,7 @@ module rbm_tb_memory
     logic [5:0]  id;
     logic [39:0] addr;
     int          beats;
+    longint      aw_cycle;
   } write_t;
 
   typedef struct {
@@ -139,6 +140,7 @@ module rbm_tb_memory
         w.id = awid;
         w.addr = awaddr;
         w.beats = int'(awlen) + 1;
+        w.aw_cycle = cycle;
         write_queue.push_back(w);
       end
       if (wvalid && wready) begin
@@ -195,7 +197,12 @@ module rbm_tb_memory
             store[35'((w.addr >> 5) + 40'(k))] = beat;
           end
         end
-        b.due = cycle - 1 + longint'(mem_b_min + draw(mem_b_max - mem_b_min + 1));
+        // a write round trip counts from the AW handshake, else from the data
+        if (mem_write_round_trip != 0) begin
+          b.due = w.aw_cycle - 1 + longint'(mem_write_round_trip);
+        end else begin
+          b.due = cycle - 1 + longint'(mem_b_min + draw(mem_b_max - mem_b_min + 1));
+        end
         b_pending.push_back(b);
       end
 
