@@ -143,9 +143,11 @@ Memory port (``mem_``)
 
 The memory port carries spilled lines to DRAM and back. Every transfer is one
 line: ``len`` 1, ``size`` 5, ``burst`` INCR, ``wstrb`` all ones, ``wlast`` on
-beat 1. The ID is the number of the tracker entry that holds the line, so
-several lines can be outstanding at once and responses of different IDs may
-come back in any order, also interleaved beat by beat on R.
+beat 1. The ID is the number of the tracker entry that holds the transfer,
+0 to D + 7 for a tracker depth D (0 to 23 in this design), so several lines
+can be outstanding at once and responses of different IDs may come back in
+any order, also interleaved beat by beat on R. An ID is used again only
+after the response that ends its transfer.
 
 The DRAM address of line *n* of stream *s* is::
 
@@ -169,11 +171,11 @@ Ordering rules on the memory port:
 
 Error responses:
 
-- a B with SLVERR or DECERR keeps the line in its buffer until it is read
-  back, and that line is then marked. ``ERR_MEM`` bit *s* is set. When the B
-  error arrives in the cycle the line is copied back from the buffer, the
-  copy may keep the state it was copied with, so the consumer then gets
-  either the right data with OKAY or SLVERR
+- a B with SLVERR or DECERR marks the line, which is then read back with no
+  AR. ``ERR_MEM`` bit *s* is set. When the B error arrives in the cycle the
+  line is copied back from the spill buffer, the copy may keep the state it
+  was copied with, so the consumer then gets either the right data with
+  OKAY or SLVERR
 - an R beat with SLVERR or DECERR marks the line. ``ERR_MEM`` bit *s* is set
 - a marked line is read by the consumer as SLVERR with zero data
 - a B or R with an ID that names no outstanding transfer is dropped, and
@@ -189,8 +191,9 @@ streams are served in turn. A stream that was passed over because its window
 was full is tried again once it frees a slot or spills its first line. At
 full rate with a memory round trip (AR handshake to last R beat) of up to
 twice the tracker depth in cycles, the refetch path brings back at least 950
-beats per 1,000 cycles. The round trip of a spill write is from its AW
-handshake to its B.
+beats per 1,000 cycles. Spill writes hold the same rate up to a write
+round trip of twice the tracker depth. The round trip of a spill write is
+from its AW handshake to its B.
 
 In the ECO revision a stream with spilled lines is eligible while it is
 enabled and not draining and either its occupancy plus M is below its

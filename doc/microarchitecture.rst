@@ -11,17 +11,18 @@ registers are not reset.
 Sizes
 -----
 
-=====================  ========  ===========================================
-item                   width     note
-=====================  ========  ===========================================
-stream                 4         16 streams
-slot                   9         512 slots
-line number            20        wraps at 2^20
-window size            10        8 to 512 lines
-RING_LOG2              5         3 to 19
-tracker entry          clog2(D)  ``TRACKER_DEPTH`` = D, 16 to 48
-memory ID              6         entry number, upper bits zero
-=====================  ========  ===========================================
+=====================  ==========  =========================================
+item                   width       note
+=====================  ==========  =========================================
+stream                 4           16 streams
+slot                   9           512 slots
+line number            20          wraps at 2^20
+window size            10          8 to 512 lines
+RING_LOG2              5           3 to 19
+line buffer            clog2(D)    ``TRACKER_DEPTH`` = D, 16 to 48
+tracker entry          clog2(D+8)  D + 8 entries
+memory ID              6           entry number, upper bits zero
+=====================  ==========  =========================================
 
 Beat ``b`` of slot ``k`` has beat index ``i = 2k + b``. It lives in bank group
 ``i mod 4``, that is group ``{k[0], b}``, at row ``i div 4 = k[8:1]``. Bank
@@ -128,7 +129,7 @@ that is not yet answered is presented to the allocator.
 On a slot grant the line is written to the window by one crossbar request
 (``wr_valid`` with slot, 512 bits of data, stream and line), which is
 granted in some later or the same cycle (``wr_grant``, combinational from
-the crossbar). On a spill grant the line is written into tracker entry
+the crossbar). On a spill grant the line is written for tracker entry
 ``alloc_entry`` with ``spill_valid`` in the cycle the grant is seen. Either
 write makes the line stored and pulses ``stored_valid``. On a refusal the
 line and the rest of its burst are dropped. B follows in AW order once the
@@ -196,32 +197,54 @@ Grants are combinational, read data comes one cycle after the grant.
 Memory engine and tracker
 -------------------------
 
-The tracker holds ``TRACKER_DEPTH`` entries. An entry is free, a spill
-(filling, waiting to send, waiting for B, failed) or a refetch (AR issued,
-waiting for its two R beats). Each entry has stream, line, slot, RING_LOG2,
-a copy-pending flag and a 512-bit buffer with a clock gate for each half.
+The tracker holds D = ``TRACKER_DEPTH`` line buffers and D + 8 entries. An
+entry is one transfer, named by its memory ID. It is free, a spill (filling,
+waiting to send, waiting for B, failed) or a refetch (AR issued, waiting for
+its two R beats). Each entry has stream, line, slot, RING_LOG2, a
+copy-pending flag and, for a spill, the number of its line buffer. A line
+buffer holds 512 bits, with a clock gate for each half.
 
 ``spill_ok`` and ``spill_entry`` are registered. ``spill_ok`` is 1 when at
 least two entries are free, counting those taken in the current cycle, and
-``spill_entry`` names a free entry that nothing takes in the next cycle.
-Spill entries are taken from the highest free number, refetch entries from
-the lowest. A spill grant makes the entry filling, ``spill_valid`` fills it,
-and the engine then reads the descriptor, computes the address, issues AW
-and the two W beats in grant order, and waits for B. B OKAY frees the entry
-unless a copy is pending. B with an error makes it failed, and it stays
-until its line is reserved for refetch and copied.
+a line buffer is free besides the one that the spill offered in the current
+cycle may take. ``spill_entry`` names a free entry that nothing takes in the
+next cycle. Spill entries are taken from the highest free number, refetch
+entries from the lowest. The engine keeps granted spills in a send order of
+D places, and place *k* holds the entry whose line is in buffer *k*, so
+buffers are taken in grant order. A spill grant makes the entry filling and
+gives it the buffer at the tail of the send order, ``spill_valid`` fills
+that buffer, and the engine then reads the descriptor, computes the address,
+issues AW and the two W beats in grant order, and waits for B. A grant that
+finds the send order empty goes straight to the AW pick stage, so its AW is
+valid 5 cycles after the grant is seen. Buffers come back in send order once
+both W beats of their line are sent, but not while a copy of that line is
+pending. B OKAY frees the entry unless a copy is pending. B with an error
+makes it failed, and it stays until its line is reserved for refetch and
+copied in the error state.
+
+A spill thus holds its entry for the write round trip and about 10 cycles
+more (grant to AW, B to the entry's next grant), and its buffer only until
+its line is sent. With one entry left for refetches, D + 8 entries keep the
+memory port at one W beat a cycle up to a write round trip (AW handshake to
+B) of 2 D cycles, and refetch reads up to a read round trip of 2 D cycles.
+Full rate needs about D + 6 entries. The other two cover the cycles that an
+AW waits for the descriptor port when refetches share it.
 
 A reservation enters the refetch queue (4 places). ``refetch_space`` is 1
 when at least two places are free, counting those taken in the current
 cycle. For the queue head the tracker is searched for a spill entry of the
-same stream and line. On a hit the line is copied from the buffer once the
-entry is no longer filling (``copy`` request, state error if the entry
-failed, ready otherwise). The entry is freed when both its B and the copy
-are done, and that pulses a DRAM release. On a miss the engine takes the
-lowest free entry, reads the descriptor, and issues AR with the entry as ID.
-Each R beat goes straight to the crossbar (``rwr``), beat 1 with the tag
-write (state error if either beat carried an error). The last beat frees the
-entry and pulses a DRAM release.
+same stream and line. A spill entry holds its line until both W beats are
+sent, or until a copy that was pending then is done. On a hit on an entry
+that holds its line, or on a failed entry, the line is copied (``copy``
+request, state error with no data needed if the entry failed, ready
+otherwise) once the entry is no longer filling. A hit on an entry whose
+line is sent and whose B has not returned holds the queue head until the
+B, so no AR reads the line before its write is answered. The entry is freed
+when both its B and the copy are done, and that pulses a DRAM release. On a
+miss the engine takes the lowest free entry, reads the descriptor, and
+issues AR with the entry as ID. Each R beat goes straight to the crossbar
+(``rwr``), beat 1 with the tag write (state error if either beat carried an
+error). The last beat frees the entry and pulses a DRAM release.
 
 The AW of a spill is held while another entry has an outstanding write or
 read of the same stream and ring position, or a queued or issuing

@@ -90,10 +90,10 @@ Units
      - refetch queue of 4, tracker
    * - outstanding-line tracker
      - ``rbm_tracker``
-     - ``TRACKER_DEPTH`` entries (32 planned, 16 to 48 accepted), each one
-       line in flight to or from DRAM with its stream, line, slot, state and
-       a 64-byte buffer.
-     - 512 data bits an entry
+     - ``TRACKER_DEPTH`` 64-byte line buffers (32 planned, 16 to 48
+       accepted) and 8 entries more than buffers, each entry one line in
+       flight to or from DRAM with its stream, line, slot and state.
+     - 512 data bits a buffer
    * - register interface
      - ``rbm_ahb_slave``, ``rbm_registers``
      - AHB-Lite slave on ``hclk`` and the registers on ``clk``, joined by a
@@ -107,12 +107,16 @@ Units
        reset synchronizer.
      -
 
-The tracker sets the cell count. At 32 entries it holds 32 x 512 = 16,384
-data flops and their read multiplexers, about half of the planned 48,000
-cells. We count cells at the first synthesis and set ``TRACKER_DEPTH``
-within 16 to 48 to land nearest 48,000. An entry holds one line (two beats)
-for one DRAM round trip, so *D* entries keep the memory port at one beat a
-cycle up to a round trip of 2 *D* cycles, which is 64 cycles at 32 entries.
+The tracker sets the cell count. At a depth of 32 it holds 32 x 512 =
+16,384 data flops and their read multiplexers, about half of the planned
+48,000 cells. We count cells at the first synthesis and set
+``TRACKER_DEPTH`` within 16 to 48 to land nearest 48,000. A refetch holds
+an entry for one DRAM round trip. A spill holds its entry from its grant to
+its B, which is the write round trip and about 10 cycles more, but its line
+buffer only until both W beats are sent. With one entry kept for
+refetches, *D* + 8 entries and *D* line buffers keep the memory port at one
+beat a cycle in either direction up to a round trip of 2 *D* cycles, which
+is 64 cycles at a depth of 32.
 
 The first synthesis at 32 entries gave about 95,600 cells once the ABC
 buffers were removed, with 31,582 flops, twice the plan. The tracker was
@@ -124,9 +128,9 @@ about 8,000 flops and their multiplexers, so no depth in the accepted range
 reaches 48,000. We set ``TRACKER_DEPTH`` to 16, the depth nearest the
 planned count, and the planned size is corrected to about 82,000 placed
 cells before the clock tree. The limits' ceiling, twice the corrected plan
-(164,000 cells), is met. At
-16 entries the refetch rate is 2 *D* / (2 *D* + 1) = 32 / 33, which the
-bench measures as 969 per mille.
+(164,000 cells), is met. The eight entries beyond the depth add about 600
+flops and 3,900 cells to the memory engine at a depth of 16 (synthesis of
+the engine alone, ABC buffers aside).
 
 The synthesis of the third pass at 16 entries gives 119,358 cells, of which
 44,472 are buffers that ABC inserts and placement removes, and 22,446 are
@@ -304,21 +308,24 @@ are inside the limit of 8, and the latency run settles the figure
        slot, grants a spill or refuses. A slot grant leads to one crossbar
        write of both beats and the tag, and the banks are written in the
        cycle after the write is granted. A spill grant puts the line into
-       its tracker entry in the cycle the grant is seen. B follows once every
-       line of the burst is stored or discarded.
+       the line buffer of its tracker entry in the cycle the grant is seen.
+       B follows once every line of the burst is stored or discarded.
    * - spill
-     - Granted only while at least two tracker entries are free and the
-       stream has fewer than 2^RING_LOG2 lines in DRAM or on their way back.
-       The engine reads the descriptor, issues AW and both W beats from the
-       entry and waits for B. B OKAY frees the entry unless a copy from it
-       is pending. B with an error keeps the entry, marked failed, until its
-       line is refetched.
+     - Granted only while at least two tracker entries and a line buffer are
+       free and the stream has fewer than 2^RING_LOG2 lines in DRAM or on
+       their way back. The engine reads the descriptor, issues AW and both W
+       beats from the line buffer, which is then free again, and waits for
+       B. B OKAY frees the entry unless a copy from it is pending. B with an
+       error keeps the entry, marked failed, until its line is refetched.
    * - refetch
      - The allocator reserves the tail slot for the oldest spilled line of
        the candidate stream, and the reservation enters the refetch queue.
-       If a spill entry still holds that line, the line is copied from its
-       buffer and no AR is issued. Otherwise the lowest free entry is taken
-       in the cycle the AR is issued, with its number as ARID. R beats are
+       If a spill entry still holds that line in its buffer, or its write
+       failed, the line is copied, in the error state for a failed write,
+       and no AR is issued. If the line's write is sent and not yet
+       answered, the refetch waits for the B. Otherwise the lowest free
+       entry is taken in the cycle the AR is issued, with its number as
+       ARID. R beats are
        always accepted and written to the reserved slot at the top priority
        of their group, the second beat with the tag. The last beat frees the
        entry.
@@ -677,7 +684,7 @@ mean clock arrival, which is 0.05 x 1,176 = 59 ps for ``clk`` and 0.05 x 2,500
 to the register interface.
 
 Clock gates are instantiated in the RTL through ``rbm_clock_gate``, one for
-each half line of every tracker entry (64 at 32 entries), and others for the
+each half of every tracker line buffer (64 at a depth of 32), and others for the
 stream records and the wide pipeline registers.
 
 Budgets
@@ -756,9 +763,10 @@ by one run only.
        finishes, then at full rate. Prints ``FIGURE spill_permille``, the
        memory W beats in the worst 1,000-cycle window over 2,000 spilled
        lines, and ``FIGURE refetch_permille``, the memory R beats per 1,000
-       cycles over a steady window, at least 950 each. A refetch entry
-       lives one cycle longer than the round trip, so 2 *D* / (2 *D* + 1)
-       gives 64 / 65 = 985 at 32 entries and 32 / 33 = 970 at 16.
+       cycles over a steady window, at least 950 each. The entries do not
+       limit refetch at that round trip. With the window full, refetch
+       follows the consumer, whose reads lose bank groups to the R beats,
+       so the refetch figure depends on how the two line up in the slots.
    * - ``test=stalls``
      - Full windows with random ``cons_rready`` stalls and contending
        refetch and producer traffic, every beat checked.

@@ -173,8 +173,8 @@ diff -ruN a/rtl/rbm_pkg.sv b/rtl/rbm_pkg.sv
    localparam int MAX_RING_LOG2 = 19;
 +  localparam int MARGIN_W     = 4;
  
-   // tracker entries, chosen from the first synthesis
-   localparam int TRACKER_ENTRIES = 16;
+   // tracker depth (its line buffers), chosen from the first synthesis, and
+   // the entries that a tracker holds beyond its depth
 diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
 --- a/rtl/rbm_registers.sv
 +++ b/rtl/rbm_registers.sv

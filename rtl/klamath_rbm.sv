@@ -2,7 +2,7 @@
 module klamath_rbm
   import rbm_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = TRACKER_ENTRIES
+  parameter int TRACKER_DEPTH = TRACKER_BUFFERS
 ) (
   // core clock and reset
   input  logic          clk,
@@ -93,7 +93,7 @@ module klamath_rbm
   output logic [31:0]   scan_out
 );
 
-  localparam int ENTRY_W = $clog2(TRACKER_DEPTH);
+  localparam int ENTRY_W = $clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES);
 
   // resets
   logic core_rst_n;

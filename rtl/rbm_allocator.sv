@@ -10,7 +10,7 @@ module rbm_allocator
   import rbm_pkg::*;
 #(
   parameter int TRACKER_DEPTH = 32,
-  localparam int ENTRY_W = $clog2(TRACKER_DEPTH)
+  localparam int ENTRY_W = $clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES)
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -8,8 +8,8 @@
 module rbm_ingress
   import rbm_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = TRACKER_ENTRIES,
-  localparam int ENTRY_W = $clog2(TRACKER_DEPTH)
+  parameter int TRACKER_DEPTH = TRACKER_BUFFERS,
+  localparam int ENTRY_W = $clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -50,15 +50,15 @@ module rbm_memory_engine
 
   // spill grants from the allocator and spill data from the ingress
   input  logic                    spill_grant,
-  input  logic [$clog2(TRACKER_DEPTH)-1:0] spill_grant_entry,
+  input  logic [$clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES)-1:0] spill_grant_entry,
   input  logic [STREAM_W-1:0]     spill_grant_stream,
   input  logic [LINE_W-1:0]       spill_grant_line,
   input  logic [RING_LOG2_W-1:0]  spill_grant_ring_log2,
   input  logic                    spill_write_valid,
-  input  logic [$clog2(TRACKER_DEPTH)-1:0] spill_write_entry,
+  input  logic [$clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES)-1:0] spill_write_entry,
   input  logic [LINE_BITS-1:0]    spill_write_data,
   output logic                    spill_ok,
-  output logic [$clog2(TRACKER_DEPTH)-1:0] spill_entry,
+  output logic [$clog2(TRACKER_DEPTH + TRACKER_EXTRA_ENTRIES)-1:0] spill_entry,
 
   // refetch reservations
   input  logic                    rsv_valid,
@@ -108,19 +108,29 @@ module rbm_memory_engine
   output logic                    err_unknown_id
 );
 
-  localparam int DEPTH   = TRACKER_DEPTH;
-  localparam int ENTRY_W = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int QUEUE   = 4;
+  localparam int DEPTH    = TRACKER_DEPTH;
+  localparam int ENTRIES  = DEPTH + TRACKER_EXTRA_ENTRIES;
+  localparam int ENTRY_W  = $clog2(ENTRIES);
+  localparam int BUFFER_W = $clog2(DEPTH);
+  localparam int COUNT_W  = $clog2(DEPTH + 1);
+  localparam int QUEUE    = 4;
 
-  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] index);
-    return (index == ENTRY_W'(DEPTH - 1)) ? '0 : index + 1'b1;
+  function automatic logic [BUFFER_W-1:0] next_buffer(input logic [BUFFER_W-1:0] index);
+    return (index == BUFFER_W'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  function automatic logic [DEPTH-1:0] decode(input logic [ENTRY_W-1:0] index);
+  function automatic logic [ENTRIES-1:0] decode(input logic [ENTRY_W-1:0] index);
+    logic [ENTRIES-1:0] onehot;
+    for (int i = 0; i < ENTRIES; i++) begin
+      onehot[i] = (index == ENTRY_W'(i));
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] decode_buffer(input logic [BUFFER_W-1:0] index);
     logic [DEPTH-1:0] onehot;
     for (int i = 0; i < DEPTH; i++) begin
-      onehot[i] = (index == ENTRY_W'(i));
+      onehot[i] = (index == BUFFER_W'(i));
     end
     return onehot;
   endfunction
@@ -200,18 +210,22 @@ module rbm_memory_engine
   logic [STREAM_W-1:0]    head_stream;
   logic [LINE_W-1:0]      head_line;
   logic                   queue_pop;
-  logic [DEPTH-1:0]       search_match;
-  logic [DEPTH-1:0]       copy_sel;
+  logic [ENTRIES-1:0]     search_match;
+  logic                   search_waits;
+  logic [BUFFER_W-1:0]    search_buffer;
+  logic [ENTRIES-1:0]     copy_sel;
   logic                   copy_done;
   logic                   copy_filled;
   logic                   copy_failed;
-  logic [DEPTH-1:0]       send_sel;
+  logic [ENTRIES-1:0]     send_sel;
   logic                   send_ready;
   logic [ENTRY_W-1:0]     field_entry;
   logic [STREAM_W-1:0]    field_stream;
   logic [LINE_W-1:0]      field_line;
   logic [RING_LOG2_W-1:0] field_ring_log2;
   logic [DEPTH-1:0]       read_sel;
+  logic [BUFFER_W-1:0]    order_tail;
+  logic                   buffer_room;
   logic [LINE_BITS-1:0]   read_data;
   logic                   discard_enable;
   logic                   refetch_free;
@@ -247,6 +261,7 @@ module rbm_memory_engine
     .spill_take_ring_log2 (spill_grant_ring_log2),
     .fill_valid           (spill_write_valid),
     .fill_entry           (spill_write_entry),
+    .fill_buffer          (order_tail),
     .fill_data            (spill_write_data),
     .aw_sent_valid        (aw_cur_move),
     .aw_sent_entry        (aw_cur_entry),
@@ -280,6 +295,8 @@ module rbm_memory_engine
     .search_line          (head_line),
     .search_commit        (queue_pop),
     .search_match         (search_match),
+    .search_waits         (search_waits),
+    .search_buffer        (search_buffer),
     .alias_stream         (aw_cur_stream),
     .alias_offset         (aw_cur_offset),
     .alias_mask           (aw_cur_mask),
@@ -299,6 +316,7 @@ module rbm_memory_engine
     .drain_valid          (drain_valid),
     .drain_stream         (drain_stream),
     .discard_enable       (discard_enable),
+    .buffer_room          (buffer_room),
     .spill_ok             (spill_ok),
     .spill_entry          (spill_entry),
     .refetch_free         (refetch_free),
@@ -350,14 +368,15 @@ module rbm_memory_engine
   end
 
   // spill send order
-  logic [ENTRY_W-1:0] send_order [DEPTH];
-  logic [ENTRY_W-1:0] order_tail;
-  logic [ENTRY_W-1:0] order_aw;
-  logic [ENTRY_W-1:0] order_w;
-  logic [COUNT_W-1:0] aw_waiting;
-  logic [COUNT_W-1:0] w_waiting;
-  logic               aw_pick_load;
-  logic               w_cur_load;
+  // Place k of the send order also names line buffer k, so buffers are taken
+  // in grant order and sent in that order.
+  logic [ENTRY_W-1:0]  send_order [DEPTH];
+  logic [BUFFER_W-1:0] order_aw;
+  logic [BUFFER_W-1:0] order_w;
+  logic [COUNT_W-1:0]  aw_waiting;
+  logic [COUNT_W-1:0]  w_waiting;
+  logic                aw_pick_load;
+  logic                w_cur_load;
 
   always_ff @(posedge clk) begin
     if (spill_grant) begin
@@ -374,13 +393,13 @@ module rbm_memory_engine
       w_waiting  <= '0;
     end else begin
       if (spill_grant) begin
-        order_tail <= next_entry(order_tail);
+        order_tail <= next_buffer(order_tail);
       end
       if (aw_pick_load) begin
-        order_aw <= next_entry(order_aw);
+        order_aw <= next_buffer(order_aw);
       end
       if (w_cur_load) begin
-        order_w <= next_entry(order_w);
+        order_w <= next_buffer(order_w);
       end
       aw_waiting <= aw_waiting + COUNT_W'(spill_grant) - COUNT_W'(aw_pick_load);
       w_waiting  <= w_waiting + COUNT_W'(spill_grant) - COUNT_W'(w_cur_load);
@@ -392,6 +411,7 @@ module rbm_memory_engine
   logic [ENTRY_W-1:0]     aw_pick_entry;
   logic                   aw_cur_valid;
   logic                   aw_pick_move;
+  logic                   aw_pick_direct;
   logic                   aw_desc_req;
   logic                   aw_cur_fresh;
   logic                   aw_conflict;
@@ -413,10 +433,12 @@ module rbm_memory_engine
   logic [DRAM_BASE_W-1:0] aw_out_address;
   logic                   aw_load;
 
-  assign aw_cur_move  = aw_cur_valid & desc_grant & desc_pick_aw;
-  assign aw_pick_move = aw_pick_valid & (~aw_cur_valid | aw_cur_move);
-  assign aw_pick_load = (aw_waiting != '0) & (~aw_pick_valid | aw_pick_move);
-  assign field_entry  = aw_pick_entry;
+  // A grant that finds the send order empty goes straight to the pick stage.
+  assign aw_cur_move    = aw_cur_valid & desc_grant & desc_pick_aw;
+  assign aw_pick_move   = aw_pick_valid & (~aw_cur_valid | aw_cur_move);
+  assign aw_pick_direct = (aw_waiting == '0);
+  assign aw_pick_load   = (~aw_pick_direct | spill_grant) & (~aw_pick_valid | aw_pick_move);
+  assign field_entry    = aw_pick_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,7 +460,7 @@ module rbm_memory_engine
 
   always_ff @(posedge clk) begin
     if (aw_pick_load) begin
-      aw_pick_entry <= send_order[order_aw];
+      aw_pick_entry <= aw_pick_direct ? spill_grant_entry : send_order[order_aw];
     end
     if (aw_pick_move) begin
       aw_cur_entry  <= aw_pick_entry;
@@ -631,8 +653,9 @@ module rbm_memory_engine
   end
 
   // issue stage: the search result of the popped reservation, registered
-  logic [DEPTH-1:0]       iss_match;
+  logic [ENTRIES-1:0]     iss_match;
   logic                   iss_hit;
+  logic [BUFFER_W-1:0]    iss_buffer;
   logic [DRAM_BASE_W-1:0] iss_address;
   logic                   iss_to_copy;
   logic                   iss_ar_ready;
@@ -668,7 +691,7 @@ module rbm_memory_engine
   assign iss_to_ar_handed   = iss_ar_ready & ~refetch_free & handover_valid;
   assign iss_to_ar_pin      = iss_ar_ready & ~refetch_free & ~handover_valid & r_pin_closing;
   assign iss_move_early     = iss_to_copy | iss_to_ar_offered;
-  assign queue_pop          = head_ready & (~iss_valid | iss_move_early);
+  assign queue_pop          = head_ready & ~search_waits & (~iss_valid | iss_move_early);
 
   assign ar_take       = iss_to_ar_offered | iss_to_ar_handed | iss_to_ar_pin;
   assign ar_take_entry = iss_to_ar_pin ? mem_rid[ENTRY_W-1:0] : refetch_take_entry;
@@ -695,6 +718,7 @@ module rbm_memory_engine
     if (queue_pop) begin
       iss_match   <= search_match;
       iss_hit     <= |search_match;
+      iss_buffer  <= search_buffer;
       iss_stream  <= rq_stream[rq_head];
       iss_line    <= rq_line[rq_head];
       iss_slot    <= rq_slot[rq_head];
@@ -753,6 +777,7 @@ module rbm_memory_engine
   localparam logic [1:0] COPY_SHOW = 2'd2;
 
   logic [1:0]           cj_phase;
+  logic [BUFFER_W-1:0]  cj_buffer;
   logic [SLOT_W-1:0]    cj_slot;
   logic [STREAM_W-1:0]  cj_stream;
   logic [LINE_W-1:0]    cj_line;
@@ -795,6 +820,7 @@ module rbm_memory_engine
   always_ff @(posedge clk) begin
     if (iss_to_copy) begin
       copy_sel  <= iss_match;
+      cj_buffer <= iss_buffer;
       cj_slot   <= iss_slot;
       cj_stream <= iss_stream;
       cj_line   <= iss_line;
@@ -813,14 +839,15 @@ module rbm_memory_engine
   end
 
   // W channel: next entry in send order
-  logic               w_cur_valid;
-  logic [ENTRY_W-1:0] w_cur_entry;
-  logic               w_read_start;
-  logic               w_capture;
-  logic               w_beat0_done;
-  logic               w_low_clk;
-  logic               w_high_clk;
-  logic [BEAT_W-1:0]  w_high;
+  logic                w_cur_valid;
+  logic [ENTRY_W-1:0]  w_cur_entry;
+  logic [BUFFER_W-1:0] w_cur_buffer;
+  logic                w_read_start;
+  logic                w_capture;
+  logic                w_beat0_done;
+  logic                w_low_clk;
+  logic                w_high_clk;
+  logic [BEAT_W-1:0]   w_high;
 
   assign send_sel     = decode(w_cur_entry);
   assign w_read_start = w_cur_valid & send_ready & ~read_busy & ~(cj_valid & (cj_phase == COPY_WAIT) & copy_filled);
@@ -838,7 +865,8 @@ module rbm_memory_engine
 
   always_ff @(posedge clk) begin
     if (w_cur_load) begin
-      w_cur_entry <= send_order[order_w];
+      w_cur_entry  <= send_order[order_w];
+      w_cur_buffer <= order_w;
     end
   end
 
@@ -851,11 +879,11 @@ module rbm_memory_engine
     end else if (copy_read_start) begin
       read_busy    <= 1'b1;
       read_to_copy <= 1'b1;
-      read_sel     <= copy_sel;
+      read_sel     <= decode_buffer(cj_buffer);
     end else if (w_read_start) begin
       read_busy    <= 1'b1;
       read_to_copy <= 1'b0;
-      read_sel     <= send_sel;
+      read_sel     <= decode_buffer(w_cur_buffer);
     end else if (copy_capture | w_capture) begin
       read_busy <= 1'b0;
     end
@@ -917,6 +945,40 @@ module rbm_memory_engine
 
   always_ff @(posedge w_high_clk) begin
     w_high <= read_data[LINE_BITS-1:BEAT_W];
+  end
+
+  // line buffers given back
+  // A buffer comes back once its line has been sent, in send order, but not
+  // while a copy of that line is on its way to the window.
+  logic [BUFFER_W-1:0] order_free;
+  logic [COUNT_W-1:0]  buffers_used;
+  logic [COUNT_W-1:0]  buffers_sent;
+  logic [COUNT_W-1:0]  buffers_used_next;
+  logic [COUNT_W:0]    buffers_offered;
+  logic                copy_holds;
+  logic                give_back;
+
+  assign copy_holds        = (iss_valid & iss_hit & (iss_buffer == order_free))
+                           | (cj_valid & (cj_buffer == order_free));
+  assign give_back         = (buffers_sent != '0) & ~copy_holds;
+  assign buffers_used_next = buffers_used + COUNT_W'(spill_grant) - COUNT_W'(give_back);
+
+  // the spill offered now may still take a buffer in the next cycle
+  assign buffers_offered = {1'b0, buffers_used_next} + {{COUNT_W{1'b0}}, spill_ok};
+  assign buffer_room     = (buffers_offered < (COUNT_W + 1)'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_free   <= '0;
+      buffers_used <= '0;
+      buffers_sent <= '0;
+    end else begin
+      if (give_back) begin
+        order_free <= next_buffer(order_free);
+      end
+      buffers_used <= buffers_used_next;
+      buffers_sent <= buffers_sent + COUNT_W'(w_sent) - COUNT_W'(give_back);
+    end
   end
 
   // drain

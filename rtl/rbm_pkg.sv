@@ -15,8 +15,10 @@ package rbm_pkg;
   localparam int MIN_RING_LOG2 = 3;
   localparam int MAX_RING_LOG2 = 19;
 
-  // tracker entries, chosen from the first synthesis
-  localparam int TRACKER_ENTRIES = 16;
+  // tracker depth (its line buffers), chosen from the first synthesis, and
+  // the entries that a tracker holds beyond its depth
+  localparam int TRACKER_BUFFERS = 16;
+  localparam int TRACKER_EXTRA_ENTRIES = 8;
 
   // burst limits on the producer and consumer ports
   localparam int MAX_BURST_LINES = 8;

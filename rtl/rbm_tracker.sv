@@ -1,17 +1,20 @@
 // Outstanding-line tracker of the memory engine
 //
-// Every entry holds one line on its way to or from DRAM: a spill entry keeps
-// its 512-bit buffer from the spill grant until its B has returned and any
-// copy from it is done, and a refetch entry lives from its AR to its last R
-// beat. The tracker keeps the entry flags, answers lookups by memory ID, by
-// one-hot select and by stream and line (the search for a spill entry), and
-// registers the free entries that the allocator and the refetch path may take
-// next.
+// Every entry is one line on its way to or from DRAM, named by its memory ID:
+// a spill entry lives from the spill grant until its B has returned and any
+// copy from it is done, and a refetch entry from its AR to its last R beat.
+// The spilled data waits in one of DEPTH line buffers, which the engine hands
+// out and takes back, so a write waiting for B holds only its entry. The
+// tracker keeps the entry flags, answers lookups by memory ID, by one-hot
+// select and by stream and line (the search for a spill entry), and registers
+// the free entries that the allocator and the refetch path may take next.
 module rbm_tracker
   import rbm_pkg::*;
 #(
   parameter int DEPTH = 32,
-  localparam int ENTRY_W = $clog2(DEPTH)
+  localparam int ENTRIES = DEPTH + TRACKER_EXTRA_ENTRIES,
+  localparam int ENTRY_W = $clog2(ENTRIES),
+  localparam int BUFFER_W = $clog2(DEPTH)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -25,6 +28,7 @@ module rbm_tracker
   input  logic [RING_LOG2_W-1:0]  spill_take_ring_log2,
   input  logic                    fill_valid,
   input  logic [ENTRY_W-1:0]      fill_entry,
+  input  logic [BUFFER_W-1:0]     fill_buffer,
   input  logic [LINE_BITS-1:0]    fill_data,
   input  logic                    aw_sent_valid,
   input  logic [ENTRY_W-1:0]      aw_sent_entry,
@@ -61,7 +65,9 @@ module rbm_tracker
   input  logic [STREAM_W-1:0]     search_stream,
   input  logic [LINE_W-1:0]       search_line,
   input  logic                    search_commit,
-  output logic [DEPTH-1:0]        search_match,
+  output logic [ENTRIES-1:0]      search_match,
+  output logic                    search_waits,
+  output logic [BUFFER_W-1:0]     search_buffer,
 
   // search for an earlier transfer to a DRAM address
   input  logic [STREAM_W-1:0]     alias_stream,
@@ -70,11 +76,11 @@ module rbm_tracker
   output logic                    alias_match,
 
   // copies and sends
-  input  logic [DEPTH-1:0]        copy_sel,
+  input  logic [ENTRIES-1:0]      copy_sel,
   input  logic                    copy_done,
   output logic                    copy_filled,
   output logic                    copy_failed,
-  input  logic [DEPTH-1:0]        send_sel,
+  input  logic [ENTRIES-1:0]      send_sel,
   output logic                    send_ready,
   input  logic [ENTRY_W-1:0]      field_entry,
   output logic [STREAM_W-1:0]     field_stream,
@@ -90,7 +96,8 @@ module rbm_tracker
   input  logic [STREAM_W-1:0]     drain_stream,
   input  logic                    discard_enable,
 
-  // free entries
+  // free entries, and a line buffer free for the next spill
+  input  logic                    buffer_room,
   output logic                    spill_ok,
   output logic [ENTRY_W-1:0]      spill_entry,
   output logic                    refetch_free,
@@ -103,92 +110,93 @@ module rbm_tracker
 );
 
   // bit i set when any bit below i is set
-  function automatic logic [DEPTH-1:0] below_or(input logic [DEPTH-1:0] x);
-    logic [DEPTH-1:0] y;
+  function automatic logic [ENTRIES-1:0] below_or(input logic [ENTRIES-1:0] x);
+    logic [ENTRIES-1:0] y;
     y = x << 1;
-    for (int s = 1; s < DEPTH; s = s * 2) begin
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
       y = y | (y << s);
     end
     return y;
   endfunction
 
   // bit i set when any bit above i is set
-  function automatic logic [DEPTH-1:0] above_or(input logic [DEPTH-1:0] x);
-    logic [DEPTH-1:0] y;
+  function automatic logic [ENTRIES-1:0] above_or(input logic [ENTRIES-1:0] x);
+    logic [ENTRIES-1:0] y;
     y = x >> 1;
-    for (int s = 1; s < DEPTH; s = s * 2) begin
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
       y = y | (y >> s);
     end
     return y;
   endfunction
 
-  function automatic logic [ENTRY_W-1:0] encode(input logic [DEPTH-1:0] onehot);
+  function automatic logic [ENTRY_W-1:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [ENTRY_W-1:0] index;
     index = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       index = index | ({ENTRY_W{onehot[i]}} & ENTRY_W'(i));
     end
     return index;
   endfunction
 
-  function automatic logic [DEPTH-1:0] decode(input logic [ENTRY_W-1:0] index);
-    logic [DEPTH-1:0] onehot;
-    for (int i = 0; i < DEPTH; i++) begin
+  function automatic logic [ENTRIES-1:0] decode(input logic [ENTRY_W-1:0] index);
+    logic [ENTRIES-1:0] onehot;
+    for (int i = 0; i < ENTRIES; i++) begin
       onehot[i] = (index == ENTRY_W'(i));
     end
     return onehot;
   endfunction
 
-  // memory IDs above the depth name no entry
-  function automatic logic [DEPTH-1:0] decode_id(input logic [MEM_ID_W-1:0] id);
-    logic [DEPTH-1:0] onehot;
-    for (int i = 0; i < DEPTH; i++) begin
+  // memory IDs from the number of entries up name no entry
+  function automatic logic [ENTRIES-1:0] decode_id(input logic [MEM_ID_W-1:0] id);
+    logic [ENTRIES-1:0] onehot;
+    for (int i = 0; i < ENTRIES; i++) begin
       onehot[i] = (id == MEM_ID_W'(i));
     end
     return onehot;
   endfunction
 
   // entry flags
-  logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] spill;
-  logic [DEPTH-1:0] filled;
-  logic [DEPTH-1:0] aw_done;
-  logic [DEPTH-1:0] w_done;
-  logic [DEPTH-1:0] b_done;
-  logic [DEPTH-1:0] failed;
-  logic [DEPTH-1:0] copy_pending;
-  logic [DEPTH-1:0] copied;
-  logic [DEPTH-1:0] discard;
-  logic [DEPTH-1:0] ar_done;
-  logic [DEPTH-1:0] beat;
-  logic [DEPTH-1:0] beat_error;
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] spill;
+  logic [ENTRIES-1:0] filled;
+  logic [ENTRIES-1:0] aw_done;
+  logic [ENTRIES-1:0] w_done;
+  logic [ENTRIES-1:0] b_done;
+  logic [ENTRIES-1:0] failed;
+  logic [ENTRIES-1:0] copy_pending;
+  logic [ENTRIES-1:0] copied;
+  logic [ENTRIES-1:0] discard;
+  logic [ENTRIES-1:0] ar_done;
+  logic [ENTRIES-1:0] beat;
+  logic [ENTRIES-1:0] beat_error;
 
   // entry fields
-  logic [STREAM_W-1:0]    stream    [DEPTH];
-  logic [LINE_W-1:0]      line      [DEPTH];
-  logic [SLOT_W-1:0]      slot      [DEPTH];
-  logic [RING_LOG2_W-1:0] ring_log2 [DEPTH];
+  logic [STREAM_W-1:0]    stream    [ENTRIES];
+  logic [LINE_W-1:0]      line      [ENTRIES];
+  logic [SLOT_W-1:0]      slot      [ENTRIES];
+  logic [RING_LOG2_W-1:0] ring_log2 [ENTRIES];
+  logic [BUFFER_W-1:0]    buffer_of [ENTRIES];
   logic [LINE_BITS-1:0]   buffer    [DEPTH];
 
-  function automatic logic [STREAM_W-1:0] stream_of(input logic [DEPTH-1:0] onehot);
+  function automatic logic [STREAM_W-1:0] stream_of(input logic [ENTRIES-1:0] onehot);
     logic [STREAM_W-1:0] result;
     result = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       result = result | ({STREAM_W{onehot[i]}} & stream[i]);
     end
     return result;
   endfunction
 
   // event decodes
-  logic [DEPTH-1:0] spill_take_sel;
-  logic [DEPTH-1:0] refetch_take_sel;
-  logic [DEPTH-1:0] fill_sel;
-  logic [DEPTH-1:0] aw_sent_sel;
-  logic [DEPTH-1:0] w_sent_sel;
-  logic [DEPTH-1:0] ar_sent_sel;
-  logic [DEPTH-1:0] b_sel;
-  logic [DEPTH-1:0] r_sel;
-  logic [DEPTH-1:0] drain_sel;
+  logic [ENTRIES-1:0] spill_take_sel;
+  logic [ENTRIES-1:0] refetch_take_sel;
+  logic [ENTRIES-1:0] fill_sel;
+  logic [ENTRIES-1:0] aw_sent_sel;
+  logic [ENTRIES-1:0] w_sent_sel;
+  logic [ENTRIES-1:0] ar_sent_sel;
+  logic [ENTRIES-1:0] b_sel;
+  logic [ENTRIES-1:0] r_sel;
+  logic [ENTRIES-1:0] drain_sel;
 
   assign spill_take_sel   = spill_take_valid ? decode(spill_take_entry) : '0;
   assign refetch_take_sel = refetch_take_valid ? decode(refetch_take_entry) : '0;
@@ -198,10 +206,10 @@ module rbm_tracker
   assign ar_sent_sel      = ar_sent_valid ? decode(ar_sent_entry) : '0;
 
   // response lookups
-  logic [DEPTH-1:0] b_waiting;
-  logic [DEPTH-1:0] r_waiting;
-  logic [DEPTH-1:0] b_id_sel;
-  logic [DEPTH-1:0] r_id_sel;
+  logic [ENTRIES-1:0] b_waiting;
+  logic [ENTRIES-1:0] r_waiting;
+  logic [ENTRIES-1:0] b_id_sel;
+  logic [ENTRIES-1:0] r_id_sel;
 
   assign b_waiting = valid & spill & aw_done & w_done & ~b_done;
   assign r_waiting = valid & ~spill & ar_done;
@@ -213,7 +221,7 @@ module rbm_tracker
   assign r_sel     = r_valid ? (r_id_sel & r_waiting) : '0;
 
   // ID at the pins names an entry that waits for its last beat
-  logic [DEPTH-1:0] closing;
+  logic [ENTRIES-1:0] closing;
 
   assign closing          = r_waiting & beat;
   assign pin_expects_last = |(decode_id(pin_id) & closing);
@@ -226,7 +234,7 @@ module rbm_tracker
     r_slot      = '0;
     r_last      = 1'b0;
     r_tag_error = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       r_line      = r_line | ({LINE_W{r_id_sel[i]}} & line[i]);
       r_slot      = r_slot | ({SLOT_W{r_id_sel[i]}} & slot[i]);
       r_last      = r_last | (r_id_sel[i] & beat[i]);
@@ -236,7 +244,7 @@ module rbm_tracker
   end
 
   // lookups by select
-  logic [DEPTH-1:0] field_sel;
+  logic [ENTRIES-1:0] field_sel;
 
   assign field_sel   = decode(field_entry);
   assign copy_filled = |(copy_sel & filled);
@@ -250,7 +258,7 @@ module rbm_tracker
   always_comb begin
     field_line      = '0;
     field_ring_log2 = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       field_line      = field_line | ({LINE_W{field_sel[i]}} & line[i]);
       field_ring_log2 = field_ring_log2 | ({RING_LOG2_W{field_sel[i]}} & ring_log2[i]);
     end
@@ -269,14 +277,14 @@ module rbm_tracker
   // After a copy the DRAM line is no longer needed, so that free is
   // reported to the allocator, one entry a cycle. A failed entry that was
   // never copied goes only when its stream is drained.
-  logic [DEPTH-1:0] spill_settled;
-  logic [DEPTH-1:0] free_quiet;
-  logic [DEPTH-1:0] free_copied;
-  logic [DEPTH-1:0] release_sel;
-  logic [DEPTH-1:0] free_now;
+  logic [ENTRIES-1:0] spill_settled;
+  logic [ENTRIES-1:0] free_quiet;
+  logic [ENTRIES-1:0] free_copied;
+  logic [ENTRIES-1:0] release_sel;
+  logic [ENTRIES-1:0] free_now;
 
   assign spill_settled = valid & spill & b_done & ~copy_pending;
-  assign free_quiet    = spill_settled & ~copied & (~failed | (discard & {DEPTH{discard_enable}}));
+  assign free_quiet    = spill_settled & ~copied & (~failed | (discard & {ENTRIES{discard_enable}}));
   assign free_copied   = spill_settled & copied;
   assign release_sel   = free_copied & ~below_or(free_copied);
   assign free_now      = free_quiet | release_sel | (r_sel & beat);
@@ -284,13 +292,25 @@ module rbm_tracker
   // search
   // Entries that leave this cycle are left out, so a reserved line whose
   // spill entry goes now is read back from DRAM. Its B has returned.
-  logic [DEPTH-1:0] searchable;
+  // A line that was sent and is still waiting for B is no longer in its
+  // buffer and must not be read yet, so its refetch waits. No entry is hit
+  // twice, so a pending copy plays no part here.
+  logic [ENTRIES-1:0] searchable;
 
   assign searchable = valid & spill & ~free_quiet & ~free_copied;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       search_match[i] = searchable[i] & (stream[i] == search_stream) & (line[i] == search_line);
+    end
+  end
+
+  assign search_waits = |(search_match & w_done & ~failed);
+
+  always_comb begin
+    search_buffer = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      search_buffer = search_buffer | ({BUFFER_W{search_match[i]}} & buffer_of[i]);
     end
   end
 
@@ -298,13 +318,13 @@ module rbm_tracker
   // Refetch entries are still to be read back, and spill entries whose AW is
   // committed are still to be written. Entries that are not yet sent come
   // later in send order and are left out.
-  logic [DEPTH-1:0] alias_candidate;
-  logic [DEPTH-1:0] alias_sel;
+  logic [ENTRIES-1:0] alias_candidate;
+  logic [ENTRIES-1:0] alias_sel;
 
   assign alias_candidate = valid & (~spill | (aw_done & ~b_done));
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       alias_sel[i] = alias_candidate[i] & (stream[i] == alias_stream)
                    & ((line[i] & alias_mask) == alias_offset);
     end
@@ -314,7 +334,7 @@ module rbm_tracker
 
   // drain
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       drain_sel[i] = drain_valid & valid[i] & spill[i] & (stream[i] == drain_stream);
     end
   end
@@ -336,7 +356,7 @@ module rbm_tracker
       beat         <= '0;
       beat_error   <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (spill_take_sel[i]) begin
           valid[i]        <= 1'b1;
           spill[i]        <= 1'b1;
@@ -383,11 +403,12 @@ module rbm_tracker
 
   // entry fields
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (spill_take_sel[i]) begin
         stream[i]    <= spill_take_stream;
         line[i]      <= spill_take_line;
         ring_log2[i] <= spill_take_ring_log2;
+        buffer_of[i] <= fill_buffer;
       end else if (refetch_take_sel[i]) begin
         stream[i] <= refetch_take_stream;
         line[i]   <= refetch_take_line;
@@ -397,14 +418,20 @@ module rbm_tracker
   end
 
   // line buffers, one clock gate for each half
+  // The engine gives each spill grant the buffer at the tail of its send
+  // order, and the ingress fills it in the cycle of the grant.
   for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+    logic buffer_fill;
+
+    assign buffer_fill = fill_valid & (fill_buffer == BUFFER_W'(i));
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic              half_clk;
       logic [BEAT_W-1:0] half_data;
 
       rbm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (fill_sel[i]),
+        .enable      (buffer_fill),
         .test_enable (scan_en),
         .gated_clk   (half_clk)
       );
@@ -421,11 +448,11 @@ module rbm_tracker
   // The entry offered to the allocator may be granted in this cycle without
   // the tracker seeing it until the next, so it is offered to nobody in the
   // next cycle. Entries freed in this cycle count from the next.
-  logic [DEPTH-1:0] offered;
-  logic [DEPTH-1:0] refetch_offered;
-  logic [DEPTH-1:0] candidates;
-  logic [DEPTH-1:0] highest;
-  logic [DEPTH-1:0] lowest;
+  logic [ENTRIES-1:0] offered;
+  logic [ENTRIES-1:0] refetch_offered;
+  logic [ENTRIES-1:0] candidates;
+  logic [ENTRIES-1:0] highest;
+  logic [ENTRIES-1:0] lowest;
 
   assign offered         = spill_ok ? decode(spill_entry) : '0;
   assign refetch_offered = (refetch_take_valid & refetch_take_offered) ? decode(refetch_entry) : '0;
@@ -440,7 +467,7 @@ module rbm_tracker
       refetch_free  <= 1'b0;
       refetch_entry <= '0;
     end else begin
-      spill_ok      <= |(candidates & below_or(candidates));
+      spill_ok      <= |(candidates & below_or(candidates)) & buffer_room;
       spill_entry   <= encode(highest);
       refetch_free  <= |candidates;
       refetch_entry <= encode(lowest);
@@ -462,13 +489,13 @@ module rbm_tracker
   // A failed entry that waits for its refetch does not hold its stream. Once
   // the stream is drained it does, until it is freed, so that the stream
   // cannot be enabled again while the old line is still searchable.
-  logic [DEPTH-1:0] holds_stream;
+  logic [ENTRIES-1:0] holds_stream;
 
   assign holds_stream = valid & ~(failed & ~copy_pending & ~copied & ~discard);
 
   always_comb begin
     busy = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (holds_stream[i]) begin
         busy[stream[i]] = 1'b1;
       end

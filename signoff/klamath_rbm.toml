@@ -41,11 +41,11 @@ stage = "layout"
 reason = "scan is inserted and stitched after placement; functional mode holds scan_en low"
 
 # Every memory transfer is one line: two 32-byte INCR beats, full strobes,
-# line-aligned addresses, and the ID is a tracker entry number (16 entries)
+# line-aligned addresses, and the ID is a tracker entry number (24 entries)
 [[allow]]
 what = "constant_output"
-names = ["mem_awlen", "mem_awsize", "mem_awburst", "mem_arlen", "mem_arsize", "mem_arburst", "mem_wstrb", "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]", "mem_awaddr[5]", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_awid[4]", "mem_awid[5]", "mem_arid[4]", "mem_arid[5]"]
-reason = "the memory port moves one 64-byte line per transfer (len 1, size 5, INCR, all strobes), addresses are line aligned, and IDs name one of 16 tracker entries"
+names = ["mem_awlen", "mem_awsize", "mem_awburst", "mem_arlen", "mem_arsize", "mem_arburst", "mem_wstrb", "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]", "mem_awaddr[5]", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_awid[5]", "mem_arid[5]"]
+reason = "the memory port moves one 64-byte line per transfer (len 1, size 5, INCR, all strobes), addresses are line aligned, and IDs name one of 24 tracker entries"
 
 # The producer's B carries OKAY or SLVERR only
 [[allow]]

@@ -7,7 +7,8 @@ module klamath_rbm_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam int ROUND_TRIP = 2 * TRACKER_ENTRIES;
+  localparam int ROUND_TRIP = 2 * TRACKER_BUFFERS;
+  localparam int ENTRIES = TRACKER_BUFFERS + TRACKER_EXTRA_ENTRIES;
 
   // register addresses
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -746,7 +747,7 @@ module klamath_rbm_tb;
       if (mem_awlen !== 8'd1 || mem_awsize !== 3'd5 || mem_awburst !== 2'b01) begin
         fail($sformatf("mem: AW len %0d size %0d burst %0d, expected one line", mem_awlen, mem_awsize, mem_awburst));
       end
-      if (id >= TRACKER_ENTRIES) fail($sformatf("mem: awid %0d beyond the tracker", id));
+      if (id >= ENTRIES) fail($sformatf("mem: awid %0d beyond the tracker", id));
       if (mw_busy[id] || mr_busy[id]) fail($sformatf("mem: awid %0d already outstanding", id));
       if (mem_awaddr[5:0] !== 6'd0) fail($sformatf("mem: AW address %h not line aligned", mem_awaddr));
       for (int i = 0; i < 64; i++) begin
@@ -819,7 +820,7 @@ module klamath_rbm_tb;
       if (mem_arlen !== 8'd1 || mem_arsize !== 3'd5 || mem_arburst !== 2'b01) begin
         fail($sformatf("mem: AR len %0d size %0d burst %0d, expected one line", mem_arlen, mem_arsize, mem_arburst));
       end
-      if (id >= TRACKER_ENTRIES) fail($sformatf("mem: arid %0d beyond the tracker", id));
+      if (id >= ENTRIES) fail($sformatf("mem: arid %0d beyond the tracker", id));
       if (mw_busy[id] || mr_busy[id]) fail($sformatf("mem: arid %0d already outstanding", id));
       s = ring_stream(mem_araddr, index);
       found = -1;
@@ -2117,7 +2118,7 @@ module klamath_rbm_tb;
     finish_streams();
     check_errors();
     clear_errors();
-    mem_unknown_id = 6'(TRACKER_ENTRIES - 3);
+    mem_unknown_id = 6'(ENTRIES - 3);
     mem_unknown_b = 1;
     wait_quiet(40);
     mem_unknown_r = 1;
@@ -2184,18 +2185,18 @@ module klamath_rbm_tb;
 
     // Each spill write holds its tracker entry until its B, so with every B
     // held the spills use every ID but the one kept for refetches. All of
-    // them then fail, and each line must come back from its own buffer.
-    step("failed spill writes on every tracker ID but one, read back from their buffers");
-    stream_start(3, 32, 8, 5, default_ring(3));
+    // them then fail, and each line must come back marked, with no AR.
+    step("failed spill writes on every tracker ID but one, read back marked");
+    stream_start(3, 32, 8, 6, default_ring(3));
     begin
       int lines;
-      lines = 8 + TRACKER_ENTRIES - 1;
+      lines = 8 + ENTRIES - 1;
       for (int n = 8; n < lines; n++) mem_hold_w_addr.push_back(ring_address(3, n));
       spill_ids_seen = '0;
       write_lines(3, 0, lines);
-      wait_held(TRACKER_ENTRIES - 1, 0, "failed spill writes");
-      if ($countones(spill_ids_seen) != TRACKER_ENTRIES - 1) begin
-        fail($sformatf("mem_errors: spill writes used %0d tracker IDs, expected %0d", $countones(spill_ids_seen), TRACKER_ENTRIES - 1));
+      wait_held(ENTRIES - 1, 0, "failed spill writes");
+      if ($countones(spill_ids_seen) != ENTRIES - 1) begin
+        fail($sformatf("mem_errors: spill writes used %0d tracker IDs, expected %0d", $countones(spill_ids_seen), ENTRIES - 1));
       end
       for (int n = 8; n < lines; n++) release_write(ring_address(3, n), SLVERR);
       for (int n = 8; n < lines; n++) wait_spill_write(3, n, 1, "failed spill writes");
@@ -2207,8 +2208,8 @@ module klamath_rbm_tb;
         newer = spill_of(3, n);
         if (newer.ar_cycle >= 0) fail($sformatf("mem_errors: AR issued for stream 3 line %0d after its failed spill write", n));
       end
-      if (cons_error_beats != 2 * (TRACKER_ENTRIES - 1)) begin
-        fail($sformatf("mem_errors: %0d SLVERR beats, expected %0d from the failed spill writes", cons_error_beats, 2 * (TRACKER_ENTRIES - 1)));
+      if (cons_error_beats != 2 * (ENTRIES - 1)) begin
+        fail($sformatf("mem_errors: %0d SLVERR beats, expected %0d from the failed spill writes", cons_error_beats, 2 * (ENTRIES - 1)));
       end
     end
     check_counts(3);
@@ -2874,28 +2875,30 @@ module klamath_rbm_tb;
     check_errors();
     clear_errors();
 
-    // Stream 0 spills 8 lines and stream 1 another 7, all with their B held,
+    // Stream 0 spills 8 lines and stream 1 the rest, all with their B held,
     // so every tracker ID but one carries a spill write at once.
     step("model case 7: new frame, spill writes on every tracker ID but one");
     stream_enable(0);
     begin
       int first;
+      int last;
       first = sb_next_wr[1];
+      last = first + 16 + ENTRIES - 1 - 8;
       for (int n = 8; n < 16; n++) mem_hold_w_addr.push_back(ring_address(0, n));
-      for (int n = first + 16; n < first + 23; n++) mem_hold_w_addr.push_back(ring_address(1, n));
+      for (int n = first + 16; n < last; n++) mem_hold_w_addr.push_back(ring_address(1, n));
       spill_ids_seen = '0;
       write_lines(0, 0, 16);
-      write_lines(1, first, 23);
-      wait_held(TRACKER_ENTRIES - 1, 0, "model case 7: a failed entry of the old frame was left behind");
-      if ($countones(spill_ids_seen) != TRACKER_ENTRIES - 1) begin
-        fail($sformatf("model case 7: spill writes used %0d tracker IDs, expected %0d", $countones(spill_ids_seen), TRACKER_ENTRIES - 1));
+      write_lines(1, first, last - first);
+      wait_held(ENTRIES - 1, 0, "model case 7: a failed entry of the old frame was left behind");
+      if ($countones(spill_ids_seen) != ENTRIES - 1) begin
+        fail($sformatf("model case 7: spill writes used %0d tracker IDs, expected %0d", $countones(spill_ids_seen), ENTRIES - 1));
       end
       for (int n = 8; n < 16; n++) release_write(ring_address(0, n), OKAY);
-      for (int n = first + 16; n < first + 23; n++) release_write(ring_address(1, n), OKAY);
+      for (int n = first + 16; n < last; n++) release_write(ring_address(1, n), OKAY);
       read_lines(0, 0, 16);
-      read_lines(1, first, 23);
+      read_lines(1, first, last - first);
       wait_consumed(0, 16);
-      wait_consumed(1, first + 23);
+      wait_consumed(1, last);
     end
     wait_quiet(20);
     check_counts(0);
@@ -3091,44 +3094,51 @@ module klamath_rbm_tb;
     wait_quiet(20);
     check_counts(0);
 
-    // Stream 1 gets fourteen refetches held by the memory, into slots 16 to
-    // 29. Slot 0 of stream 0 and the even slots of stream 1 share bank
-    // groups 0 and 1, so the R beats of the even slots, which win the groups,
-    // keep the copy of line 8 waiting while its B comes back. Line 9 then
-    // needs a free entry, which line 8's must not be until the copy is done.
+    // Stream 1 gets a refetch held by the memory on every tracker ID but two.
+    // Slot 0 of stream 0 and the even slots of stream 1 share bank groups 0
+    // and 1, so the R beats of the even slots, which win the groups, keep the
+    // copy of line 8 waiting while its B comes back. The memory takes no W
+    // until then, so line 8 is still in its buffer when its refetch is
+    // searched. Line 9 then needs a free entry, which line 8's must not be
+    // until the copy is done.
     step("model case 4: B during the copy from a spill buffer");
-    stream_disable(1);
-    stream_setup(1, 16, 16, 5, default_ring(1));
-    stream_enable(1);
-    stream_disable(0);
-    stream_enable(0);
-    for (int n = 16; n < 30; n++) mem_hold_r_addr.push_back(ring_address(1, n));
-    write_lines(1, 0, 30);
-    wait_until_taken(1, 30);
-    wait_spill_write(1, 29, 1, "model case 4");
-    read_lines(1, 0, 16);
-    wait_consumed(1, 16);
-    wait_held(0, 14, "model case 4");
-    mem_hold_w_addr.push_back(ring_address(0, 8));
-    write_lines(0, 0, 9);
-    wait_until_taken(0, 9);
-    wait_held(1, 14, "model case 4");
-    // The copy is asked for about 16 cycles after the AR of line 0. The 14
-    // beats start 12 cycles after it and the B comes 20 cycles after it, in
-    // the middle of the wait.
-    read_lines(0, 0, 1);
-    while (exp_r.size() == 0) @(negedge clk);
-    wait_cycles(8);
-    for (int n = 16; n < 30; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
-    wait_cycles(10);
-    release_write(ring_address(0, 8), OKAY);
-    write_lines(0, 9, 1);
-    wait_cycles(20);
-    for (int n = 17; n < 30; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
-    read_lines(0, 1, 9);
-    read_lines(1, 16, 14);
-    wait_consumed(0, 10);
-    wait_consumed(1, 30);
+    begin
+      int held;
+      held = ENTRIES - 2;
+      stream_disable(1);
+      stream_setup(1, 384, ENTRIES, 6, default_ring(1));
+      stream_enable(1);
+      stream_disable(0);
+      stream_enable(0);
+      for (int n = ENTRIES; n < ENTRIES + held; n++) mem_hold_r_addr.push_back(ring_address(1, n));
+      write_lines(1, 0, ENTRIES + held);
+      wait_until_taken(1, ENTRIES + held);
+      wait_spill_write(1, ENTRIES + held - 1, 1, "model case 4");
+      read_lines(1, 0, ENTRIES);
+      wait_consumed(1, ENTRIES);
+      wait_held(0, held, "model case 4");
+      mem_hold_w_addr.push_back(ring_address(0, 8));
+      mem_wready_pct = 0;
+      write_lines(0, 0, 9);
+      wait_until_taken(0, 9);
+      // The copy is asked for about 16 cycles after the AR of line 0. The
+      // beats start 12 cycles after it and the B comes 20 cycles after it,
+      // in the middle of the wait.
+      read_lines(0, 0, 1);
+      while (exp_r.size() == 0) @(negedge clk);
+      wait_cycles(8);
+      for (int n = ENTRIES; n < ENTRIES + held; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
+      wait_cycles(10);
+      mem_wready_pct = 100;
+      release_write(ring_address(0, 8), OKAY);
+      write_lines(0, 9, 1);
+      wait_cycles(20);
+      for (int n = ENTRIES + 1; n < ENTRIES + held; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
+      read_lines(0, 1, 9);
+      read_lines(1, ENTRIES, held);
+      wait_consumed(0, 10);
+      wait_consumed(1, ENTRIES + held);
+    end
     wait_quiet(20);
     older = spill_of(0, 8);
     if (older.ar_cycle >= 0) fail("model case 4: line 8 was read from DRAM instead of its spill buffer");
