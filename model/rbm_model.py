@@ -27,6 +27,9 @@ STREAMS = 16
 SLOTS = 512
 REFETCH_QUEUE_PLACES = 4
 
+# a tracker of depth D has D line buffers and D + 8 entries (memory IDs)
+TRACKER_EXTRA_ENTRIES = 8
+
 # register addresses
 CTRL = 0x000
 STATUS = 0x004
@@ -174,6 +177,7 @@ class RegisterAccess:
 class RingModel:
     def __init__(self, tracker_depth=32):
         self.tracker_depth = tracker_depth
+        self.entries = tracker_depth + TRACKER_EXTRA_ENTRIES
         self.streams = [Stream(s) for s in range(STREAMS)]
         self.core_ready = True
         self.pending_access = None
@@ -504,7 +508,12 @@ class RingModel:
             moved |= self._drain_step()
 
     def _free_entries(self):
-        return [e for e in range(self.tracker_depth) if e not in self.tracker]
+        return [e for e in range(self.entries) if e not in self.tracker]
+
+    def _free_buffers(self):
+        unsent = sum(1 for e in self.tracker.values()
+                     if e.kind == "spill" and not e.sent)
+        return self.tracker_depth - unsent
 
     def _producer_step(self):
         if not self.write_bursts:
@@ -569,7 +578,7 @@ class RingModel:
         else:
             if not self.spill_enable:
                 return "wait"
-            if len(self._free_entries()) < 2:
+            if len(self._free_entries()) < 2 or self._free_buffers() < 1:
                 return "wait"
             if record.dram_lines >= 1 << record.ring_log2:
                 return "wait"
@@ -638,6 +647,9 @@ class RingModel:
         for entry_id, entry in self.tracker.items():
             if (entry.kind == "spill" and entry.stream == target.stream
                     and entry.line == target.number and not entry.copy_done):
+                # a line that has left its buffer waits for its B
+                if entry.sent and not entry.failed:
+                    return False
                 target.beats = entry.beats if not entry.failed else \
                     (ZERO_BEAT, ZERO_BEAT)
                 target.state = "error" if entry.failed else "ready"

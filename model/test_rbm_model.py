@@ -11,6 +11,10 @@ from rbm_model import (AHB_ERROR, AHB_OKAY, CTRL, DECERR, ERR_MEM, ERR_PORT,
 
 DRAM_BASE = 0x12_3456_7000
 
+# spill entries of the default tracker, taken from the top
+TOP = RingModel().entries - 1
+NEXT = TOP - 1
+
 
 def enable(model, stream, base=0, size=8, ring_log2=3, dram=None):
     dram = DRAM_BASE + (stream << 20) if dram is None else dram
@@ -33,6 +37,26 @@ def error_beats(rid=0, last=True):
 def level(model, stream):
     value, _ = model.reg_read(stream_register(stream, S_LEVEL))
     return value & 0x3FF, value >> 12
+
+
+def line_24_held(test):
+    """Window 16 and ring 8: line 16 spills with its B held, and line 24, at
+    the same DRAM address, spills behind the refetch of line 16 and has both
+    its write and its refetch waiting."""
+    model = RingModel()
+    memory = Memory(model)
+    enable(model, 0, size=16, ring_log2=3)
+    for line in range(17):
+        model.prod_write(1, 0, line, 1)
+    for line in range(8):
+        model.cons_read(2, 0, line, 1)
+    for line in range(17, 25):
+        model.prod_write(1, 0, line, 1)
+    for line in range(8, 25):
+        model.cons_read(2, 0, line, 1)
+    test.assertEqual([w[:2] for w in model.mem_writes], [(TOP, DRAM_BASE)])
+    test.assertEqual(model.mem_reads, [])
+    return model, memory
 
 
 class RingTest(unittest.TestCase):
@@ -225,14 +249,14 @@ class SpillAndRefetch(RingTest):
         self.write_lines(0, 0, 10)
         self.assertEqual(self.model.prod_b(), [(1, OKAY)] * 10)
         writes = self.model.mem_writes
-        self.assertEqual([w[0] for w in writes], [31, 30])
+        self.assertEqual([w[0] for w in writes], [TOP, NEXT])
         self.assertEqual([w[1] for w in writes],
                          [DRAM_BASE + 64 * 0, DRAM_BASE + 64 * 1])
         self.assertEqual(level(self.model, 0), (8, 2))
         self.model.cons_read(2, 0, 0, 1)
         self.assertEqual(self.model.cons_r(), line_beats(0, 0, 2))
 
-        # line 8 comes back from its spill buffer, since B is not in yet
+        # line 8 has left its buffer, so it waits for its B
         self.assertEqual(self.model.mem_reads, [])
         self.memory.serve_all()
         beats, expected = self.read_lines(0, 1, 9)
@@ -241,8 +265,8 @@ class SpillAndRefetch(RingTest):
 
     def test_read_back_only_after_b(self):
         self.write_lines(0, 0, 9)
-        self.memory.perform_write(31)
-        self.model.mem_b(31, OKAY)
+        self.memory.perform_write(TOP)
+        self.model.mem_b(TOP, OKAY)
         self.assertEqual(self.model.mem_reads, [])
         self.model.cons_read(2, 0, 0, 1)
         self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE)])
@@ -257,27 +281,29 @@ class SpillAndRefetch(RingTest):
     def test_later_lines_spill_while_spilled_lines_remain(self):
         model = RingModel(tracker_depth=2)
         memory = Memory(model)
-        enable(model, 0)
-        for line in range(15):
+        enable(model, 0, size=16, ring_log2=5)
+        for line in range(32):
             model.prod_write(1, 0, line, 1)
             memory.serve_all()
-        self.assertEqual(level(model, 0), (8, 7))
-        for line in range(7):
+        self.assertEqual(level(model, 0), (16, 16))
+        for line in range(15):
             model.cons_read(2, 0, line, 1)
-        self.assertEqual(level(model, 0), (7, 1))
 
-        # line 15 must not pass line 14, so it waits for a spill entry
-        model.prod_write(1, 0, 15, 1)
-        self.assertEqual(model.prod_b(), [(1, OKAY)] * 15)
-        self.assertEqual(level(model, 0), (7, 1))
+        # all ten entries read lines back and the queue holds four more
+        self.assertEqual(level(model, 0), (15, 2))
+
+        # line 32 must not pass line 31, so it waits for a spill entry
+        model.prod_write(1, 0, 32, 1)
+        self.assertEqual(model.prod_b(), [(1, OKAY)] * 32)
+        self.assertEqual(level(model, 0), (15, 2))
         for _ in range(10):
             memory.serve_all()
         self.assertEqual(model.prod_b(), [(1, OKAY)])
-        for line in range(7, 16):
+        for line in range(15, 33):
             model.cons_read(2, 0, line, 1)
             memory.serve_all()
         expected = []
-        for line in range(16):
+        for line in range(33):
             expected += line_beats(0, line, 2)
         self.assertEqual(model.cons_r(), expected)
 
@@ -318,7 +344,7 @@ class SpillAndRefetch(RingTest):
         self.assertEqual(self.model.mem_writes, [])
         self.memory.read(0)
         self.assertEqual(self.model.mem_writes,
-                         [(31, DRAM_BASE, (default_beat(0, 16, 0),
+                         [(TOP, DRAM_BASE, (default_beat(0, 16, 0),
                                            default_beat(0, 16, 1)))])
         self.assertEqual(self.model.prod_b(), [(1, OKAY)])
 
@@ -337,7 +363,7 @@ class SpillAndRefetch(RingTest):
         self.assertEqual(self.model.mem_writes, [])
         self.memory.read(0)
         self.assertEqual([w[:2] for w in self.model.mem_writes],
-                         [(31, DRAM_BASE)])
+                         [(TOP, DRAM_BASE)])
         self.memory.serve_all()
         self.model.cons_r()
         beats, expected = self.read_lines(0, 8, 9)
@@ -350,16 +376,39 @@ class SpillAndRefetch(RingTest):
             self.model.cons_read(2, 0, line, 1)
         self.write_lines(0, 9, 8)
         self.assertEqual([w[:2] for w in self.model.mem_writes],
-                         [(31, DRAM_BASE)])
+                         [(TOP, DRAM_BASE)])
 
-        # line 16's write may only follow the B of line 8
-        self.memory.write(31)
+        # line 8 is read back after its B, and line 16's write follows
+        self.memory.write(TOP)
+        self.assertEqual(self.model.mem_writes, [])
+        self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE)])
+        self.memory.read(0)
         self.assertEqual([w[:2] for w in self.model.mem_writes],
-                         [(30, DRAM_BASE)])
+                         [(NEXT, DRAM_BASE)])
         self.memory.serve_all()
         self.model.cons_r()
         beats, expected = self.read_lines(0, 8, 9)
         self.assertEqual(beats, expected)
+
+    def test_unsent_line_copied_from_its_buffer(self):
+        model, memory = line_24_held(self)
+
+        # line 16 is read back after its B, and line 24, whose write still
+        # waits for that read, is copied from its buffer with no AR
+        memory.write(TOP)
+        self.assertEqual(model.mem_reads, [(0, DRAM_BASE)])
+        self.assertEqual(model.mem_writes, [])
+        memory.read(0)
+        self.assertEqual([w[:2] for w in model.mem_writes],
+                         [(NEXT, DRAM_BASE)])
+        self.assertEqual(model.streams[0].dram_lines, 1)
+        memory.write(NEXT)
+        self.assertEqual(model.streams[0].dram_lines, 0)
+        self.assertEqual(model.mem_reads, [])
+        expected = []
+        for line in range(16, 25):
+            expected += line_beats(0, line, 2)
+        self.assertEqual(model.cons_r()[-18:], expected)
 
     def test_refetch_oldest_first_and_lowest_entries(self):
         self.write_lines(0, 0, 12)
@@ -439,7 +488,7 @@ class MemoryErrors(RingTest):
         # line 24 fails its write, and DRAM still holds line 8 there
         self.write_lines(0, 16, 9)
         self.assertEqual(self.model.mem_writes[0][1], DRAM_BASE)
-        self.memory.write(31, SLVERR, perform=False)
+        self.memory.write(TOP, SLVERR, perform=False)
         self.assertEqual(self.memory.lines[DRAM_BASE][0],
                          default_beat(0, 8, 0))
         self.assertEqual(self.model.reg_read(ERR_MEM)[0], 1)
@@ -457,34 +506,45 @@ class MemoryErrors(RingTest):
 
     def test_failed_spill_kept_until_read_back(self):
         self.write_lines(0, 0, 9)
-        self.model.mem_b(31, DECERR)
-        self.assertIn(31, self.model.tracker)
+        self.model.mem_b(TOP, DECERR)
+        self.assertIn(TOP, self.model.tracker)
         self.model.cons_read(2, 0, 0, 1)
-        self.assertNotIn(31, self.model.tracker)
+        self.assertNotIn(TOP, self.model.tracker)
         self.assertEqual(self.model.mem_reads, [])
         self.model.cons_read(2, 0, 1, 8)
         self.assertEqual(self.model.cons_r()[-4:],
                          line_beats(0, 7, 2, False) + error_beats(2))
 
     def test_b_error_after_copy_keeps_data(self):
+        model, memory = line_24_held(self)
+        memory.write(TOP)
+        memory.read(0)
+
+        # line 24 was copied from its buffer before its write failed
+        memory.write(NEXT, SLVERR)
+        self.assertNotIn(NEXT, model.tracker)
+        self.assertEqual(model.reg_read(ERR_MEM)[0], 1)
+        self.assertEqual(model.cons_r()[-2:], line_beats(0, 24, 2))
+
+    def test_refetch_waiting_for_b_gets_error(self):
         self.write_lines(0, 0, 9)
         self.model.cons_read(2, 0, 0, 1)
-        self.assertIn(31, self.model.tracker)
-        self.model.mem_b(31, SLVERR)
-        self.assertNotIn(31, self.model.tracker)
-        self.assertEqual(self.model.reg_read(ERR_MEM)[0], 1)
-        self.model.cons_r()
-        beats, expected = self.read_lines(0, 1, 8)
-        self.assertEqual(beats, expected)
+        self.assertIn(TOP, self.model.tracker)
+        self.model.mem_b(TOP, SLVERR)
+        self.assertNotIn(TOP, self.model.tracker)
+        self.assertEqual(self.model.mem_reads, [])
+        self.model.cons_read(2, 0, 1, 8)
+        self.assertEqual(self.model.cons_r()[-4:],
+                         line_beats(0, 7, 2, False) + error_beats(2))
 
-    def test_copy_entry_not_reused_before_b(self):
+    def test_entry_not_reused_before_b(self):
         self.write_lines(0, 0, 9)
         self.model.cons_read(2, 0, 0, 1)
         self.write_lines(0, 9, 1)
-        self.assertEqual([w[0] for w in self.model.mem_writes], [31, 30])
-        self.memory.write(31)
+        self.assertEqual([w[0] for w in self.model.mem_writes], [TOP, NEXT])
+        self.memory.write(TOP)
         self.write_lines(0, 10, 1)
-        self.assertEqual([w[0] for w in self.model.mem_writes], [30, 31])
+        self.assertEqual([w[0] for w in self.model.mem_writes], [NEXT, TOP])
         self.memory.serve_all()
         self.model.cons_r()
         beats, expected = self.read_lines(0, 1, 10)
@@ -507,8 +567,8 @@ class MemoryErrors(RingTest):
         self.model.mem_b(5, OKAY)
         self.model.mem_r(6, 0x1, OKAY)
         self.assertEqual(self.model.reg_read(ERR_MEM)[0], 1 << 16)
-        self.model.mem_b(31, OKAY)
-        self.model.mem_b(31, OKAY)
+        self.model.mem_b(TOP, OKAY)
+        self.model.mem_b(TOP, OKAY)
         self.assertEqual(self.model.reg_read(ERR_MEM)[0], 1 << 16)
         self.model.reg_write(ERR_MEM, 1 << 16)
         self.assertEqual(self.model.reg_read(ERR_MEM)[0], 0)
@@ -562,13 +622,15 @@ class MeetingRequests(RingTest):
         beats, expected = self.read_lines(0, 1, 9)
         self.assertEqual(beats, expected)
 
-    def test_refetch_before_b_uses_buffer(self):
+    def test_refetch_before_b_waits_for_b(self):
         self.write_lines(0, 0, 9)
         self.model.cons_read(2, 0, 0, 1)
         self.assertEqual(self.model.mem_reads, [])
-        self.assertIn(31, self.model.tracker)
-        self.memory.write(31)
-        self.assertNotIn(31, self.model.tracker)
+        self.assertIn(TOP, self.model.tracker)
+        self.memory.write(TOP)
+        self.assertNotIn(TOP, self.model.tracker)
+        self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE)])
+        self.memory.read(0)
         self.assertEqual(self.model.streams[0].dram_lines, 0)
 
     def test_mixed_traffic_loses_nothing(self):
@@ -586,11 +648,16 @@ class MeetingRequests(RingTest):
 
     def test_b_and_r_of_different_ids_any_order(self):
         self.write_lines(0, 0, 10)
-        self.memory.write(30)
+        self.memory.write(NEXT)
         self.model.cons_read(2, 0, 0, 2)
-        self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE + 64)])
+
+        # line 8 waits for its B, and line 9 behind it
+        self.assertEqual(self.model.mem_reads, [])
+        self.memory.write(TOP)
+        self.assertEqual(self.model.mem_reads,
+                         [(0, DRAM_BASE), (1, DRAM_BASE + 64)])
+        self.memory.read(1)
         self.memory.read(0)
-        self.memory.write(31)
         self.model.cons_r()
         beats, expected = self.read_lines(0, 2, 8)
         self.assertEqual(beats, expected)
@@ -725,8 +792,8 @@ class DrainAndEnable(RingTest):
 
     def test_failed_entries_freed_by_drain(self):
         self.write_lines(0, 0, 9)
-        self.model.mem_b(31, SLVERR)
-        self.assertIn(31, self.model.tracker)
+        self.model.mem_b(TOP, SLVERR)
+        self.assertIn(TOP, self.model.tracker)
         self.model.reg_write(stream_register(0, S_CTRL), 0)
         self.assertEqual(self.model.tracker, {})
         self.assertEqual(self.model.reg_read(STATUS)[0], 0)
