@@ -63,11 +63,10 @@ Still open:
   repair round about one, the ECO's sign-off and own checks about an hour
   and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
-- The spill rate is not met. At a write round trip (AW handshake to B) of
-  twice the tracker depth, spill writes reach 692 memory W beats per 1,000
-  cycles against the 950 of `bench_spill_permille`, because a spill holds
-  its tracker entry from its grant to its B and one entry is kept for
-  refetches.
+- The RTL has changed since run clean-first: the tracker holds eight
+  entries beyond its sixteen line buffers, so that spill writes keep full
+  rate. The base revision and the ECO revision on it are to be laid out
+  and signed off again on this RTL.
 
 The figures below come from run `clean-first`, unless a row names another
 run.
@@ -80,8 +79,8 @@ Each row names the run its figure comes from.
 |---|---|---|---|
 | producer throughput, `bench_ingress_permille` | at least 980 | 1000 | bench `test=workload` |
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
-| refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 969 | bench `test=refetch` |
-| spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 692 (missed) | bench `test=refetch` |
+| refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 956 | bench `test=refetch` |
+| spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 1000 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
 | placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 82,012 after detailed placement and 98,450 on the final database (clean-first); 98,250 on route-sixth-eco4 | *Clean-checkout make signoff*, `signoff run` (placement) |
 | cells added by the tree, hold and slew repair | tracked | clean-first: 8,378 clock tree cells, 5,208 hold buffers and 9,823 repair buffers on the final database; its tree stage inserted 3,020 hold buffers and its round eco1 legalized 177 new or resized cells (route-sixth-eco4: 8,436, 4,989 and 9,784) | *Clean-checkout make signoff*, layout picture legend |
