@@ -777,7 +777,8 @@ by one run only.
      - B and R error responses and unknown IDs on spill and refetch traffic.
    * - ``test=windows``
      - A small window wrapped many times, rewriting every slot, tag and
-       count, with the committed counts read back over AHB.
+       count, with the committed counts read back over AHB, and a refetch
+       reserved in every slot while the slot still holds a ready line.
    * - ``test=core_reset``
      - A core reset alone in mid-traffic and during a register access, with
        AW, AR and a register access from the first cycle after release. A

@@ -2328,6 +2328,25 @@ module klamath_rbm_tb;
     stream_enable(6);
     check_counts(6);
     check_level(6);
+
+    // A refetch reservation clears the ready bit of its slot, which still
+    // holds a ready line of the lap before, so the read of the reserved line
+    // waits for its R beats. Reads take 200 cycles here, and a window of 8
+    // moves over the whole SRAM so that every slot is reserved once.
+    step("a refetch reservation clears the ready bit of every slot");
+    stream_disable(6);
+    mem_r_min = 200;
+    mem_r_max = 200;
+    for (int base = 0; base < SLOTS; base += 8) begin
+      stream_start(6, base, 8, 3, default_ring(6));
+      write_lines(6, 0, 16);
+      wait_until_taken(6, 16);
+      read_lines(6, 0, 16);
+      wait_consumed(6, 16);
+      wait_quiet(4);
+      stream_disable(6);
+    end
+    check_errors();
   endtask
 
   // core reset alone, in mid-traffic and during a register access
@@ -3145,6 +3164,16 @@ module klamath_rbm_tb;
     check_counts(0);
     check_counts(1);
     check_errors();
+
+    // The copy gave line 8's DRAM line back to stream 0, which can then
+    // fill its whole DRAM ring again while its consumer waits.
+    step("model case 4: a full DRAM ring after the copy");
+    write_lines(0, 10, 16);
+    wait_until_taken(0, 26, 2000);
+    read_lines(0, 10, 16);
+    wait_consumed(0, 26);
+    wait_quiet(20);
+    check_counts(0);
   endtask
 
   // mixed random traffic
