@@ -325,10 +325,9 @@ are inside the limit of 8, and the latency run settles the figure
        and no AR is issued. If the line's write is sent and not yet
        answered, the refetch waits for the B. Otherwise the lowest free
        entry is taken in the cycle the AR is issued, with its number as
-       ARID. R beats are
-       always accepted and written to the reserved slot at the top priority
-       of their group, the second beat with the tag. The last beat frees the
-       entry.
+       ARID. R beats are always accepted and written to the reserved slot
+       at the top priority of their group, the second beat with the tag.
+       The last beat frees the entry.
    * - release
      - The egress frees the slot in the cycle after it has captured both
        beats and the tag, never at the grant, because the allocator can give
@@ -684,8 +683,8 @@ mean clock arrival, which is 0.05 x 1,176 = 59 ps for ``clk`` and 0.05 x 2,500
 to the register interface.
 
 Clock gates are instantiated in the RTL through ``rbm_clock_gate``, one for
-each half of every tracker line buffer (64 at a depth of 32), and others for the
-stream records and the wide pipeline registers.
+each half of every tracker line buffer (64 at a depth of 32), and others for
+the stream records and the wide pipeline registers.
 
 Budgets
 -------
