@@ -2330,19 +2330,25 @@ module klamath_rbm_tb;
     check_level(6);
 
     // A refetch reservation clears the ready bit of its slot, which still
-    // holds a ready line of the lap before, so the read of the reserved line
-    // waits for its R beats. Reads take 200 cycles here, and a window of 8
-    // moves over the whole SRAM so that every slot is reserved once.
+    // holds the ready line of the lap before, so the read of the reserved
+    // line waits for its R beats. Each lap writes 9 lines into a window of
+    // 8, so one line spills and is reserved the slot of the oldest, and the
+    // next lap reserves the next slot. The consumer asks for the reserved
+    // line long before its 60-cycle read returns, and no other slot of the
+    // window is reserved meanwhile. A window of 8 moves over the whole SRAM,
+    // so every slot is reserved once.
     step("a refetch reservation clears the ready bit of every slot");
     stream_disable(6);
-    mem_r_min = 200;
-    mem_r_max = 200;
+    mem_r_min = 60;
+    mem_r_max = 60;
     for (int base = 0; base < SLOTS; base += 8) begin
       stream_start(6, base, 8, 3, default_ring(6));
-      write_lines(6, 0, 16);
-      wait_until_taken(6, 16);
-      read_lines(6, 0, 16);
-      wait_consumed(6, 16);
+      for (int lap = 0; lap < 8; lap++) begin
+        write_lines(6, 9 * lap, 9);
+        wait_until_taken(6, 9 * lap + 9);
+        read_lines(6, 9 * lap, 9);
+        wait_consumed(6, 9 * lap + 9);
+      end
       wait_quiet(4);
       stream_disable(6);
     end
