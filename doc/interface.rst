@@ -333,7 +333,8 @@ rises.
 While the core is in reset or sweeping, an AHB access ends with ERROR. An
 access that the slave ends at once while the core is in reset or sweeping
 has no effect. An access that was waiting for the core when its reset came
-ends with ERROR too, and a write that ends so may or may not have taken
+ends with ERROR too, or with the answer that the core had already given
+before the reset. A write that ends with ERROR so may or may not have taken
 effect.
 
 Fabric reset alone
