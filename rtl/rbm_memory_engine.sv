@@ -203,7 +203,6 @@ module rbm_memory_engine
   logic [STREAM_W-1:0]    r_stream;
   logic [LINE_W-1:0]      r_line;
   logic [SLOT_W-1:0]      r_slot;
-  logic                   pin_expects_last;
   logic                   refetch_take;
   logic                   refetch_take_offered;
   logic [ENTRY_W-1:0]     refetch_take_entry;
@@ -234,7 +233,6 @@ module rbm_memory_engine
   logic                   w_sent;
   logic [ENTRY_W-1:0]     w_entry;
   logic                   iss_valid;
-  logic                   pin_take;
   logic [STREAM_W-1:0]    iss_stream;
   logic [ENTRY_W-1:0]     aw_cur_entry;
   logic [STREAM_W-1:0]    aw_cur_stream;
@@ -289,8 +287,6 @@ module rbm_memory_engine
     .r_stream             (r_stream),
     .r_line               (r_line),
     .r_slot               (r_slot),
-    .pin_id               (mem_rid),
-    .pin_expects_last     (pin_expects_last),
     .search_stream        (head_stream),
     .search_line          (head_line),
     .search_commit        (queue_pop),
@@ -580,7 +576,7 @@ module rbm_memory_engine
   // shrinks once the spill is granted.
 
   always_comb begin
-    queue_alias = (iss_valid | pin_take) & (iss_stream == aw_cur_stream)
+    queue_alias = iss_valid & (iss_stream == aw_cur_stream)
                 & ((iss_line & aw_cur_mask) == aw_cur_offset);
     for (int p = 0; p < QUEUE; p++) begin
       queue_alias = queue_alias | (rq_valid[p] & (rq_stream[p] == aw_cur_stream)
@@ -661,56 +657,42 @@ module rbm_memory_engine
   logic                   iss_ar_ready;
   logic                   iss_to_ar_offered;
   logic                   iss_to_ar_handed;
-  logic                   iss_to_ar_pin;
   logic                   iss_move_early;
   logic                   handover_valid;
-  logic                   r_pin_follows;
-  logic                   r_pin_closing;
   logic                   ar_take;
   logic [ENTRY_W-1:0]     ar_take_entry;
   logic                   cj_valid;
   logic                   ar_spare_valid;
 
   // handover of an entry freed by its last R beat
-  // A waiting AR takes the ID of a last beat handshaken at the pins, so the
-  // entry carries its next AR in the following cycle. The tracker takes the
-  // entry one cycle later still, once the beat's lookup of the old fields is
-  // done, and the issue registers hold the reservation meanwhile. A beat right
-  // behind one of the same ID uses that beat's lookup, as the entry flags are
-  // not yet written. The late handover from the pin register serves an AR
-  // that was not ready a cycle earlier. The queue pops only on the registered
-  // conditions to keep these paths short.
+  // A waiting AR takes the ID of the last beat in the R registers, so the
+  // entry carries its next AR in the following cycle. The queue pops only on
+  // the registered conditions to keep these paths short.
   assign handover_valid = r_take & r_last;
-  assign r_pin_follows  = r_in_valid & (r_in_id == mem_rid);
-  assign r_pin_closing  = mem_rvalid & mem_rready & mem_rlast
-                        & ((~r_pin_follows & pin_expects_last) | (r_pin_follows & r_known & ~r_last));
 
   assign iss_to_copy        = iss_valid & iss_hit & ~cj_valid;
   assign iss_ar_ready       = iss_valid & ~iss_hit & ~ar_spare_valid;
   assign iss_to_ar_offered  = iss_ar_ready & refetch_free;
   assign iss_to_ar_handed   = iss_ar_ready & ~refetch_free & handover_valid;
-  assign iss_to_ar_pin      = iss_ar_ready & ~refetch_free & ~handover_valid & r_pin_closing;
   assign iss_move_early     = iss_to_copy | iss_to_ar_offered;
   assign queue_pop          = head_ready & ~search_waits & (~iss_valid | iss_move_early);
 
-  assign ar_take       = iss_to_ar_offered | iss_to_ar_handed | iss_to_ar_pin;
-  assign ar_take_entry = iss_to_ar_pin ? mem_rid[ENTRY_W-1:0] : refetch_take_entry;
+  assign ar_take       = iss_to_ar_offered | iss_to_ar_handed;
+  assign ar_take_entry = refetch_take_entry;
 
-  assign refetch_take         = iss_to_ar_offered | iss_to_ar_handed | pin_take;
+  assign refetch_take         = iss_to_ar_offered | iss_to_ar_handed;
   assign refetch_take_offered = iss_to_ar_offered;
   assign refetch_take_entry   = iss_to_ar_offered ? refetch_entry : r_in_id[ENTRY_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iss_valid <= 1'b0;
-      pin_take  <= 1'b0;
     end else begin
       if (queue_pop) begin
         iss_valid <= 1'b1;
-      end else if (iss_move_early | iss_to_ar_handed | iss_to_ar_pin) begin
+      end else if (iss_move_early | iss_to_ar_handed) begin
         iss_valid <= 1'b0;
       end
-      pin_take <= iss_to_ar_pin;
     end
   end
 
@@ -728,7 +710,7 @@ module rbm_memory_engine
 
   // AR registers
   // The address registers load whenever an AR is ready, taken or not, which
-  // keeps the handover from the pins off their enables.
+  // keeps the handover off their enables.
   logic                   ar_out_free;
   logic [ENTRY_W-1:0]     ar_spare_entry;
   logic [DRAM_BASE_W-1:0] ar_spare_address;
@@ -1009,7 +991,7 @@ module rbm_memory_engine
         pending_busy[rq_stream[p]] = 1'b1;
       end
     end
-    if (iss_valid | pin_take) begin
+    if (iss_valid) begin
       pending_busy[iss_stream] = 1'b1;
     end
     if (cj_valid) begin

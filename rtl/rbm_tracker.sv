@@ -58,8 +58,6 @@ module rbm_tracker
   output logic [STREAM_W-1:0]     r_stream,
   output logic [LINE_W-1:0]       r_line,
   output logic [SLOT_W-1:0]       r_slot,
-  input  logic [MEM_ID_W-1:0]     pin_id,
-  output logic                    pin_expects_last,
 
   // search for the spill entry of a reserved line
   input  logic [STREAM_W-1:0]     search_stream,
@@ -219,12 +217,6 @@ module rbm_tracker
   assign r_known   = |(r_id_sel & r_waiting);
   assign b_sel     = b_valid ? (b_id_sel & b_waiting) : '0;
   assign r_sel     = r_valid ? (r_id_sel & r_waiting) : '0;
-
-  // ID at the pins names an entry that waits for its last beat
-  logic [ENTRIES-1:0] closing;
-
-  assign closing          = r_waiting & beat;
-  assign pin_expects_last = |(decode_id(pin_id) & closing);
 
   assign b_stream = stream_of(b_id_sel);
   assign r_stream = stream_of(r_id_sel);
