@@ -1,12 +1,13 @@
 // Spill and refetch engine, AXI4 master on the memory port
 //
-// Spilled lines are written into tracker entries by the ingress and sent to
-// the stream's DRAM ring with AW and W in grant order. Reservations from the
-// allocator wait in a four-place queue, where each one gets its DRAM address
-// from the stream table and is searched against the spill entries. A line
-// still held by a spill entry is copied from its buffer, any other line is
-// read back with an AR whose ID is a newly taken refetch entry, and its R
-// beats go straight on to the reserved slot.
+// Spilled lines are written into tracker line buffers by the ingress and sent
+// to the stream's DRAM ring with AW and W in grant order, each under the ID
+// of its tracker entry, which waits for B. Reservations from the allocator
+// wait in a four-place queue, where each one gets its DRAM address from the
+// stream table and is searched against the spill entries. A line still in
+// its buffer is copied from there, a line that was sent waits for its B, and
+// any other line is read back with an AR whose ID is a newly taken refetch
+// entry, its R beats going straight on to the reserved slot.
 module rbm_memory_engine
   import rbm_pkg::*;
 #(
