@@ -14,8 +14,8 @@ remove_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area at 52% utilization and 1.6 to 1. Flops
-# are counted at the size of their scan twin, which they become in placement.
+# Synthesized area, flops counted at the size of their scan twin, which they
+# become in placement
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set cell_area 0.0
 set macro_area 0.0
@@ -32,21 +32,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Height in pairs of rows, chosen so that the top of the core lies on the M4
-# track grid (0.048 um) and the north macros sit flush on it.
+# Outline as frozen with the RTL: 326 pairs of rows, 652 steps of 0.432 um
+# (52% utilization at 1.6 to 1 on the area synthesized then). The top of the
+# core lies on the M4 track grid (0.048 um), so the north macros sit flush
+# on it. Later RTL changes move the utilization, not the outline.
 set row_pair 0.54
 set margin_x 0.864
 set margin_y 1.08
-set pairs [expr {round(sqrt($core_area / $aspect) / $row_pair)}]
-while {[expr {round(($margin_y + $pairs * $row_pair) * 1000) % 48}] != 0} {
-  incr pairs
-}
-set core_height [expr {$pairs * $row_pair}]
-set core_width [expr {round($core_height * $aspect / 0.432) * 0.432}]
+set core_height [expr {326 * $row_pair}]
+set core_width [expr {652 * 0.432}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_x0 $margin_x
