@@ -284,3 +284,27 @@ lists its cells as a miss.
        rule. No bench run has this sequence, so ``make eco-trace-match``
        passes without it.
      - none yet; listed in signoff/pending (``eco_margin0_ctrl_write``)
+
+A later review of the margin rule, as it then stood (M as 0 only with
+SPILL_EN 0 or a full ring), found the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - E-3
+     - Window of 8, MARGIN 7, an encoder that reads a burst only after its
+       write response. Failed spill writes of paused streams hold all but
+       seven tracker entries. Six lines of the stream's burst spill and
+       fail, so its next line waits with ``spill_ok`` 0, and line 8,
+       refetched once the window emptied, stays unread. With occupancy 1
+       and M = MARGIN no refetch frees an entry, and the block hangs.
+     - medium
+     - M is 0 while a producer line of the stream waits for spill room,
+       for any reason (*Klamath-RBM specification*, Refetch margin).
+     - ECO bench ``test=margin_wait``

@@ -257,8 +257,8 @@ ECO        ``MARGIN``, read and write, reset 0
 
 In the ECO revision, firmware sets ``MARGIN`` to hold refetch back
 until a stream's occupancy is that many lines below its window. The margin
-is set aside while the stream cannot spill, so a producer line never waits
-for it (*Klamath-RBM interface*, Refetch). A margin of 0 gives the base
+is set aside while a producer line of the stream waits for spill room, so a
+producer line never waits for it (*Klamath-RBM interface*, Refetch). A margin of 0 gives the base
 revision's port trace on every bench run. A write of ``CTRL`` also sets
 every stream's retry flag, so a stream that was passed over is tried again
 under the new margin; at margin 0 such a write, landing while streams

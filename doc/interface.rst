@@ -197,21 +197,26 @@ from its AW handshake to its B.
 
 In the ECO revision a stream with spilled lines is eligible while it is
 enabled and not draining and either its occupancy plus M is below its
-window size, or its occupancy is zero. M is MARGIN while the stream can
-spill, that is while SPILL_EN is 1 and fewer than 2^RING_LOG2 of its lines
-are in DRAM or on their way back, and 0 otherwise, since a producer line of
-a stream that cannot spill waits for its spilled lines. The sum does not
+window size, or its occupancy is zero. M is 0 while a producer line of the
+stream waits for spill room, and MARGIN otherwise. A line waits for spill
+room when it must spill and cannot, because SPILL_EN is 0, because
+2^RING_LOG2 of the stream's lines are in DRAM or on their way back, or
+because the tracker has no free entry or line buffer (entries held by
+failed spill writes, for example). M falls to 0 one cycle after the line
+first waits and returns to MARGIN one cycle after it is taken, and in the
+cycle after a refetch of the stream M may stay at MARGIN. The sum does not
 wrap. A stream that was passed over is also tried again after every write
-of CTRL, and at any time while its ring is full and its window is not.
-While M is MARGIN, refetch never raises a window above L = max(SIZE -
-MARGIN, 1) lines, and a stream that still has spilled lines is never left
-at rest below L. At rest, with no transfer in flight on any port, S_LEVEL
-shows:
+of CTRL, and in every cycle after one in which a producer line of the
+stream waited for spill room while its window was not full. Refetch raises
+a window above L = max(SIZE - MARGIN, 1) lines only while M is 0, and a
+stream that still has spilled lines is never left at rest below L. At
+rest, with no transfer in flight on any port, no producer line waits, and
+S_LEVEL shows:
 
-- with spilled lines and M at 0, an occupancy of SIZE
-- with spilled lines and M at MARGIN, an occupancy of at least L, which is
-  exactly L when the consumer has read the window down to L or below since
-  the producer last filled it and since MARGIN was last raised
+- with spilled lines, an occupancy of at least L, which is exactly L when
+  the consumer has read the window down to L or below since the producer
+  last filled it, since a producer line last waited for spill room, and
+  since MARGIN was last raised
 - without spilled lines, an occupancy equal to the lines taken and not yet
   read out
 

@@ -399,14 +399,16 @@ when it is active, the refetch queue has room, and either
 - its occupancy plus M is below its window size, or
 - its occupancy is zero,
 
-where M is MARGIN while the stream can spill, that is while SPILL_EN is 1
-and fewer than 2^RING_LOG2 of its lines are in DRAM or on their way back,
-and 0 otherwise. A stream that cannot spill has its next producer line wait
-for its spilled lines, with SPILL_EN 0 until none remain and with a full
-ring until a refetch makes room, so the margin must not hold them in DRAM.
-Were it to, a burst with more spilled lines than the margin lets back would
-wait for reads of its own lines, and an encoder that reads a burst only
-after its write response would wait for ever.
+where M is 0 while a producer line of the stream waits for spill room, and
+MARGIN otherwise. A line waits for spill room when it must spill and cannot,
+whatever the reason: SPILL_EN is 0, 2^RING_LOG2 of the stream's lines are
+in DRAM or on their way back, or the tracker has no free entry or line
+buffer. In each case a refetch may be what makes the room. A refetch frees
+a DRAM line, and the refetch of a line whose spill write failed frees the
+tracker entry that the line still holds. Were the margin to hold those
+lines in DRAM, a burst with more spilled lines than the margin lets back
+would wait for reads of its own lines, and an encoder that reads a burst
+only after its write response would wait for ever.
 
 The sum is formed in the 10 bits of the window size and cannot wrap,
 because occupancy is at most 512 and MARGIN at most 15. The second term
@@ -423,14 +425,14 @@ the base revision (*Klamath-RBM design review*, ECO revision, E-2).
 A refusal clears the stream's retry flag as in the base revision, and a
 slot release sets it again. In the ECO revision every write of the global
 control register also sets every retry flag, because a smaller margin can
-make a passed-over stream eligible with no slot released. A stream whose
-ring is full and whose window is not stays in the rotation whatever its
-retry flag, because its producer may be waiting with no release to come.
-So once traffic stops, a stream with spilled lines holds max(SIZE - MARGIN,
-1) lines in its window while M is MARGIN, or more if the producer, or a
-refetch while M was 0, left more there. It holds SIZE lines while M is 0.
-For example, a window of 24 with MARGIN 9 settles at 15 lines, and one of 8
-with MARGIN 15 at one line.
+make a passed-over stream eligible with no slot released. A producer line
+that waits for spill room while its window is not full sets the retry flag
+too, in every cycle that it waits, because the stream may have no release
+to come. No line waits once traffic stops, so a stream with spilled lines
+then holds max(SIZE - MARGIN, 1) lines in its window, or more if the
+producer, or a refetch while a line waited, left more there. For example, a
+window of 24 with MARGIN 9 settles at 15 lines, and one of 8 with MARGIN 15
+at one line.
 
 In the base revision bits [11:8] read as zero and ignore writes, and the
 decision is the window-full flag of the candidate. The ECO revision keeps a
@@ -439,9 +441,8 @@ candidate's examination selects the candidate's flag with the same one-hot
 AND-OR select, so the refetch path through the loop is as long as the
 base's. The flag is stepped the way the full flag is. Each cycle it takes
 the distance d = SIZE - occupancy - MARGIN of the next cycle, in 12 signed
-bits, with MARGIN as 0 while SPILL_EN is 0 and the written values in the
-cycle of a global control write. It applies the stream's own events of the
-cycle as follows:
+bits, with the written MARGIN in the cycle of a global control write. It
+applies the stream's own events of the cycle as follows:
 
 =====================  ================================  =====================
 own reservation        release of a slot                 no release
@@ -450,25 +451,29 @@ no                     d >= 0, or occupancy 1            d >= 1, or occupancy 0
 yes                    d >= 1, or occupancy 0            d >= 2
 =====================  ================================  =====================
 
-A producer line never steps the flag, because a waiting stream has spilled
-lines and its producer lines spill or wait too. Enabling the stream sets the
-flag, and reset sets it. The flag runs on the free clock, not the record's
-gated one, since MARGIN can change while the record's clock is off. It
-therefore holds the rule above for the occupancy and MARGIN of the cycle in
-which it is read.
+A producer line that is given a slot or a spill never steps the flag,
+because a stream that is waiting for refetch has spilled lines and its
+producer lines spill. Enabling the stream sets the flag, and reset sets it.
+The flag runs on the free clock, not the record's gated one, since MARGIN
+can change while the record's clock is off. It therefore holds the rule
+above for the occupancy and MARGIN of the cycle in which it is read.
 
-A full ring enters the flag from flops, which keeps the DRAM line count's
-adder off its input. Each record forms ``ring_room`` (active, DRAM ring
-full, window not full). A full ring stays full into the next cycle unless a
-DRAM line of the stream is released, because no spill can be taken, so in a
-cycle with neither such a release nor an advance of the stream's tail the
-flag is set whenever ``ring_room`` is. After a reservation the flag keeps to
-MARGIN for one cycle and may refuse the candidate once, so ``ring_room``
-also keeps the stream in the rotation whatever its retry flag. The flag is
-never set where the rule gives no room, and the candidate select is
-unchanged. At margin 0 neither term changes anything, because the flag is
-then the full flag, and an active stream with spilled lines and room in its
-window always has its retry flag set.
+A producer line waiting for spill room enters the flag as
+``spill_blocked``, formed in the stream's record from the producer request
+that the allocator already decodes: the line is the stream's next, it must
+spill, and ``spill_room`` (SPILL_EN, ``spill_ok`` and a ring that is not
+full) is 0, while the window is not full. In a cycle with ``spill_blocked``
+and no advance of the stream's tail, the flag is set, so the next cycle
+sees M as 0. The window cannot fill in that cycle, so the flag never allows
+more than SIZE lines. M therefore falls to 0 one cycle after the line first
+waits and returns to MARGIN one cycle after the line is taken. After the
+stream's own reservation the flag keeps to MARGIN for one cycle and may
+refuse the candidate once, and ``spill_blocked`` also sets the retry flag,
+so the stream comes back in the rotation. The flag is never set where the
+rule, read one cycle late, gives no room, and the candidate select is
+unchanged. At margin 0 ``spill_blocked`` changes nothing, because the flag
+is then the full flag, and an active stream with spilled lines and room in
+its window always has its retry flag set.
 
 The first ECO selected the candidate's occupancy and window after the
 candidate register, added MARGIN and compared. Because the restructured
@@ -841,7 +846,10 @@ data and order through the scoreboard.
        four lines spilled before SPILL_EN is written 0 (ring of 64 lines),
        and a burst behind a full ring of 8 lines, must each get their write
        response once the consumer has read the window, with no read of
-       their own lines.
+       their own lines. Then, with MARGIN 7, a paused stream's failed spill
+       writes hold all but seven tracker entries, and a burst of 8 lines
+       whose first six spills fail waits for an entry. Its write response
+       must come once the consumer has read the window.
 
 ``make eco-bench`` runs every run on the patched copies, and ``make
 eco-trace-match`` runs every base run and ``test=margin0`` on the ECO

@@ -40,17 +40,16 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
    output logic [STREAMS-1:0]          active,
    output logic [STREAMS-1:0]          draining,
    input  logic [STREAM_W-1:0]         status_stream,
-@@ -92,7 +94,8 @@
+@@ -92,7 +94,7 @@
    logic [STREAMS-1:0][LINE_W-1:0]      cons_count;
    logic [STREAMS-1:0]                  retry;
    logic [STREAMS-1:0]                  spilled_nonzero;
 -  logic [STREAMS-1:0]                  window_full;
 +  logic [STREAMS-1:0]                  refetch_room;
-+  logic [STREAMS-1:0]                  ring_room;
  
    // request decodes
    logic [STREAMS-1:0] prod_stream_hot;
-@@ -129,17 +132,14 @@
+@@ -129,17 +131,14 @@
    // candidate record
    logic candidate_active;
    logic candidate_spilled;
@@ -72,32 +71,28 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
  
    // refetch decision
    logic               refetch_examine;
-@@ -164,7 +164,9 @@
-   logic                next_candidate_valid;
-   logic [STREAM_W-1:0] next_candidate;
+@@ -286,6 +285,14 @@
+     assign slot_taken[s]    = prod_accept & ~must_spill;
+     assign spill_taken[s]   = prod_accept & must_spill & spill_room;
  
--  assign refetch_waiting = retry & spilled_nonzero;
-+  // A full DRAM ring with room in the window keeps the stream in turn,
-+  // since its producer may wait with no release to come.
-+  assign refetch_waiting = (retry | ring_room) & spilled_nonzero;
- 
-   assign after_candidate[0] = 1'b0;
- 
-@@ -318,6 +320,51 @@
++    // A producer line that waits for spill room, with room in the window,
++    // sets the margin aside for the next cycle and keeps the stream in the
++    // refetch rotation, because the refetch that the margin holds back may
++    // be what frees that room.
++    logic spill_blocked;
++
++    assign spill_blocked = prod_accept & must_spill & ~spill_room & ~window_full_q;
++
+     // consumer line
+     assign cons_in_order[s] = cons_stream_hot[s] & stream_active & (cons_req_line == next_read_q);
+     assign read_taken[s]    = cons_take & cons_in_order[s] & unread_nonzero_q;
+@@ -318,6 +325,41 @@
      assign window_full_step = (occupancy_step == window_q);
      assign window_full_next = tail_advance ? window_full_step : window_full_hold;
  
 +    // Refetch room of the next occupancy, against the margin of the next
 +    // cycle. Occupancy is at most 512 and the distance is signed, so nothing
 +    // wraps, and an empty window has room whatever the margin.
-+    //
-+    // With 2^RING_LOG2 lines in DRAM the stream cannot spill, and its next
-+    // producer line waits for a refetch, which the margin must not hold
-+    // back. The ring stays full into the next cycle unless a DRAM line is
-+    // released now, and the flag then has room whenever the window has.
-+    // After the stream's own reservation the flag keeps to the margin for a
-+    // cycle, and the rotation comes back to the stream.
-+    logic                       ring_keep;
 +    logic signed [WINDOW_W+1:0] room_distance;
 +    logic                       room_above_0;
 +    logic                       room_above_1;
@@ -117,8 +112,7 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
 +    assign occupancy_one  = (occupancy_q == WINDOW_W'(1));
 +    assign room_hold      = released[s] ? (room_above_0 | occupancy_one) : (room_above_1 | occupancy_zero);
 +    assign room_step      = released[s] ? (room_above_1 | occupancy_zero) : room_above_2;
-+    assign ring_keep      = ring_room[s] & ~dram_released0[s] & ~dram_released1[s];
-+    assign room_next      = tail_advance ? room_step : (room_hold | ring_keep);
++    assign room_next      = tail_advance ? room_step : (room_hold | spill_blocked);
 +
 +    // on the free clock, since the margin can change while the record is gated
 +    always_ff @(posedge clk) begin
@@ -130,33 +124,33 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
 +    end
 +
 +    assign refetch_room[s] = room_q;
-+    assign ring_room[s]    = stream_active & dram_full_q & ~window_full_q;
 +
      // unread
      logic [WINDOW_W-1:0] unread_up;
      logic [WINDOW_W-1:0] unread_down;
-@@ -404,7 +451,8 @@
+@@ -404,7 +446,8 @@
                           | slot_taken[s] | spill_taken[s] | read_taken[s]
                           | reserved[s] | refused[s] | released[s] | stored[s]
                           | dram_released0[s] | dram_released1[s]
 -                         | enabling[s] | disabling[s] | (state_q == STREAM_DRAINING);
 +                         | enabling[s] | disabling[s] | (state_q == STREAM_DRAINING)
-+                         | retry_all;
++                         | retry_all | spill_blocked;
  
      rbm_clock_gate u_record_gate (
        .clk         (clk),
-@@ -460,8 +508,8 @@
+@@ -460,8 +503,9 @@
            dram_full_q       <= dram_full_next;
          end
  
 -        // a release, or a first spill, gives the stream another refetch try
 -        if (released[s] || (spill_taken[s] && !spilled_nonzero_q)) begin
-+        // a release, a first spill or a new margin gives the stream another refetch try
-+        if (released[s] || (spill_taken[s] && !spilled_nonzero_q) || retry_all) begin
++        // a release, a first spill, a new margin or a waiting producer line
++        // gives the stream another refetch try
++        if (released[s] || (spill_taken[s] && !spilled_nonzero_q) || retry_all || spill_blocked) begin
            retry_q <= 1'b1;
          end else if (refused[s]) begin
            retry_q <= 1'b0;
-@@ -521,7 +569,6 @@
+@@ -521,7 +565,6 @@
      assign cons_count[s]      = cons_count_q;
      assign retry[s]           = retry_q;
      assign spilled_nonzero[s] = spilled_nonzero_q;
@@ -195,21 +189,19 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
    logic [31:0]             access_wdata;
    logic [39:0]             table_data;
    logic [16:0]             err_mem;
-@@ -144,6 +147,13 @@
+@@ -144,6 +147,11 @@
    assign stream_offset = access_addr[4:2];
    assign stream = {access_addr[9], access_addr[7:5]};
  
 +  // The allocator takes a global control write as a possible new margin and
-+  // gives every stream another refetch try. The margin holds refetch back
-+  // only while SPILL_EN is 1, since with SPILL_EN 0 a producer line waits
-+  // for every spilled line of its stream.
++  // gives every stream another refetch try.
 +  assign ctrl_write = (step == ACCESS_DECODE) & access_write & global_hit & (global_offset == GLOBAL_CTRL);
-+  assign refetch_margin_next = ctrl_write ? (access_wdata[11:8] & {MARGIN_W{access_wdata[0]}}) : (refetch_margin & {MARGIN_W{spill_enable}});
++  assign refetch_margin_next = ctrl_write ? access_wdata[11:8] : refetch_margin;
 +
    assign stream_active = active[stream];
    assign stream_draining = draining[stream];
    assign stream_idle = !stream_active & !stream_draining;
-@@ -168,6 +178,7 @@
+@@ -168,6 +176,7 @@
        case (global_offset)
          GLOBAL_CTRL: begin
            decode_rdata[0] = spill_enable;
@@ -217,7 +209,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
          end
          GLOBAL_STATUS: begin
            decode_rdata = {draining, active};
-@@ -333,6 +344,7 @@
+@@ -333,6 +342,7 @@
        st_req <= 1'b0;
        st_write <= 1'b0;
        spill_enable <= 1'b1;
@@ -225,7 +217,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
        enable_valid <= 1'b0;
        disable_valid <= 1'b0;
      end else begin
-@@ -357,8 +369,9 @@
+@@ -357,8 +367,9 @@
          end
  
          ACCESS_DECODE: begin

@@ -1,7 +1,7 @@
 diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 --- a/tb/klamath_rbm_tb.sv
 +++ b/tb/klamath_rbm_tb.sv
-@@ -344,6 +344,8 @@
+@@ -345,6 +345,8 @@
    int          sb_ring_log2[16];
    logic [39:0] sb_dram[16];
    bit          sb_spill_en;
@@ -10,7 +10,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    logic [31:0] exp_err_mem;
    logic [31:0] exp_err_port;
    int          spill_queue[16][$];
-@@ -473,6 +475,7 @@
+@@ -476,6 +478,7 @@
        clear_scoreboard_stream(s);
      end
      sb_spill_en = 1;
@@ -18,7 +18,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      exp_err_mem = 0;
      exp_err_port = 0;
      aw_queue.delete();
-@@ -1515,7 +1518,7 @@
+@@ -1523,7 +1526,7 @@
    endtask
  
    task automatic set_spill_enable(bit enable);
@@ -27,7 +27,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      @(negedge clk);
      sb_spill_en = enable;
    endtask
-@@ -2577,13 +2580,14 @@
+@@ -2635,13 +2638,14 @@
        reg_check(unmapped[i], 32'h0);
      end
  
@@ -46,7 +46,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      reg_check(A_CTRL, 32'h1);
      reg_write(A_STATUS, 32'hffff_ffff);
      reg_check(A_STATUS, 32'h0);
-@@ -3171,6 +3175,271 @@
+@@ -3248,6 +3252,322 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -257,14 +257,65 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +    check_counts(s);
 +  endtask
 +
++  // Failed spill writes keep their tracker entries until their lines are
++  // refetched. The paused stream, whose consumer waits, holds all but seven
++  // spill entries with them. Burst X of stream s (lines 8 to 15) spills six
++  // lines whose writes fail too, so its next line waits for an entry that
++  // only a refetch of X's own lines can free. Reading lines 0 to 7 brings
++  // line 8 back, and X's write response must follow with no read of X.
++  task automatic margin_entries_case(int paused, int s, int margin);
++    longint start;
++    int held;
++    held = ENTRIES - 7;
++    stream_start(paused, 8 * paused, 8, 6, default_ring(paused));
++    stream_start(s, 8 * s, 8, 6, default_ring(s));
++    set_margin(margin);
++
++    step("failed spill writes of a paused stream hold all but seven entries");
++    for (int n = 8; n < 8 + held; n++) mem_b_error_addr.push_back(ring_address(paused, n));
++    write_lines(paused, 0, 8 + held);
++    wait_until_taken(paused, 8 + held);
++    wait_spill_write(paused, 7 + held, 1, "margin");
++
++    step("burst X spills six lines that fail, then waits for an entry");
++    write_lines(s, 0, 8);
++    wait_until_taken(s, 8);
++    for (int n = 8; n < 16; n++) mem_b_error_addr.push_back(ring_address(s, n));
++    push_prod(s, 8, 8, ap_attempt[s], E_NONE, 0, 4'h8, -1);
++    wait_spill_write(s, 13, 1, "margin");
++    wait_cycles(400);
++    if (spill_of(s, 14).aw_cycle >= 0) fail($sformatf("margin: line 14 of stream %0d spilled, so the tracker had a free entry", s));
++
++    step("lines 0 to 7 read, then X's write response awaited");
++    read_lines(s, 0, 8);
++    wait_consumed(s, 8);
++    start = cycle;
++    while (exp_b.size() > 0) begin
++      @(negedge clk);
++      if (cycle - start > 20000) begin
++        fail($sformatf("margin: no write response for burst X of stream %0d with MARGIN %0d and failed spill writes in every entry", s, margin));
++      end
++    end
++
++    $display("INFO margin: write response for burst X of stream %0d %0d cycles after lines 0 to 7 were read", s, cycle - start);
++
++    read_lines(s, 8, 8);
++    wait_consumed(s, 16);
++    read_lines(paused, 0, 8 + held);
++    wait_consumed(paused, 8 + held);
++    check_counts(paused);
++    check_counts(s);
++  endtask
++
 +  // producer lines that cannot spill, with the refetch level below the lines spilled
 +  task automatic run_margin_wait();
 +    margin_wait_case(0, 7, 1);
 +    margin_wait_case(1, 5, 1);
 +    margin_wait_case(2, 7, 0);
 +    margin_wait_case(3, 5, 0);
++    margin_entries_case(4, 5, 7);
 +    wait_quiet(40);
-+    for (int s = 0; s < 4; s++) check_level(s);
++    for (int s = 0; s < 6; s++) check_level(s);
 +    check_errors();
 +  endtask
 +
@@ -318,7 +369,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    // start
  
    initial begin
-@@ -3279,6 +3548,11 @@
+@@ -3357,6 +3677,11 @@
        "registers": run_registers();
        "hazards": run_hazards();
        "random": run_random(seed);
