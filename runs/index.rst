@@ -43,6 +43,12 @@ clean-first        clean-checkout make      +11.8   0        +3.3    0         0
                    signoff of 3d11fc7: GDS                   (FF)                                  (6)
                    after two ECO rounds,
                    SIGNOFF PASS
+repair-placement   repaired tracker,        -32.1   -153.0   n/a     n/a       n/a     15,815      87,412
+(first)            detailed placement
+repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n/a     15,775      87,094
+(third)            AR handover from the
+                   pins, detailed
+                   placement
 eco-twelfth        eco-tenth after its      +2.7    0        -1.7    n/a       0       29,592 (1)  98,450
                    swap round: closing                       (FF)               (11)               + 3,019
                    round, only its own                                                             - 459
@@ -160,6 +166,8 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *Placement of the repaired tracker* covers the two repair-placement rows
+  (its second placement, on an outline over the die area, is in the record).
 - *ECO revision on clean-first: a closing round that routes only its own
   nets* covers the eco-twelfth row (timing from the flow's extraction after
   the finish, DRC the router's count, area the flow's design area); its
