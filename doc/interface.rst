@@ -240,8 +240,11 @@ producer takes a slot in the cycle the consumer      the slot is not given out a
 frees it                                             read both beats (the slot is freed only after that)
 refetch and producer spill on one stream in one      the spill counts first, the oldest spilled line is
 cycle                                                reserved, and no line is lost or duplicated
-refetch of a line whose spill write has no B yet     served from the spill buffer, no AR is issued, and the
-                                                     buffer is kept until both the B and the copy are done
+refetch of a line whose spill write has no B yet     served from the spill buffer with no AR if both W beats
+                                                     are not yet sent. Otherwise the refetch waits for the
+                                                     B and then reads the line with an AR (after a B error
+                                                     the line is given in the error state, with no AR).
+                                                     Later refetches of every stream wait behind it
 several memory R beats, consumer reads and           memory data always wins its bank group, then copies
 producer writes on one bank group                    from the spill buffer, then consumer reads, then
                                                      producer writes. The loser waits, no data is lost

@@ -224,11 +224,22 @@ copied in the error state.
 
 A spill thus holds its entry for the write round trip and about 10 cycles
 more (grant to AW, B to the entry's next grant), and its buffer only until
-its line is sent. With one entry left for refetches, D + 8 entries keep the
-memory port at one W beat a cycle up to a write round trip (AW handshake to
-B) of 2 D cycles, and refetch reads up to a read round trip of 2 D cycles.
-Full rate needs about D + 6 entries. The other two cover the cycles that an
-AW waits for the descriptor port when refetches share it.
+its line is sent, so about 5 buffers are in use at full spill rate. Spills
+alone need D + 6 entries for one W beat a cycle at a write round trip (AW
+handshake to B) of 2 D cycles. Refetches alone need D + 1 entries for one R
+beat a cycle at a read round trip of 2 D cycles, since an entry freed by its
+last R beat carries the next AR one cycle later. D + 8 entries cover either
+direction alone.
+
+When both directions run, each refetch entry is held about 2 D + 2 cycles
+and leaves fewer entries to spills. Spills keep at least 950 W beats per
+1,000 cycles only while the refetch of other streams stays below about 180
+R beats per 1,000 cycles at D = 16, and below about 95 at D = 48. At a
+refetch of 250 per 1,000 cycles and D = 16, spills get about 890. The AW
+stage issues at most one AW every 2 cycles, which is the full spill rate,
+so every cycle that an AW waits for the descriptor port (a refetch's
+descriptor read or a register access to bank 0 of the stream table)
+delays every later spill of a sustained burst.
 
 A reservation enters the refetch queue (4 places). ``refetch_space`` is 1
 when at least two places are free, counting those taken in the current
@@ -239,10 +250,12 @@ that holds its line, or on a failed entry, the line is copied (``copy``
 request, state error with no data needed if the entry failed, ready
 otherwise) once the entry is no longer filling. A hit on an entry whose
 line is sent and whose B has not returned holds the queue head until the
-B, so no AR reads the line before its write is answered. The entry is freed
-when both its B and the copy are done, and that pulses a DRAM release. On a
-miss the engine takes the lowest free entry, reads the descriptor, and
-issues AR with the entry as ID. Each R beat goes straight to the crossbar
+B, so no AR reads the line before its write is answered. Reservations of
+other streams wait behind it, which costs another stream's refetch up to
+the write round trip for each such hit. The entry is freed when both its B
+and the copy are done, and that pulses a DRAM release. On a miss the engine
+takes the lowest free entry, reads the descriptor, and issues AR with the
+entry as ID. Each R beat goes straight to the crossbar
 (``rwr``), beat 1 with the tag write (state error if either beat carried an
 error). The last beat frees the entry and pulses a DRAM release.
 
