@@ -308,3 +308,68 @@ SPILL_EN 0 or a full ring), found the fault below.
      - M is 0 while a producer line of the stream waits for spill room,
        for any reason (*Klamath-RBM specification*, Refetch margin).
      - ECO bench ``test=margin_wait``
+
+Tracker repair
+--------------
+
+The tracker was changed to hold eight entries beyond its line buffers and
+to free a spill's buffer once its line is sent, so that spill writes keep
+full rate. The change was reviewed the same way, from the requirements,
+the plan and the change alone, by working cases through the RTL cycle by
+cycle. It held for the order of DRAM reads and writes, the reuse of IDs,
+the rate of each direction alone at a round trip of 2 D cycles, and the
+drain, reset and error rules. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - T-1
+     - Stream A has a full window of 8, and its producer and consumer each
+       move one line every 40 cycles, so each refetch reservation of A
+       names a line that is sent and not yet answered. That reservation
+       holds the refetch queue head until its B, about 27 cycles of every
+       40, and stream B, refetched from DRAM at full rate, gets at most
+       about 650 beats per 1,000 cycles. Before the change such a line was
+       still in its entry and was copied.
+     - high
+     - Open. A park of one place for the waiting reservation, with the
+       search result registered into the issue stage, lets other streams
+       pass, but lost about 38 R cycles in 1,000 in the two-stream case,
+       below 950, and was not taken. *Klamath-RBM microarchitecture*,
+       Memory engine and tracker, states the wait.
+     - none yet
+   * - T-2
+     - At D = 16 a full-rate spill stream needs D + 6 entries. With another
+       stream refetched at 250 beats per 1,000 cycles, spill writes get
+       about 890; at D = 48 with 125 they get about 920.
+     - medium
+     - Open. The rate is stated for one direction at a time, with this
+       bound for mixed traffic.
+     - ``test=refetch`` for each direction alone
+   * - T-3
+     - The AR handover from the pins decoded ``mem_rid`` over the D + 8
+       entries, on an input with 586 ps left of the period.
+     - medium
+     - The handover comes from the R registers alone; refetch keeps 956.
+     - run repair-placement (-32.1 ps before, +3.3 ps after)
+   * - T-4
+     - The refetch queue pops on a combinational search across the D + 8
+       entries, which fans out to about 200 flops.
+     - medium
+     - Timed after placement: every path meets, the tightest into the
+       issue registers at +3.8 ps. The register stage of T-1's park would
+       remove the dependence.
+     - run repair-placement
+   * - T-5
+     - The views handed over as signed off predate the repairs, and the
+       ECO revision's views carry the earlier margin rule.
+     - medium
+     - The README and *Klamath-RBM integration* say which RTL the views
+       belong to.
+     - none; a new layout of both revisions

@@ -273,7 +273,13 @@ firmware writes ``SPILL_EN`` as before.
 What was not checked
 --------------------
 
-- The base revision is signed off on run clean-first, a clean-checkout
+- The views of both revisions were built on the RTL of commit 3d11fc7 and
+  its ECO patch of then. The RTL has been repaired since (the tracker's
+  spill rate, the register error through a core reset, and in the ECO
+  revision the margin's rule while a producer line waits), and the
+  repaired RTL has no layout and no views yet. The figures below are those
+  of the earlier RTL.
+- The base revision was signed off on run clean-first, a clean-checkout
   ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
   leaves little for the slice's flat timing to take away.
 - The ECO revision is not signed off. Its views are those of run

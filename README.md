@@ -17,15 +17,30 @@ north edge, the stream tables under the tag banks, and the logic band below
 with the pins on the south and west edges. `runs/clean-first-routing.png`
 shows its wiring by layer.
 
-The base revision is signed off. `make signoff` from a clean checkout of
-commit 3d11fc7 (run `clean-first`) built it from synthesis to GDS with the
-committed flow, two ECO rounds included, and its whole `signoff run`
-(signoff 1.6d) gave SIGNOFF PASS for `klamath_rbm`, with every check
-passed or not applicable. The scan shift simulation, the four-state
-check, the trace match and the target measurement pass on that run's
-final database (*Clean-checkout make signoff of commit 3d11fc7*). The hand
-run `route-sixth-eco4` had passed before it on a database from rounds run
-by hand.
+The base revision was signed off on the RTL of commit 3d11fc7. `make
+signoff` from a clean checkout of that commit (run `clean-first`) built it
+from synthesis to GDS with the committed flow, two ECO rounds included, and
+its whole `signoff run` (signoff 1.6d) gave SIGNOFF PASS for `klamath_rbm`,
+with every check passed or not applicable. The scan shift simulation, the
+four-state check, the trace match and the target measurement passed on that
+run's final database (*Clean-checkout make signoff of commit 3d11fc7*).
+
+The RTL has been repaired since, and neither revision of the repaired RTL
+is laid out or signed off yet. The repairs are these:
+
+- The tracker holds eight entries beyond its line buffers and frees a
+  spill's buffer once its line is sent, so that spill writes keep full rate
+  at a write round trip of twice its depth.
+- The register file keeps a refused write's ERROR through a core reset.
+- In the ECO revision the refetch margin is set aside while a producer line
+  of the stream waits for spill room.
+- The floorplan keeps the outline frozen with the RTL.
+
+Placement alone has run on the repaired tracker (run `repair-placement`:
+WNS +3.3 ps, 87,094 cells at 52.9% utilization). The views, GDS and
+databases of runs clean-first and eco-tenth belong to the RTL before these
+repairs. The ECO closing round (`ECO_CLOSE=1`, `eco/close.tcl`) last ran at
+commit f1b13fa (run eco-twelfth) and stays out of the default flow and CI.
 
 Still open:
 
@@ -63,10 +78,9 @@ Still open:
   repair round about one, the ECO's sign-off and own checks about an hour
   and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
-- The RTL has changed since run clean-first: the tracker holds eight
-  entries beyond its sixteen line buffers, so that spill writes keep full
-  rate. The base revision and the ECO revision on it are to be laid out
-  and signed off again on this RTL.
+- Both revisions are to be laid out again on the repaired RTL, in one run,
+  and signed off: synthesis to GDS, the ECO on the new base, and both
+  whole sign-off runs.
 
 The figures below come from run `clean-first`, unless a row names another
 run.
