@@ -69,14 +69,13 @@ Still open:
   (*ECO revision on clean-first: a closing round that routes only its own
   nets*).
 - No one `make signoff` has yet covered both revisions. A run from an
-  empty build, across two sessions, built the base to GDS with every
-  stage line equal to clean-first's, then its ECO patch route was killed
-  by the kernel's out-of-memory handler at 24.5 GB beside two sign-off
-  runs, and it was stopped; its saved base stages stand for the next run.
-  The ECO part is estimated at about five and a half hours after the
-  base's GDS (the patch's bounded route about two and a quarter, the
-  repair round about one, the ECO's sign-off and own checks about an hour
-  and a half), with the base's sign-off beside it.
+  empty build, on the RTL before the repairs, built the base to GDS with
+  every stage line equal to clean-first's, then its ECO patch route was
+  killed by the kernel's out-of-memory handler at 24.5 GB beside two
+  sign-off runs. The ECO part is estimated at about five and a half hours
+  after the base's GDS (the patch's bounded route about two and a quarter,
+  the repair round about one, the ECO's sign-off and own checks about an
+  hour and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
 - Both revisions are to be laid out again on the repaired RTL, in one run,
   and signed off: synthesis to GDS, the ECO on the new base, and both
@@ -135,7 +134,7 @@ shorts, all 95 pass (memory inputs +10.8 ps flat).
 ## What is closed and what is open
 
 Closed: the base revision's sign-off from a clean checkout (run
-clean-first), the specification, the review table, the reference model and
+clean-first, on the RTL before the repairs), the specification, the review table, the reference model and
 the two Murphi models, the full RTL with the restructured allocator (its
 port trace matches the first passing RTL on every bench run), the bench
 with its twelve runs, the ECO revision's RTL and bench as patches with four
@@ -145,6 +144,15 @@ and the hand-off views of a revision from its routed database.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- A refetch reservation that names a line already sent, whose B has not
+  returned, waits at the head of the refetch queue for that B and holds
+  the refetches of every other stream behind it (review finding T-1). No
+  bench run measures it yet. Spill writes keep full rate only while other
+  streams' refetches stay below about 180 beats per 1,000 cycles at depth
+  16 (T-2, a cycle count, not a measurement).
+- The Murphi models still describe a spill entry that keeps its line until
+  its B, so the refetch's wait for the B of a sent line is not
+  model-checked.
 - The routed clock is later than its estimate on long upper-tree nets,
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
@@ -170,9 +178,7 @@ Open, each listed in `signoff/pending` with its figure:
   refetch by two cycles against the base revision, in a sequence that no
   bench run has.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions: the last one reached the base's GDS (equal to
-  clean-first's) and lost its ECO patch route to the out-of-memory
-  handler.
+  both revisions. The repaired RTL is not laid out in either revision.
 - Run eco-ninth's repair round (hold, slew and the route's leftovers after
   eco-eighth's route) has not yet routed clean (*ECO revision on
   clean-first: a repair round after the route*).
@@ -186,7 +192,10 @@ change needs a reason from a report, a review finding or a failing test,
 named in its commit message, and keeps `make trace-match` passing. Commit
 9badb21 is such a change: the data selects of the W and consumer R output
 registers read state instead of the ready ports, from route-fifth's
-sign-off timing report (*Sixth pass*).
+sign-off timing report (*Sixth pass*). The repairs after run clean-first
+are such changes too, each from a bench case that failed before it, and
+the trace match's baseline takes each of them in its own form
+(`tb/baseline_mends`).
 
 ## Using it
 
