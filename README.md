@@ -44,6 +44,12 @@ commit f1b13fa (run eco-twelfth) and stays out of the default flow and CI.
 
 Still open:
 
+- The producer and consumer ports can wait on each other and hang. A line
+  that must wait at the producer port holds every later line of every
+  stream, and the consumer port presents only the first unanswered line of
+  its oldest read burst, so a read that waits for a line queued behind a
+  waiting line of another stream hangs both ports. This is not repaired
+  yet, and the bench has no run of it.
 - The ECO revision is not signed off. Its revision of record is run
   eco-tenth, the sixth attempt, on clean-first's database: a refetch room
   flag in every stream record (2,960 cells added against the 150 that the
