@@ -360,6 +360,9 @@ module klamath_rbm_tb;
   exp_b_t      exp_b[$];
   addr_cmd_t   ar_queue[$];
   exp_r_t      exp_r[$];
+  bit          r_pair_open;
+  logic [3:0]  r_pair_id;
+  longint      last_handshake;
 
   // memory port
   bit          mw_busy[64];
@@ -484,6 +487,7 @@ module klamath_rbm_tb;
     exp_b.delete();
     ar_queue.delete();
     exp_r.delete();
+    r_pair_open = 0;
     for (int i = 0; i < 64; i++) begin
       mw_busy[i] = 0;
       mr_busy[i] = 0;
@@ -598,14 +602,26 @@ module klamath_rbm_tb;
     end
   endtask
 
+  // R beats of one ID come in AR order. Bursts of different IDs may pass
+  // each other at line boundaries, so the two beats of a line stay together.
   task automatic check_r_beat();
     exp_r_t e;
-    if (exp_r.size() == 0) begin
-      fail($sformatf("cons: R beat id %0h with no read outstanding", cons_rid));
+    int index;
+    index = -1;
+    foreach (exp_r[i]) begin
+      if (index < 0 && exp_r[i].id === cons_rid) index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("cons: R beat id %0h with no read of that ID outstanding", cons_rid));
       return;
     end
-    e = exp_r.pop_front();
-    if (cons_rid !== e.id) fail($sformatf("cons: rid %0h, expected %0h", cons_rid, e.id));
+    if (r_pair_open && cons_rid !== r_pair_id) begin
+      fail($sformatf("cons: R beat id %0h between the two beats of a line of id %0h", cons_rid, r_pair_id));
+    end
+    e = exp_r[index];
+    exp_r.delete(index);
+    r_pair_open = !e.beat && !e.last;
+    r_pair_id = e.id;
     if (cons_rlast !== e.last) fail($sformatf("cons: rlast %0b, expected %0b", cons_rlast, e.last));
     if (e.first && latency_on) begin
       int latency;
@@ -657,14 +673,20 @@ module klamath_rbm_tb;
     endcase
   endtask
 
+  // B responses of one ID come in AW order, those of different IDs in any order
   task automatic check_b();
     exp_b_t e;
-    if (exp_b.size() == 0) begin
-      fail($sformatf("prod: B id %0h with no burst outstanding", prod_bid));
+    int index;
+    index = -1;
+    foreach (exp_b[i]) begin
+      if (index < 0 && exp_b[i].id === prod_bid) index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("prod: B id %0h with no burst of that ID outstanding", prod_bid));
       return;
     end
-    e = exp_b.pop_front();
-    if (prod_bid !== e.id) fail($sformatf("prod: bid %0h, expected %0h", prod_bid, e.id));
+    e = exp_b[index];
+    exp_b.delete(index);
     if (e.maybe) begin
       if (prod_bresp == OKAY) begin
         if (sb_loose_prod_refused[e.stream]) fail($sformatf("prod: stream %0d line taken after a refused line of the drain", e.stream));
@@ -1166,6 +1188,12 @@ module klamath_rbm_tb;
 
     check_stability();
     monitor_memory();
+    if (prod_awvalid && prod_awready || prod_wvalid && prod_wready || prod_bvalid && prod_bready ||
+        cons_arvalid && cons_arready || cons_rvalid && cons_rready ||
+        mem_awvalid && mem_awready || mem_wvalid && mem_wready || mem_bvalid && mem_bready ||
+        mem_arvalid && mem_arready || mem_rvalid && mem_rready) begin
+      last_handshake = cycle;
+    end
 
     // producer
     if (prod_wvalid && prod_wready) begin
@@ -1452,6 +1480,32 @@ module klamath_rbm_tb;
     end
     return count;
   endfunction
+
+  // Traffic that the interface allows must never hang the block, so some
+  // port must complete a handshake at least every 2,000 cycles until the
+  // awaited event.
+  task automatic wait_moving(string label, string what);
+    @(negedge clk);
+    if (cycle - last_handshake > 2000) fail($sformatf("%s: no handshake on any port for 2000 cycles while %s", label, what));
+  endtask
+
+  task automatic wait_answered_moving(string label);
+    last_handshake = cycle;
+    while (aw_queue.size() > 0 || w_queue.size() > 0 || ar_queue.size() > 0 || exp_b.size() > 0 || exp_r.size() > 0) begin
+      wait_moving(label, $sformatf("%0d AW, %0d W and %0d AR are queued and %0d B and %0d R beats expected",
+                                   aw_queue.size(), w_queue.size(), ar_queue.size(), exp_b.size(), exp_r.size()));
+    end
+  endtask
+
+  task automatic wait_consumed_moving(int s, int line, string label);
+    last_handshake = cycle;
+    while (sb_cons_done[s] < line) wait_moving(label, $sformatf("stream %0d line %0d is not read", s, line - 1));
+  endtask
+
+  task automatic wait_acked_moving(int s, int line, string label);
+    last_handshake = cycle;
+    while (sb_acked[s] < line) wait_moving(label, $sformatf("the write of stream %0d line %0d is not answered", s, line - 1));
+  endtask
 
   task automatic wait_until_taken(int s, int line, longint limit = 100000);
     longint start;
@@ -3180,6 +3234,91 @@ module klamath_rbm_tb;
     wait_consumed(0, 26);
     wait_quiet(20);
     check_counts(0);
+    step("port waits with SPILL_EN 1: a producer line waits for DRAM room, and the reads that free it follow a read that waits");
+    port_waits(1);
+    step("port waits with SPILL_EN 0: the same on a full window, with one ID for both reads");
+    port_waits(0);
+  endtask
+
+  // Streams 0 and 1 have windows and DRAM rings of 8 lines. A line of stream 0
+  // must wait for room, a read of stream 1 waits for a line that the producer
+  // sends after it, and the reads of stream 0 that make room come after that
+  // read. With SPILL_EN 0 both reads carry one ID, so their R beats must keep
+  // AR order and only the producer port can let the line of stream 1 by. The
+  // write of stream 1 line 1 carries the ID of the waiting line, so its B must
+  // follow that line's.
+  task automatic port_waits(bit spill);
+    string label;
+    int waiting;
+    label = spill ? "port waits, SPILL_EN 1" : "port waits, SPILL_EN 0";
+    waiting = spill ? 16 : 8;
+    set_spill_enable(spill);
+    for (int s = 0; s < 2; s++) begin
+      stream_disable(s);
+      stream_setup(s, 8 * s, 8, 3, default_ring(s));
+      stream_enable(s);
+    end
+    push_prod(0, 0, 8, ap_attempt[0], E_NONE, 0, 4'h1, -1);
+    if (spill) push_prod(0, 8, 8, ap_attempt[0], E_NONE, 0, 4'h2, -1);
+    ap_next[0] = waiting;
+    wait_answered_moving(label);
+    wait_quiet(20);
+    if (spill) begin
+      for (int n = 8; n < 16; n++) wait_spill_write(0, n, 1, label);
+    end
+    expect_no_spill = !spill;
+
+    // the stream's window and, with SPILL_EN 1, its DRAM ring are full
+    push_prod(0, waiting, 1, ap_attempt[0], E_NONE, 0, 4'h3, -1);
+    ap_next[0] = waiting + 1;
+    wait_cycles(60);
+    if (sb_acked[0] > waiting) fail($sformatf("%s: stream 0 line %0d was answered with no room for it", label, waiting));
+
+    // a write of another ID passes the waiting line
+    if (!spill) begin
+      push_prod(1, 0, 1, ap_attempt[1], E_NONE, 0, 4'h6, -1);
+      ap_next[1] = 1;
+      wait_acked_moving(1, 1, label);
+      if (sb_acked[0] > waiting) fail($sformatf("%s: stream 0 line %0d was answered with no room for it", label, waiting));
+    end
+
+    push_cons(1, 0, spill ? 1 : 2, 4'h4);
+    push_cons(0, 0, 8, spill ? 4'h5 : 4'h4);
+    ac_next[1] = spill ? 1 : 2;
+    ac_next[0] = 8;
+    wait_cycles(20);
+    push_prod(1, spill ? 0 : 1, 1, ap_attempt[1], E_NONE, 0, spill ? 4'h6 : 4'h3, -1);
+    ap_next[1] = spill ? 1 : 2;
+    wait_answered_moving(label);
+
+    // every line left in the window and in DRAM is read back
+    read_lines(0, 8, waiting + 1 - 8);
+    wait_answered_moving(label);
+    wait_quiet(20);
+    expect_no_spill = 0;
+    set_spill_enable(1);
+    for (int s = 0; s < 2; s++) begin
+      check_counts(s);
+      check_level(s);
+    end
+    check_errors();
+
+    // a read that waits for its line holds no read of another stream and ID
+    if (spill) begin
+      step("port waits: a read of a line not yet sent holds no read of another stream and ID");
+      push_cons(1, 1, 1, 4'h7);
+      ac_next[1] = 2;
+      write_lines(0, waiting + 1, 2);
+      read_lines(0, waiting + 1, 2);
+      wait_consumed_moving(0, waiting + 3, label);
+      if (sb_cons_done[1] > 1) fail($sformatf("%s: stream 1 line 1 read before it was written", label));
+      push_prod(1, 1, 1, ap_attempt[1], E_NONE, 0, 4'h7, -1);
+      ap_next[1] = 2;
+      wait_answered_moving(label);
+      wait_quiet(20);
+      for (int s = 0; s < 2; s++) check_counts(s);
+      check_errors();
+    end
   endtask
 
   // mixed random traffic
@@ -3275,6 +3414,8 @@ module klamath_rbm_tb;
     mem_ar_count = 0;
     cons_error_beats = 0;
     prod_error_bursts = 0;
+    r_pair_open = 0;
+    last_handshake = 0;
     ap_pointer = 0;
     ac_pointer = 0;
     ap_run_left = 0;
