@@ -1,10 +1,12 @@
 // Consumer egress: AXI4 read slave of the consumer port
-// AR bursts are taken at the pins into a burst queue, and the lines of the oldest
-// burst are offered to the allocator one at a time. Answered lines wait in a line
-// queue until their slot is ready and the R buffer has room for both beats, and each
-// is then read through the crossbar with one request. Data and tag come back two
-// cycles after the grant, the tag is checked, and the beats join the R buffer in
-// answer order together with the error beats of refused lines and bad bursts.
+// AR bursts are taken at the pins into a burst table, and one burst at a time offers
+// its lines to the allocator. When a line must wait, the turn passes to another burst
+// whose ID and stream differ from those of every older burst still offering. Answered
+// lines wait in a line queue until their slot is ready and the R buffer has room for
+// both beats, and each is then read through the crossbar with one request. Data and
+// tag come back two cycles after the grant, the tag is checked, and the beats join the
+// R buffer in answer order together with the error beats of refused lines and bad
+// bursts.
 module rbm_egress
   import rbm_pkg::*;
 (
@@ -71,53 +73,38 @@ module rbm_egress
                    & (cons_araddr[31:30] == 2'b00)
                    & (cons_araddr[5:0] == 6'd0);
 
-  // burst queue
+  // Burst table. A burst stays from its AR until its last line is answered,
+  // and bursts leave in any order. burst_ahead holds the older bursts that
+  // must finish first (same ID, or same stream when neither is a burst
+  // error), burst_older every older burst.
+  logic [BURSTS-1:0]   burst_valid;
   logic [3:0]          burst_id     [BURSTS];
   logic [STREAM_W-1:0] burst_stream [BURSTS];
   logic [LINE_W-1:0]   burst_line   [BURSTS];
+  logic [3:0]          burst_left   [BURSTS];
   logic [7:0]          burst_len    [BURSTS];
   logic                burst_error  [BURSTS];
-  logic [1:0]          burst_head;
-  logic [1:0]          burst_tail;
+  logic [BURSTS-1:0]   burst_ahead  [BURSTS];
+  logic [BURSTS-1:0]   burst_older  [BURSTS];
   logic [2:0]          burst_count;
+  logic [2:0]          burst_count_next;
   logic                burst_push;
   logic                burst_pop;
-  logic [2:0]          burst_count_next;
+  logic [1:0]          free_index;
 
-  always_ff @(posedge clk) begin
-    if (burst_push) begin
-      burst_id[burst_tail] <= cons_arid;
-      burst_stream[burst_tail] <= cons_araddr[29:26];
-      burst_line[burst_tail] <= cons_araddr[25:6];
-      burst_len[burst_tail] <= cons_arlen;
-      burst_error[burst_tail] <= ~ar_ok;
-    end
-  end
-
-  assign burst_count_next = burst_count + {2'b0, burst_push} - {2'b0, burst_pop};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      burst_head <= '0;
-      burst_tail <= '0;
-      burst_count <= '0;
-      cons_arready <= 1'b0;
-    end
-    else begin
-      if (burst_push) begin
-        burst_tail <= burst_tail + 2'd1;
+  always_comb begin
+    free_index = '0;
+    for (int j = BURSTS - 1; j >= 0; j--) begin
+      if (!burst_valid[j]) begin
+        free_index = 2'(j);
       end
-      if (burst_pop) begin
-        burst_head <= burst_head + 2'd1;
-      end
-      burst_count <= burst_count_next;
-      cons_arready <= core_ready & (burst_count_next < 3'(BURSTS));
     end
   end
 
   // current burst and allocator request
 
   logic                cur_valid;
+  logic [1:0]          cur_index;
   logic                cur_error;
   logic [3:0]          cur_id;
   logic [STREAM_W-1:0] cur_stream;
@@ -127,9 +114,7 @@ module rbm_egress
   logic                cur_last;
   logic                error_push;
   logic                cur_done;
-  logic                cur_take;
-  logic                take_queue;
-  logic                take_pins;
+  logic                cur_free;
 
   logic [2:0]          line_count;
   logic                line_push;
@@ -139,20 +124,163 @@ module rbm_egress
   assign line_room  = (line_count < 3'(LINES));
   assign error_push = cur_valid & cur_error & line_room;
   assign cur_done   = error_push | alloc_refuse | (alloc_grant & cur_last);
-  assign cur_take   = ~cur_valid | cur_done;
-  assign take_queue = cur_take & (burst_count != 3'd0);
-  assign take_pins  = cur_take & (burst_count == 3'd0) & ar_accept;
-  assign burst_pop  = take_queue;
-  assign burst_push = ar_accept & ~take_pins;
+  assign cur_free   = ~cur_valid | cur_done;
+
+  // The allocator answers in t + 1 the request it took in t. A taken request
+  // with no answer must wait, and if another burst can offer a line, the
+  // request is held back for one cycle (leave). The answer to the last
+  // showing then arrives while the current burst is still loaded, and with no
+  // answer the turn passes on.
+  logic asked;
+  logic waited;
+  logic leave;
+  logic leave_next;
+  logic switch_turn;
+
+  assign waited      = asked & ~alloc_grant & ~alloc_refuse;
+  assign switch_turn = leave & ~alloc_grant & ~alloc_refuse;
+
+  // Bursts that may offer a line, both for the case that the current burst
+  // leaves the table in this cycle and for the case that it stays, so that
+  // the answer only selects. A turn passed on goes to the oldest burst younger
+  // than the current one, else to the oldest. A finished burst hands on to
+  // the oldest, so that a burst passed over is tried again before younger ones.
+  logic [BURSTS-1:0] cur_hot;
+  logic [BURSTS-1:0] leaving;
+  logic [BURSTS-1:0] remaining;
+  logic [BURSTS-1:0] without_cur;
+  logic [BURSTS-1:0] ready_without;
+  logic [BURSTS-1:0] ready_with;
+  logic [BURSTS-1:0] others_with;
+  logic [BURSTS-1:0] after_cur;
+  logic [BURSTS-1:0] first_without;
+  logic [BURSTS-1:0] first_after;
+  logic [BURSTS-1:0] first_with;
+  logic [BURSTS-1:0] pick_turn;
+  logic [BURSTS-1:0] pick;
+  logic [1:0]        pick_index;
+
+  assign cur_hot     = cur_valid ? (BURSTS'(1) << cur_index) : '0;
+  assign leaving     = cur_done ? cur_hot : '0;
+  assign remaining   = burst_valid & ~leaving;
+  assign without_cur = burst_valid & ~cur_hot;
+  assign others_with = ready_with & ~cur_hot;
+
+  for (genvar j = 0; j < BURSTS; j++) begin : g_turn
+    assign ready_without[j] = without_cur[j] & ((burst_ahead[j] & without_cur) == '0);
+    assign ready_with[j]    = burst_valid[j] & (burst_ahead[j] == '0);
+    assign after_cur[j]     = ((burst_older[j] & cur_hot) != '0);
+    assign first_without[j] = ready_without[j] & ((burst_older[j] & ready_without) == '0);
+    assign first_after[j]   = others_with[j] & after_cur[j] & ((burst_older[j] & others_with & after_cur) == '0);
+    assign first_with[j]    = others_with[j] & ((burst_older[j] & others_with) == '0);
+  end
+
+  assign pick_turn = (first_after != '0) ? first_after : first_with;
+  assign pick      = cur_free ? first_without : pick_turn;
+
+  // the picked burst, selected one-hot
+  logic                pick_error;
+  logic [3:0]          pick_id;
+  logic [STREAM_W-1:0] pick_stream;
+  logic [LINE_W-1:0]   pick_line;
+  logic [3:0]          pick_left;
+  logic [7:0]          pick_len;
+
+  always_comb begin
+    pick_index = '0;
+    pick_error = 1'b0;
+    pick_id = '0;
+    pick_stream = '0;
+    pick_line = '0;
+    pick_left = '0;
+    pick_len = '0;
+    for (int j = 0; j < BURSTS; j++) begin
+      pick_index |= pick[j] ? 2'(j) : '0;
+      pick_error |= burst_error[j] & pick[j];
+      pick_id |= burst_id[j] & {4{pick[j]}};
+      pick_stream |= burst_stream[j] & {STREAM_W{pick[j]}};
+      pick_line |= burst_line[j] & {LINE_W{pick[j]}};
+      pick_left |= burst_left[j] & {4{pick[j]}};
+      pick_len |= burst_len[j] & {8{pick[j]}};
+    end
+  end
+
+  logic take_table;
+  logic take_pins;
+
+  assign take_table = cur_free ? (ready_without != '0) : (switch_turn & (others_with != '0));
+  assign take_pins  = cur_free & (without_cur == '0) & ar_accept;
+  assign leave_next = waited & ~leave & (others_with != '0);
+  assign burst_push = ar_accept;
+  assign burst_pop  = cur_done;
+
+  // new burst: everything left in the table is older
+  logic [BURSTS-1:0] new_ahead;
+
+  for (genvar i = 0; i < BURSTS; i++) begin : g_new
+    assign new_ahead[i] = remaining[i]
+                        & ((burst_id[i] == cons_arid)
+                        | (~burst_error[i] & ar_ok & (burst_stream[i] == cons_araddr[29:26])));
+  end
+
+  // A turn's write-back never meets the new burst, which takes a free place.
+  always_ff @(posedge clk) begin
+    if (burst_push) begin
+      burst_id[free_index] <= cons_arid;
+      burst_stream[free_index] <= cons_araddr[29:26];
+      burst_line[free_index] <= cons_araddr[25:6];
+      burst_left[free_index] <= {1'b0, cons_arlen[3:1]} + 4'd1;
+      burst_len[free_index] <= cons_arlen;
+      burst_error[free_index] <= ~ar_ok;
+    end
+    if (switch_turn & take_table) begin
+      burst_line[cur_index] <= cur_line;
+      burst_left[cur_index] <= cur_left;
+    end
+  end
+
+  assign burst_count_next = burst_count + {2'b0, burst_push} - {2'b0, burst_pop};
 
   always_ff @(posedge clk) begin
-    if (take_queue) begin
-      cur_error <= burst_error[burst_head];
-      cur_id <= burst_id[burst_head];
-      cur_len <= burst_len[burst_head];
-      cur_left <= {1'b0, burst_len[burst_head][3:1]} + 4'd1;
+    if (!rst_n) begin
+      burst_valid <= '0;
+      burst_count <= '0;
+      cons_arready <= 1'b0;
+      for (int j = 0; j < BURSTS; j++) begin
+        burst_ahead[j] <= '0;
+        burst_older[j] <= '0;
+      end
+    end
+    else begin
+      for (int j = 0; j < BURSTS; j++) begin
+        if (burst_push && free_index == 2'(j)) begin
+          burst_valid[j] <= 1'b1;
+          burst_ahead[j] <= new_ahead;
+          burst_older[j] <= remaining;
+        end
+        else begin
+          if (leaving[j]) begin
+            burst_valid[j] <= 1'b0;
+          end
+          burst_ahead[j] <= burst_ahead[j] & ~leaving;
+          burst_older[j] <= burst_older[j] & ~leaving;
+        end
+      end
+      burst_count <= burst_count_next;
+      cons_arready <= core_ready & (burst_count_next < 3'(BURSTS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_table) begin
+      cur_index <= pick_index;
+      cur_error <= pick_error;
+      cur_id <= pick_id;
+      cur_len <= pick_len;
+      cur_left <= pick_left;
     end
     else if (take_pins) begin
+      cur_index <= free_index;
       cur_error <= ~ar_ok;
       cur_id <= cons_arid;
       cur_len <= cons_arlen;
@@ -170,12 +298,14 @@ module rbm_egress
       cur_valid <= 1'b0;
       cur_stream <= '0;
       cur_line <= '0;
+      asked <= 1'b0;
+      leave <= 1'b0;
     end
     else begin
-      if (take_queue) begin
+      if (take_table) begin
         cur_valid <= 1'b1;
-        cur_stream <= burst_stream[burst_head];
-        cur_line <= burst_line[burst_head];
+        cur_stream <= pick_stream;
+        cur_line <= pick_line;
       end
       else if (take_pins) begin
         cur_valid <= 1'b1;
@@ -188,6 +318,8 @@ module rbm_egress
       else if (alloc_grant) begin
         cur_line <= cur_line + 20'd1;
       end
+      asked <= req_valid & ~alloc_grant & ~alloc_refuse;
+      leave <= leave_next;
     end
   end
 
@@ -199,14 +331,14 @@ module rbm_egress
   assign new_valid = alloc_grant | alloc_refuse | error_push;
 
   always_comb begin
-    if (take_queue) begin
-      req_next = ~burst_error[burst_head];
+    if (take_table) begin
+      req_next = ~pick_error;
     end
     else if (take_pins) begin
       req_next = ar_ok;
     end
     else begin
-      req_next = cur_valid & ~cur_done & ~cur_error;
+      req_next = cur_valid & ~cur_done & ~cur_error & ~leave_next;
     end
   end
 

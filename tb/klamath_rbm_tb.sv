@@ -3238,6 +3238,55 @@ module klamath_rbm_tb;
     port_waits(1);
     step("port waits with SPILL_EN 0: the same on a full window, with one ID for both reads");
     port_waits(0);
+    step("port waits: a waiting one-line burst and an 8-line burst behind it hold no line of another stream");
+    port_wait_bound();
+  endtask
+
+  // Stream 0's window is full with SPILL_EN 0, and a one-line burst and an
+  // 8-line burst of it wait in the W buffer. 32 lines of stream 1, in bursts
+  // of 1 to 8 lines with other IDs, must still be taken, answered and read
+  // while those 9 lines wait.
+  task automatic port_wait_bound();
+    string label;
+    int sizes[8];
+    int n;
+    label = "port wait bound";
+    sizes = '{1, 3, 8, 2, 5, 1, 4, 8};
+    set_spill_enable(0);
+    stream_disable(0);
+    stream_disable(1);
+    stream_setup(0, 0, 8, 3, default_ring(0));
+    stream_enable(0);
+    stream_setup(1, 8, 32, 5, default_ring(1));
+    stream_enable(1);
+    expect_no_spill = 1;
+    push_prod(0, 0, 8, ap_attempt[0], E_NONE, 0, 4'h1, -1);
+    wait_answered_moving(label);
+    push_prod(0, 8, 1, ap_attempt[0], E_NONE, 0, 4'h1, -1);
+    push_prod(0, 9, 8, ap_attempt[0], E_NONE, 0, 4'h2, -1);
+    ap_next[0] = 17;
+    last_handshake = cycle;
+    while (w_queue.size() > 0) wait_moving(label, "the W beats of the waiting lines are not all taken");
+    n = 0;
+    foreach (sizes[i]) begin
+      push_prod(1, n, sizes[i], ap_attempt[1], E_NONE, 0, 4'(3 + i), -1);
+      n = n + sizes[i];
+    end
+    ap_next[1] = n;
+    wait_acked_moving(1, n, label);
+    read_lines(1, 0, n);
+    wait_consumed_moving(1, n, label);
+    if (sb_acked[0] > 8 || sb_cons_done[0] > 0) fail($sformatf("%s: stream 0 moved with its window full", label));
+    read_lines(0, 0, 17);
+    wait_answered_moving(label);
+    wait_quiet(20);
+    expect_no_spill = 0;
+    set_spill_enable(1);
+    for (int s = 0; s < 2; s++) begin
+      check_counts(s);
+      check_level(s);
+    end
+    check_errors();
   endtask
 
   // Streams 0 and 1 have windows and DRAM rings of 8 lines. A line of stream 0
