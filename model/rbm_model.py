@@ -4,8 +4,9 @@ The model works on whole transfers: an AW burst with its W beats, an AR burst,
 one memory response, one register access. After every call it settles, so
 every line that can move has moved. It does not count cycles, so where the
 block may take a decision early or late (a refetch, a grant just before a
-disable) the model takes it as early as the rules allow. R data is never
-back-pressured here, the R buffer is not modelled.
+disable) the model takes it as early as the rules allow. Where several bursts
+can move at once it serves them oldest first. R data is never back-pressured
+here, the R buffer is not modelled.
 """
 
 from collections import deque
@@ -29,6 +30,12 @@ REFETCH_QUEUE_PLACES = 4
 
 # a tracker of depth D has D line buffers and D + 8 entries (memory IDs)
 TRACKER_EXTRA_ENTRIES = 8
+
+# port capacities: lines in the W buffer, bursts from AW to B, bursts from AR
+# to their last answered line
+W_BUFFER_LINES = 12
+WRITE_BURST_PLACES = 8
+READ_BURST_PLACES = 4
 
 # register addresses
 CTRL = 0x000
@@ -149,17 +156,50 @@ class WriteBurst:
         self.next_line = 0
         self.failed = False
         self.done = False
+        self.resp = None
+
+    @property
+    def complete(self):
+        return len(self.beats) == self.beat_count
+
+    @property
+    def buffered_lines(self):
+        """Lines of this burst whose beats are in the W buffer, not yet taken."""
+        if self.burst_error or self.failed or self.done:
+            return 0
+        return (len(self.beats) + 1) // 2 - self.next_line
+
+    def opens_line(self):
+        """The next beat needs a new line in the W buffer."""
+        if self.burst_error:
+            return len(self.beats) == self.beat_count - 1
+        return len(self.beats) % 2 == 0
 
 
 class ReadJob:
-    """One line (or one whole burst error) of the consumer's AR queue."""
+    """One line of a consumer burst."""
 
-    def __init__(self, arid, stream, line, last, burst_error_beats=0):
+    def __init__(self, arid, stream, line, last):
         self.arid = arid
         self.stream = stream
         self.line = line
         self.last = last
+
+
+class ReadBurst:
+    """One AR burst, from its AR until its last line is answered."""
+
+    def __init__(self, arid, stream, burst_error_beats=0):
+        self.arid = arid
+        self.stream = stream
         self.burst_error_beats = burst_error_beats
+        self.jobs = deque()
+
+    def must_follow(self, older):
+        """Responses of one ID, and lines of one stream, keep AR order."""
+        return (older.arid == self.arid
+                or (not older.burst_error_beats and not self.burst_error_beats
+                    and older.stream == self.stream))
 
 
 class RegisterAccess:
@@ -200,7 +240,7 @@ class RingModel:
         self.write_bursts = deque()
         self.w_beats = deque()
         self.b_out = deque()
-        self.read_jobs = deque()
+        self.read_bursts = deque()
         self.read_order = deque()
         self.r_out = deque()
         self.mem_writes = []
@@ -263,6 +303,10 @@ class RingModel:
                 index == last_beat
             self.prod_w(beat, beat_strb, beat_last)
 
+    def prod_w_waiting(self):
+        """W beats that the port has not accepted yet."""
+        return len(self.w_beats)
+
     def prod_b(self):
         """B responses given so far, oldest first, as (bid, bresp)."""
         out = list(self.b_out)
@@ -281,14 +325,15 @@ class RingModel:
                        or (addr & 0x3F) != 0)
         if burst_error:
             self.err_port |= 1 << (16 + stream)
-            self.read_jobs.append(ReadJob(arid, stream, None, True,
-                                          burst_error_beats=length + 1))
+            self.read_bursts.append(ReadBurst(arid, stream, length + 1))
         else:
+            read_burst = ReadBurst(arid, stream)
             lines = (length + 1) // 2
             for index in range(lines):
-                self.read_jobs.append(ReadJob(arid, stream,
-                                              (first + index) % LINE_WRAP,
-                                              index == lines - 1))
+                read_burst.jobs.append(ReadJob(arid, stream,
+                                               (first + index) % LINE_WRAP,
+                                               index == lines - 1))
+            self.read_bursts.append(read_burst)
         self._settle()
 
     def cons_read(self, arid, stream, line, lines):
@@ -304,9 +349,9 @@ class RingModel:
         """Why the oldest unanswered consumer line waits, or None."""
         if self.read_order and self.read_order[0][0] == "line":
             return "not stored"
-        if not self.read_jobs:
+        if not self.read_bursts:
             return None
-        job = self.read_jobs[0]
+        job = self.read_bursts[0].jobs[0]
         stream = self.streams[job.stream]
         if stream.unread > 0:
             return None
@@ -515,48 +560,78 @@ class RingModel:
                      if e.kind == "spill" and not e.sent)
         return self.tracker_depth - unsent
 
-    def _producer_step(self):
-        if not self.write_bursts:
-            return False
-        burst = self.write_bursts[0]
-        if burst.done:
-            return False
+    def _write_places(self):
+        """Bursts the port holds, from AW until B, oldest first."""
+        return list(self.write_bursts)[:WRITE_BURST_PLACES]
 
-        # take the beats this burst still needs
+    def _accept_w_beats(self):
+        # W beats go to bursts in AW order, and a beat that opens a line
+        # waits while the W buffer is full
         moved = False
-        while self.w_beats and len(burst.beats) < burst.beat_count:
-            burst.beats.append(self.w_beats.popleft())
-            moved = True
-
-        if burst.burst_error or burst.failed:
-            if len(burst.beats) == burst.beat_count:
-                self._finish_burst(burst, SLVERR)
-                return True
-            return moved
-
-        while burst.next_line < burst.lines:
-            index = burst.next_line
-            if len(burst.beats) < 2 * index + 2:
+        places = self._write_places()
+        for burst in places:
+            while self.w_beats and not burst.complete:
+                if burst.opens_line() and sum(
+                        b.buffered_lines for b in places) >= W_BUFFER_LINES:
+                    return moved
+                burst.beats.append(self.w_beats.popleft())
+                moved = True
+            if not burst.complete:
                 return moved
-            decision = self._producer_line(burst, index)
-            if decision == "wait":
-                return moved
-            moved = True
-            if decision == "refused":
-                burst.failed = True
-                self.err_port |= 1 << burst.stream
-                if len(burst.beats) == burst.beat_count:
+        return moved
+
+    def _producer_step(self):
+        moved = self._accept_w_beats()
+
+        # Lines of a stream are taken in order. A line that must wait holds
+        # the later lines of its stream only.
+        held = set()
+        for burst in self._write_places():
+            if burst.done:
+                continue
+            if burst.burst_error or burst.failed:
+                if burst.complete:
                     self._finish_burst(burst, SLVERR)
-                return True
-            burst.next_line += 1
+                    moved = True
+                elif burst.failed:
+                    held.add(burst.stream)
+                continue
+            if burst.stream in held:
+                continue
+            while burst.next_line < burst.lines:
+                index = burst.next_line
+                if len(burst.beats) < 2 * index + 2:
+                    break
+                decision = self._producer_line(burst, index)
+                if decision == "wait":
+                    break
+                moved = True
+                if decision == "refused":
+                    burst.failed = True
+                    self.err_port |= 1 << burst.stream
+                    if burst.complete:
+                        self._finish_burst(burst, SLVERR)
+                    break
+                burst.next_line += 1
+            else:
+                self._finish_burst(burst, OKAY)
+            if not burst.done:
+                held.add(burst.stream)
 
-        self._finish_burst(burst, OKAY)
-        return True
+        # B responses of one ID in AW order
+        waiting_ids = set()
+        for burst in list(self.write_bursts):
+            if burst.done and burst.awid not in waiting_ids:
+                self.write_bursts.remove(burst)
+                self.b_out.append((burst.awid, burst.resp))
+                moved = True
+            else:
+                waiting_ids.add(burst.awid)
+        return moved
 
     def _finish_burst(self, burst, resp):
         burst.done = True
-        self.write_bursts.popleft()
-        self.b_out.append((burst.awid, resp))
+        burst.resp = resp
 
     def _producer_line(self, burst, index):
         record = self.streams[burst.stream]
@@ -672,32 +747,23 @@ class RingModel:
     def _consumer_step(self):
         moved = False
 
-        # grant or refuse lines in AR order
-        while self.read_jobs:
-            job = self.read_jobs[0]
-            if job.burst_error_beats:
-                for beat in range(job.burst_error_beats):
-                    self.read_order.append(
-                        ("beat", job.arid, ZERO_BEAT, SLVERR,
-                         beat == job.burst_error_beats - 1))
-                self.read_jobs.popleft()
-                moved = True
-                continue
-            record = self.streams[job.stream]
-            if record.state != ACTIVE or job.line != record.next_read:
-                self._refuse_rest_of_burst(job)
-                moved = True
-                continue
-            if record.unread == 0:
-                break
-            line = record.window[record.granted]
-            record.granted += 1
-            record.next_read = (record.next_read + 1) % LINE_WRAP
-            self.read_order.append(("line", job, record, line))
-            self.read_jobs.popleft()
-            moved = True
+        # Lines are granted or refused burst by burst. A burst waits behind
+        # every older burst of its ID or stream, and one that waits lets
+        # the others by. The port holds READ_BURST_PLACES bursts.
+        progress = True
+        while progress:
+            progress = False
+            older = []
+            for burst in list(self.read_bursts)[:READ_BURST_PLACES]:
+                if not any(burst.must_follow(o) for o in older):
+                    progress |= self._answer_burst(burst)
+                if burst.jobs or burst.burst_error_beats:
+                    older.append(burst)
+                else:
+                    self.read_bursts.remove(burst)
+            moved |= progress
 
-        # read out in order
+        # read out in answer order
         while self.read_order:
             item = self.read_order[0]
             if item[0] == "beat":
@@ -722,16 +788,39 @@ class RingModel:
             moved = True
         return moved
 
-    def _refuse_rest_of_burst(self, job):
-        self.err_port |= 1 << (16 + job.stream)
-        while True:
-            current = self.read_jobs.popleft()
+    def _answer_burst(self, burst):
+        if burst.burst_error_beats:
+            for beat in range(burst.burst_error_beats):
+                self.read_order.append(
+                    ("beat", burst.arid, ZERO_BEAT, SLVERR,
+                     beat == burst.burst_error_beats - 1))
+            burst.burst_error_beats = 0
+            return True
+        moved = False
+        while burst.jobs:
+            job = burst.jobs[0]
+            record = self.streams[job.stream]
+            if record.state != ACTIVE or job.line != record.next_read:
+                self._refuse_rest_of_burst(burst)
+                return True
+            if record.unread == 0:
+                break
+            line = record.window[record.granted]
+            record.granted += 1
+            record.next_read = (record.next_read + 1) % LINE_WRAP
+            self.read_order.append(("line", job, record, line))
+            burst.jobs.popleft()
+            moved = True
+        return moved
+
+    def _refuse_rest_of_burst(self, burst):
+        self.err_port |= 1 << (16 + burst.stream)
+        while burst.jobs:
+            current = burst.jobs.popleft()
             self.read_order.append(("beat", current.arid, ZERO_BEAT, SLVERR,
                                     False))
             self.read_order.append(("beat", current.arid, ZERO_BEAT, SLVERR,
                                     current.last))
-            if current.last:
-                return
 
     def _drain_step(self):
         moved = False

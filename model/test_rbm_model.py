@@ -92,7 +92,7 @@ class ProducerPort(RingTest):
         self.assertEqual(self.model.reg_read(
             stream_register(0, S_CONS_COUNT))[0], 2)
 
-    def test_b_in_aw_order_whatever_the_id(self):
+    def test_b_in_aw_order_when_no_line_waits(self):
         self.model.prod_aw(3, line_address(0, 0), 1)
         self.model.prod_aw(3, line_address(0, 1), 1)
         self.model.prod_aw(1, line_address(0, 2), 3)
@@ -197,15 +197,42 @@ class ConsumerPort(RingTest):
         self.write_lines(0, 0, 1)
         self.assertEqual(self.model.cons_r(), line_beats(0, 0, 4))
 
-    def test_later_reads_wait_behind_earlier(self):
+    def test_read_of_another_id_passes_a_waiting_read(self):
         enable(self.model, 1, base=8)
         self.write_lines(1, 0, 1)
         self.model.cons_read(4, 0, 0, 1)
         self.model.cons_read(5, 1, 0, 1)
+        self.assertEqual(self.model.cons_r(), line_beats(1, 0, 5))
+        self.write_lines(0, 0, 1)
+        self.assertEqual(self.model.cons_r(), line_beats(0, 0, 4))
+
+    def test_read_of_one_id_waits_behind_earlier(self):
+        enable(self.model, 1, base=8)
+        self.write_lines(1, 0, 1)
+        self.model.cons_read(4, 0, 0, 1)
+        self.model.cons_read(4, 1, 0, 1)
         self.assertEqual(self.model.cons_r(), [])
         self.write_lines(0, 0, 1)
         self.assertEqual(self.model.cons_r(),
-                         line_beats(0, 0, 4) + line_beats(1, 0, 5))
+                         line_beats(0, 0, 4) + line_beats(1, 0, 4))
+
+    def test_read_of_one_stream_waits_behind_earlier(self):
+        self.model.cons_read(4, 0, 0, 1)
+        self.model.cons_read(5, 0, 1, 1)
+        self.write_lines(0, 0, 2)
+        self.assertEqual(self.model.cons_r(),
+                         line_beats(0, 0, 4) + line_beats(0, 1, 5))
+
+    def test_bursts_of_different_ids_interleave_by_line(self):
+        enable(self.model, 1, base=8)
+        self.write_lines(0, 0, 1)
+        self.write_lines(1, 0, 1)
+        self.model.cons_read(4, 0, 0, 2)
+        self.model.cons_read(5, 1, 0, 1)
+        self.assertEqual(self.model.cons_r(),
+                         line_beats(0, 0, 4, False) + line_beats(1, 0, 5))
+        self.write_lines(0, 1, 1)
+        self.assertEqual(self.model.cons_r(), line_beats(0, 1, 4))
 
     def test_out_of_order_line_refused_with_rest_of_burst(self):
         self.write_lines(0, 0, 3)
@@ -661,6 +688,101 @@ class MeetingRequests(RingTest):
         self.model.cons_r()
         beats, expected = self.read_lines(0, 2, 8)
         self.assertEqual(beats, expected)
+
+
+class PortWaits(RingTest):
+    """A line that waits on one port holds only its own stream and ID."""
+
+    def setUp(self):
+        super().setUp()
+        enable(self.model, 1, base=8)
+
+    def test_write_read_loop_with_spill(self):
+        self.model.prod_write(1, 0, 0, 8)
+        self.model.prod_write(2, 0, 8, 8)
+        self.memory.serve_all()
+        self.assertEqual(self.model.prod_b(), [(1, OKAY), (2, OKAY)])
+        self.assertEqual(level(self.model, 0), (8, 8))
+        self.model.prod_write(3, 0, 16, 1)
+        self.assertEqual(self.model.prod_b(), [])
+        self.model.cons_read(4, 1, 0, 1)
+        self.model.cons_read(5, 0, 0, 8)
+        expected = []
+        for line in range(8):
+            expected += line_beats(0, line, 5, line == 7)
+        self.assertEqual(self.model.cons_r(), expected)
+        self.model.prod_write(6, 1, 0, 1)
+        self.assertEqual(self.model.cons_r(), line_beats(1, 0, 4))
+        self.memory.serve_all()
+        self.assertEqual(self.model.prod_b(), [(6, OKAY), (3, OKAY)])
+        beats, expected = self.read_lines(0, 8, 9)
+        self.assertEqual(beats, expected)
+
+    def test_write_read_loop_on_a_full_window(self):
+        self.model.reg_write(CTRL, 0)
+        self.model.prod_write(1, 0, 0, 8)
+        self.model.prod_write(3, 0, 8, 1)
+        self.assertEqual(self.model.prod_b(), [(1, OKAY)])
+        self.model.cons_read(4, 1, 0, 1)
+        self.model.cons_read(4, 0, 0, 8)
+        self.model.prod_write(3, 1, 0, 1)
+        expected = line_beats(1, 0, 4)
+        for line in range(8):
+            expected += line_beats(0, line, 4, line == 7)
+        self.assertEqual(self.model.cons_r(), expected)
+        self.assertEqual(self.model.prod_b(), [(3, OKAY), (3, OKAY)])
+        self.assertEqual(self.model.mem_writes, [])
+
+    def test_b_of_another_id_passes_a_waiting_line(self):
+        self.model.reg_write(CTRL, 0)
+        self.model.prod_write(1, 0, 0, 8)
+        self.model.prod_write(2, 0, 8, 1)
+        self.model.prod_write(3, 1, 0, 1)
+        self.model.prod_write(2, 1, 1, 1)
+        self.assertEqual(self.model.prod_b(), [(1, OKAY), (3, OKAY)])
+        self.assertEqual(level(self.model, 1), (2, 0))
+        self.model.cons_read(4, 0, 0, 1)
+        self.assertEqual(self.model.prod_b(), [(2, OKAY), (2, OKAY)])
+
+    def test_nine_waiting_lines_hold_no_other_stream(self):
+        self.model.reg_write(CTRL, 0)
+        self.model.reg_write(stream_register(1, S_CTRL), 0)
+        enable(self.model, 1, base=8, size=32, ring_log2=5)
+        self.model.prod_write(1, 0, 0, 8)
+        self.model.prod_write(1, 0, 8, 1)
+        self.model.prod_write(2, 0, 9, 8)
+        self.assertEqual(self.model.prod_w_waiting(), 0)
+        line = 0
+        for index, lines in enumerate([1, 3, 8, 2, 5, 1, 4, 8]):
+            self.model.prod_write(3 + index, 1, line, lines)
+            line += lines
+        self.assertEqual(self.model.prod_w_waiting(), 0)
+        self.assertEqual(len(self.model.prod_b()), 9)
+        self.assertEqual(self.model.streams[1].next_write, 32)
+
+    def test_full_w_buffer_holds_the_w_channel(self):
+        self.model.reg_write(CTRL, 0)
+        self.model.prod_write(1, 0, 0, 8)
+        self.model.prod_write(1, 0, 8, 8)
+        self.model.prod_write(2, 0, 16, 4)
+        self.model.prod_write(3, 1, 0, 1)
+        self.assertEqual(self.model.prod_w_waiting(), 2)
+        self.assertEqual(self.model.prod_b(), [(1, OKAY)])
+        beats, expected = self.read_lines(0, 0, 8)
+        self.assertEqual(beats, expected)
+        self.assertEqual(self.model.prod_w_waiting(), 0)
+        self.assertCountEqual(self.model.prod_b(), [(1, OKAY), (3, OKAY)])
+
+    def test_read_places_full_of_waiting_bursts_hold_the_ar_channel(self):
+        for stream in range(2, 6):
+            enable(self.model, stream, base=8 * stream)
+            self.model.cons_read(stream, stream, 0, 1)
+        self.write_lines(1, 0, 1)
+        self.model.cons_read(1, 1, 0, 1)
+        self.assertEqual(self.model.cons_r(), [])
+        self.write_lines(2, 0, 1)
+        self.assertEqual(self.model.cons_r(),
+                         line_beats(2, 0, 2) + line_beats(1, 0, 1))
 
 
 class Registers(RingTest):
