@@ -75,14 +75,26 @@ waits (the port back-pressures) until the window has room and no spilled
 lines remain.
 
 The write response comes once every line of the burst is stored or
-discarded. ``bid`` is the burst's ``awid``. B responses are returned in the
-order of the AW handshakes, whatever their IDs. ``bresp`` is OKAY when every
-line was taken and stored, else SLVERR.
+discarded. ``bid`` is the burst's ``awid``. B responses of one ID come in the
+order of their AW handshakes. Responses of different IDs may come in any
+order. ``bresp`` is OKAY when every line was taken and stored, else SLVERR.
 
 W beats are matched to bursts in AW order. A burst takes exactly ``len + 1``
 W beats, whatever ``wlast`` says. W beats may arrive before their AW. At full
 rate, with AW and W driven every cycle and ``bready`` held high, the port
 accepts one beat every cycle.
+
+A line that waits holds back only the later lines of its own stream. Lines
+of other streams that arrive behind it are taken and stored without waiting
+for it, and their bursts get their B once no older burst of their ID is
+left. The port holds up to 12 lines whose beats have arrived and that are
+not yet stored or discarded, and up to 8 bursts from the AW handshake to the
+B. While at most 9 lines
+wait, for example a one-line burst and an 8-line burst of a stream whose
+window is full, lines of other streams still pass. When waiting lines fill
+all 12 places, W waits until one of them is taken, and when 8 bursts are
+held, AW waits until a B leaves. A burst held only by the B of an older
+burst of its ID counts among the 8.
 
 Checks and errors
 ~~~~~~~~~~~~~~~~~
@@ -113,15 +125,27 @@ The consumer reads lines of a stream strictly in order. The read of a line
 is *granted* when the line is its stream's next read line and is in the
 window. A read of the next read line that is not in the window yet (not yet
 taken by the producer, or spilled and not yet back from DRAM) waits, and
-so does every later read, since R data is returned in AR order. A granted
-line whose beats are not yet stored waits for them.
+so do the later lines of its burst, every later burst of its ID and every
+later burst of its stream. Bursts of other IDs and streams are granted past
+it. A granted line whose beats are not yet stored waits for them.
 
-R beats come back in the order of the AR handshakes, whatever their IDs,
-with ``rid`` equal to ``arid`` and ``rlast`` on the burst's last beat. Beat 0
-of each line comes first. At full rate, with ``rready`` held high and the
-lines present, the port gives one beat every cycle. The first beat of an
-uncontended read of a stored line is valid at most 8 cycles after its AR
-handshake.
+R beats of one ID come in the order of the AR handshakes, with ``rid`` equal
+to ``arid`` and ``rlast`` on the burst's last beat. Bursts of different IDs
+may pass each other and interleave at line boundaries, so the two beats of
+a line always come together, beat 0 first. At full rate, with ``rready``
+held high and the lines present, the port gives one beat every cycle. The
+first beat of an uncontended read of a stored line is valid at most 8 cycles
+after its AR handshake.
+
+The port holds up to 4 bursts from the AR handshake until their last line
+is granted or refused. When all 4 wait, or wait behind a waiting burst of
+their ID or stream, AR waits until one of them moves.
+
+Beyond these places the two ports can still wait on each other, and then
+only a disable of a stream or a core reset ends the wait. This happens when
+more lines wait than the producer port holds, when all 4 read bursts wait,
+or when a read waits for a line that the producer sends only after a later
+read of the same ID has freed room.
 
 A line's slot is freed once both of its beats have been read out of the
 window, which can be before they reach the port.
@@ -249,7 +273,17 @@ several memory R beats, consumer reads and           memory data always wins its
 producer writes on one bank group                    from the spill buffer, then consumer reads, then
                                                      producer writes. The loser waits, no data is lost
 B and R responses of different IDs                   any order, handled as they come
-two bursts of one AXI ID on the producer or          served in order, as any two bursts are
+on the memory port
+a producer line waits, a later line of another       the later line does not wait for it. The later burst's
+stream arrives                                       B may come first when the IDs differ, else it follows
+a producer line waits, a later line of its stream    the later line waits behind it
+arrives
+a consumer read waits, a later burst of another ID   the later burst is granted first, and its R beats
+and stream arrives                                   come before or between those of the waiting burst, a
+                                                     whole line at a time
+a consumer read waits, a later burst of its ID or    the later burst waits behind it
+its stream arrives
+two bursts of one AXI ID on the producer or          their responses come in AW or AR order
 consumer port
 ===================================================  ========================================================
 

@@ -50,6 +50,12 @@ the request it answered in *t* (the requester is still showing it), so a
 requester can present its next line in cycle *t* + 2 at the earliest. A
 line is two beats, so that is full rate on each port.
 
+A request that must wait changes no record, and the allocator takes it again
+in every cycle it is shown. To show another line instead, a requester that
+sees no answer in *t* + 1 drops ``req_valid`` in *t* + 2, takes the answer to
+its showing in *t* + 1 in that cycle, and shows the other line from *t* + 3,
+so every answer belongs to the line shown in the cycle before it.
+
 Allocator
 ---------
 
@@ -121,10 +127,23 @@ pulses in each cycle in which a count of stream *s* changes.
 Ingress
 -------
 
-AW and W are registered at the pins. The AW queue holds up to 4 bursts, the
-W FIFO at least 8 beats. Burst checks are made on the AW, line checks once
-both beats of a line are in the W FIFO. The first line of the oldest burst
-that is not yet answered is presented to the allocator.
+AW and W are registered at the pins. Each AW takes a place in the AW queue
+(4 bursts, until its last W beat is in) and in the burst table (8 bursts,
+until its B leaves). W beats are matched to the burst at the head of the AW
+queue and fill a W buffer of 12 lines, whose places are freed in any order.
+Burst checks are made on the AW, line checks once both beats of a line are
+in. A line of a failed burst leaves one marker line behind its last beat,
+which reports the error in its turn.
+
+Each line records the newest line of its stream that had no answer when it
+arrived, and may be presented once that line has had its answer. A grant
+releases it in the cycle the grant is seen, so one stream can still present
+a line every two cycles, a refusal one cycle later and a drop two. Lines that
+may be presented are served round robin by buffer place, and a line is only
+presented while the window write queue (4 lines) has room for it. When a
+presented line gets no answer and another line could be presented, the
+request is held back for one cycle as the convention above describes, and
+the turn passes on.
 
 On a slot grant the line is written to the window by one crossbar request
 (``wr_valid`` with slot, 512 bits of data, stream and line), which is
@@ -132,16 +151,27 @@ granted in some later or the same cycle (``wr_grant``, combinational from
 the crossbar). On a spill grant the line is written for tracker entry
 ``alloc_entry`` with ``spill_valid`` in the cycle the grant is seen. Either
 write makes the line stored and pulses ``stored_valid``. On a refusal the
-line and the rest of its burst are dropped. B follows in AW order once the
-burst's lines are stored or dropped. ``busy`` bit *s* is 1 while a line of
-stream *s* is granted and not stored. ``err_valid`` pulses for each refused
-line or burst error.
+line and the rest of its burst are dropped, through a failed flag of the
+burst. A burst's B is ready once its last W beat is in, none of its lines is
+left in the buffer and no older burst of its ID holds a place, and the
+lowest ready place goes to the 2-place B queue. ``busy`` bit *s* is 1 while
+a line of stream *s* is granted and not stored. ``err_valid`` pulses for
+each refused line or burst error.
 
 Egress
 ------
 
-AR is registered at the pins and queued (4 bursts). The first unanswered line
-of the oldest burst is presented to the allocator. A granted line waits until
+AR is registered at the pins and takes a place in the burst table
+(4 bursts), which it keeps until its last line is answered. Places are
+freed in any order. A burst may present lines once no older burst of its ID,
+or of its stream when neither is a burst error, holds a place. One burst at
+a time presents its first unanswered line. When that line gets no answer
+and another burst may present, the request is held back for one cycle as
+the convention above describes, and the turn passes to the oldest such
+burst younger than the current one, else to the oldest. A burst that ends
+hands on to the oldest burst that may present, and an AR that arrives while
+the table is empty is presented in the next cycle. Answers enter the line
+queue in the order they come. A granted line waits until
 ``slot_ready`` (for ``check_slot``) is 1 and the R buffer has room for two
 beats, then requests one crossbar read (``rd_valid``, ``rd_slot``). Both
 beats and the tag arrive two cycles after ``rd_grant`` (``rd_data``,

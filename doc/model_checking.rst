@@ -140,8 +140,11 @@ always return to idle, and a frame that may not be aborted can only get
 there by reading every line.
 
 It leaves out the turn between streams (the reference model tests it with a
-paused stream), register accesses and resets, producer line errors and the
-committed counts.
+paused stream), the ports' turns between streams and IDs when a line must
+wait (the reference model and the bench's port-wait cases test them), register
+accesses and resets, producer line errors and the committed counts. With one
+stream and no port errors, a waiting request stays shown until its answer,
+as in the model.
 
 =====================  ========  =========  ======
 run                    states    rules      time

@@ -47,16 +47,19 @@ Units
    * - producer ingress
      - ``rbm_ingress``
      - AXI4 write slave, 256 bits. Registers AW and W at the pins, checks
-       each line once both its beats are in the W FIFO, offers the allocator
-       one checked line at a time, writes it to the window or into a tracker
-       entry, and returns B in AW order.
-     - AW queue of 4 bursts, W FIFO of at least 8 beats
+       each line once both its beats are in the W buffer, offers the
+       allocator one checked line at a time, each stream's lines in order
+       and a waiting line's turn passed to another stream, writes it to the
+       window or into a tracker entry, and returns B in AW order for each
+       ID.
+     - AW queue of 4 bursts, burst table of 8, W buffer of 12 lines
    * - consumer egress
      - ``rbm_egress``
      - AXI4 read slave, 256 bits. Registers AR at the pins, offers the
-       allocator one line at a time, reads the tag and both beats, checks
-       the tag and returns R in AR order.
-     - AR queue of 4 bursts, R buffer
+       allocator one line at a time and passes a waiting burst's turn to a
+       burst of another ID and stream, reads the tag and both beats, checks
+       the tag and returns R in answer order, a line at a time.
+     - burst table of 4, R buffer
    * - ring allocator
      - ``rbm_allocator``
      - Checks every line request against the live stream record and answers
@@ -271,7 +274,9 @@ ingress and the egress each present one line request from a register, the
 allocator decides in the cycle it is presented and registers its answer, and
 the requester sees the answer one cycle later. A requester can present its
 next line two cycles after the first, which is full rate because a line is
-two beats. Crossbar grants are combinational, the group and tag commands are
+two beats. When a presented line must wait, the requester can hold its
+request back for one cycle and then present a line of another stream.
+Crossbar grants are combinational, the group and tag commands are
 registered, the banks are accessed in the next cycle, and read data is
 captured one cycle after that.
 
@@ -303,9 +308,10 @@ are inside the limit of 8, and the latency run settles the figure
    * - path
      - stages
    * - producer line
-     - W beats enter the W FIFO as they arrive. Once both beats of a line
-       are in and checked, the line is presented and the allocator grants a
-       slot, grants a spill or refuses. A slot grant leads to one crossbar
+     - W beats enter the W buffer as they arrive. Once both beats of a line
+       are in and checked, and the line before it in its stream has had its
+       answer, the line is presented and the allocator grants a slot, grants
+       a spill or refuses. A slot grant leads to one crossbar
        write of both beats and the tag, and the banks are written in the
        cycle after the write is granted. A spill grant puts the line into
        the line buffer of its tracker entry in the cycle the grant is seen.
@@ -335,7 +341,7 @@ are inside the limit of 8, and the latency run settles the figure
 
 At a group, memory R beats win over copies from a spill buffer, which win over
 consumer reads, which win over producer writes. Memory R data is therefore
-never back-pressured, and a producer write that loses waits in the W FIFO. A
+never back-pressured, and a producer write that loses waits in the W buffer. A
 consumer read is granted only when the R buffer has room for its two beats.
 Once a stream has spilled, every later line of it spills too until refetch
 has caught up, so the window always holds the stream's oldest lines in
@@ -798,8 +804,12 @@ by one run only.
        stream in mid-traffic with the writes refused during the drain.
    * - ``test=hazards``
      - Spill and refetch on one stream in one cycle, refetches served from a
-       spill buffer while B is outstanding, small DRAM rings reused, and
-       paused streams beside active ones.
+       spill buffer while B is outstanding, small DRAM rings reused, paused
+       streams beside active ones, and waits on one port that hold traffic
+       the other port needs (a producer line waiting for room ahead of the
+       line that a waiting read needs, with SPILL_EN 1 and 0, and 9 waiting
+       lines beside another stream). A wait fails when no port completes a
+       handshake for 2,000 cycles.
    * - ``test=random``
      - Random traffic, stalls and memory latencies on every port.
 

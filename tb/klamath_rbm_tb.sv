@@ -2081,10 +2081,9 @@ module klamath_rbm_tb;
     check_counts(1);
     check_errors();
 
-    // Each kind of failure is tried four times, and every try takes a number of
-    // lines that is 1 more than a multiple of 4, so the failing line meets
-    // every place of the 4-line FIFO.
-    step("failed first and middle lines at every line FIFO place, each followed at once by a good burst");
+    // Each kind of failure is tried four times, after a good burst and
+    // followed at once by another.
+    step("failed first and middle lines, four times each, each followed at once by a good burst");
     stream_start(3, 192, 64, 8, default_ring(3));
     ac_limit[3] = 1 << 20;
     ac_on[3] = 1;
