@@ -3351,20 +3351,28 @@ module klamath_rbm_tb;
     end
     check_errors();
 
-    // a read that waits for its line holds no read of another stream and ID
+    // Reads that wait for their lines hold no read of another stream and ID.
+    // Two of them wait at once, so the turn must pass from each to the read
+    // behind both.
     if (spill) begin
-      step("port waits: a read of a line not yet sent holds no read of another stream and ID");
+      int n2;
+      step("port waits: two reads of lines not yet sent hold no read of another stream and ID");
+      n2 = sb_next_wr[2];
       push_cons(1, 1, 1, 4'h7);
+      push_cons(2, n2, 1, 4'h8);
       ac_next[1] = 2;
+      ac_next[2] = n2 + 1;
       write_lines(0, waiting + 1, 2);
       read_lines(0, waiting + 1, 2);
       wait_consumed_moving(0, waiting + 3, label);
-      if (sb_cons_done[1] > 1) fail($sformatf("%s: stream 1 line 1 read before it was written", label));
+      if (sb_cons_done[1] > 1 || sb_cons_done[2] > n2) fail($sformatf("%s: a line was read before it was written", label));
       push_prod(1, 1, 1, ap_attempt[1], E_NONE, 0, 4'h7, -1);
+      push_prod(2, n2, 1, ap_attempt[2], E_NONE, 0, 4'h8, -1);
       ap_next[1] = 2;
+      ap_next[2] = n2 + 1;
       wait_answered_moving(label);
       wait_quiet(20);
-      for (int s = 0; s < 2; s++) check_counts(s);
+      for (int s = 0; s < 3; s++) check_counts(s);
       check_errors();
     end
   endtask
