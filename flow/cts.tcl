@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Tree buffers that the builder puts beside SRAM clock pins stand in a pin
+# channel without rows, up to 30 um from the nearest row across the banks
+# (clkload1072 at 195.8, 177.1 um between group 2's upper banks), and repair
+# buffers can land on a bank, as in detailed placement.
+set displacement {60 90}
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their clock pins come off clk here and join leaf
 # nets of the register tree once it is built.
@@ -85,7 +91,7 @@ puts [format "CTS band %.1f to %.1f um by %.1f to %.1f um, centre %.1f %.1f um" 
   [expr {$band_x0 / $dbu}] [expr {$band_x1 / $dbu}] [expr {$band_y0 / $dbu}] [expr {$band_top / $dbu}] \
   [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
 puts "CTS sinks per tap: $moved"
-detailed_placement
+detailed_placement -max_displacement $displacement
 
 # The builder finishes each quadrant and each gated branch. A net behind a
 # clock gate gets a tree only when it is listed.
@@ -110,9 +116,9 @@ lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 set far_sink_um 20
 clock_tree_synthesis -clk_nets [join $clock_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
-detailed_placement
+detailed_placement -max_displacement $displacement
 buffer_far_clock_sinks "after the tree" $far_sink_um
-detailed_placement
+detailed_placement -max_displacement $displacement
 
 # Registers below a tree net, through its buffers and not through clock
 # gates, and the nets that drive them
@@ -282,14 +288,14 @@ proc pad_upper_tree {} {
     -left 10 -right 10
 }
 pad_upper_tree
-detailed_placement
+detailed_placement -max_displacement $displacement
 
 # Legalizing spreads the stacked balance buffers, so the groups are
 # measured once more. The tree then stays where it is while repair
 # buffers are legalized around it.
 balance_groups "after legalizing" 2
 pad_upper_tree
-detailed_placement
+detailed_placement -max_displacement $displacement
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
@@ -517,7 +523,7 @@ repair_timing -setup -repair_tns 100 -max_utilization 75
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 75 -max_buffer_percent 20
 repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
-detailed_placement -max_displacement {60 90}
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 
 estimate_parasitics -placement
