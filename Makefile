@@ -23,7 +23,7 @@ model-check:
 
 # Murphi models, outside CI
 model:
-	$(MAKE) -C model model
+	$(MAKE) -C model -j 3 model
 
 # sign-off of the sources: lock, design, bench and mutants
 signoff-ci:

@@ -13,10 +13,11 @@ before the RTL is written. There are three models in ``model/``:
 - a Murphi model of the allocator and the consumer pipeline
   (``allocator_pipeline.m``), cycle by cycle
 
-``make -C model model`` runs both Murphi models with Rumur (4 threads) and
-fails on a violated property or a deadlock. ``make -C model model-bugs``
-runs each model with a known wrong rule and fails if any of them is not
-caught. Neither target runs in CI.
+``make model`` runs the two Murphi models with Rumur in five runs, three at
+a time with 4 threads each, in about 2.5 minutes, and fails on a violated
+property or a deadlock. ``make -C model model-bugs`` runs each model with a
+known wrong rule and fails if any of them is not caught. Neither target runs
+in CI.
 
 Reference model
 ---------------
@@ -38,8 +39,8 @@ against the model must therefore allow, around a disable, a line that the
 model grants to be refused by the block instead, and must accept either
 result of a register write that a reset cut short.
 
-``python3 -m unittest discover -s model`` runs 61 scenario tests in about
-0.2 s. They cover the address decode and burst errors, each producer line
+``python3 -m unittest discover -s model`` runs 72 scenario tests in about
+0.1 s. They cover the address decode and burst errors, each producer line
 check, W before AW, B and R ordering, waits, spill and refetch with the
 DRAM ring limit, every memory error case, unknown IDs, the turn between
 streams with a paused stream, every row of "Outcome where requests meet",
@@ -67,6 +68,14 @@ consumer read with release. Memory performs outstanding transfers in any
 order, so a write can overtake an earlier read of another ID, and it may
 fail one transfer in a frame (DRAM then keeps its old line).
 
+The tracker has entries and line buffers, as in the block. A spill grant
+takes one of each. The buffer is given back when the line is sent (AW and W
+are one message), or later if a copy from it is pending then, and the entry
+when the B has come and no copy is pending. A reservation whose line is
+still in its buffer, or whose write has failed, is copied. One whose line
+is sent and not answered waits at the head of the queue for the B, and the
+refetch then reads DRAM.
+
 ===================  ======  ================================================
 item                 size    note
 ===================  ======  ================================================
@@ -74,6 +83,7 @@ lines in a frame     6       enough for two laps of the DRAM ring
 window               2       slots
 DRAM ring            2       lines, so line *n* and *n* + 2 share an address
 tracker              3       entries, a spill needs two free
+line buffers         1       2 in a second run
 refetch queue        1       place
 error responses      1       a frame, on any B or R
 ===================  ======  ================================================
@@ -86,14 +96,29 @@ failure. The properties are:
   transfers never name one DRAM address
 - data: an OKAY read returns exactly the line the producer wrote and is not
   on a line that an error response marked, and a SLVERR read is on a line
-  that had an error response
+  that had an error response. A spilled line stays in its own buffer until
+  it is sent and every copy from it is done, and no AR of a line is issued
+  while its spill write has no B
 - order: the consumer gets lines in order and the window and spill counts
   match the lines in flight
+- leaks: a buffer is in use only by an entry that still needs it, a spill
+  entry whose B and copy are done is free, and a frame ends with every
+  entry and buffer free
 - deadlock: Rumur's deadlock check, and "frame completes" must stay
   reachable from every state
 
-It leaves out registers, resets, cycle timing and more than one stream.
-It checks 454,222 states in 4.5 s.
+With one buffer a second spill waits until the first is sent, while the
+first entry still waits for its B. With two, buffers never run out, since
+three entries allow only two spills. It leaves out registers, resets, cycle
+timing and more than one stream, so the wait at the queue head holds only
+the stream's own later reservations.
+
+=====================  ========  =========  ======
+run                    states    rules      time
+=====================  ========  =========  ======
+1 line buffer          327,536   1,103,577  5 s
+2 line buffers         685,700   2,333,430  11 s
+=====================  ========  =========  ======
 
 Allocator pipeline model
 ------------------------
@@ -105,16 +130,18 @@ and a disable. It holds every table of the pipeline: the stream record with
 its retry flag, the registered allocator answers, the ingress request and
 write port, the egress request, granted lines, both read stages and the
 release, the R buffer credit, the three group command registers, the tag
-SRAM and ready bits, the data SRAM, the tracker with ``spill_ok``,
-``spill_entry`` and ``refetch_space``, the refetch queue and the copy
-request. It applies only the stalls and bypasses that the specification
-states: the answer in *t* + 1 and the next request in *t* + 2, slot release
-in the cycle after the read capture and tag check, ready bits set when the
-tag bank is written and cleared when the registered grant is valid, the
-crossbar priorities, and the drain rules. Each frame ends with a disable,
-either after the last read or, in frames chosen at enable, in any cycle.
-The stream is then enabled again with the SRAM, ready bits and DRAM left
-as they were, so every frame starts on stale tags.
+SRAM and ready bits, the data SRAM, the tracker entries and line buffers
+with ``spill_ok``, ``spill_entry`` and ``refetch_space``, the refetch queue
+and the copy request. It applies only the stalls and bypasses that the
+specification states: the answer in *t* + 1 and the next request in
+*t* + 2, slot release in the cycle after the read capture and tag check,
+ready bits set when the tag bank is written and cleared when the registered
+grant is valid, the crossbar priorities, the wait of the queue head for the
+B of a sent line, and the drain rules. AW and W leave in one cycle, and
+memory keeps the W data until it returns the B, which writes DRAM. Each
+frame ends with a disable, either after the last read or, in frames chosen
+at enable, in any cycle. The stream is then enabled again with the SRAM,
+ready bits and DRAM left as they were, so every frame starts on stale tags.
 
 ===================  ======  ================================================
 item                 size    note
@@ -123,7 +150,8 @@ streams              1
 lines in a frame     3       the frame number is part of each line's data
 window               2 or 1  run at both sizes
 DRAM ring            2       lines
-tracker              2       entries
+tracker              3       entries, 2 in the window 1 run with errors
+line buffers         1
 refetch queue        2       places
 granted lines        2       held by the egress
 R buffer             4       beats
@@ -139,6 +167,14 @@ idle stream must hold no tracker entry. Liveness asks that the stream can
 always return to idle, and a frame that may not be aborted can only get
 there by reading every line.
 
+Only a window of one slot spills two lines of a frame, so only there does
+a spill wait for the buffer while the entry of the line before it waits for
+its B. That run takes every error response out to stay under five minutes
+(594,629 states and 292 s with them), and a third run puts them back with
+two entries. At these sizes a copy is granted in the cycle after its hit,
+as no other refetch's R beat can take its group, so a copy is never pending
+when its line is sent. The line protocol model covers that case.
+
 It leaves out the turn between streams (the reference model tests it with a
 paused stream), the ports' turns between streams and IDs when a line must
 wait (the reference model and the bench's port-wait cases test them), register
@@ -146,14 +182,15 @@ accesses and resets, producer line errors and the committed counts. With one
 stream and no port errors, a waiting request stays shown until its answer,
 as in the model.
 
-=====================  ========  =========  ======
-run                    states    rules      time
-=====================  ========  =========  ======
-window 2               113,347   1,496,928  25 s
-window 1               415,043   6,176,432  108 s
-=====================  ========  =========  ======
+===============================  ========  =========  ======
+run                              states    rules      time
+===============================  ========  =========  ======
+window 2                         109,263   1,430,144  41 s
+window 1, no errors              248,267   4,123,456  129 s
+window 1 with errors, 2 entries  394,385   5,906,368  113 s
+===============================  ========  =========  ======
 
-Both runs include the liveness proof, which takes most of the time.
+Every run includes the liveness proof, which takes most of the time.
 
 Findings and decisions
 ----------------------
@@ -181,13 +218,18 @@ F5     An entry that fails while its stream is draining is    missing
 F6     A B error marks the line only if it arrives before     implied
        the copy from the spill buffer is granted. A later
        one leaves the copied line ready.
-F7     A spill needs two free entries, so spills that wait    stated
-       for F1 cannot hold the last entry that a refetch
-       needs.
+F7     A spill needs two free entries and a free line         stated
+       buffer, so spills that wait for F1 cannot hold the
+       last entry that a refetch needs.
 F8     A spill entry stays until both its B and its copy      stated
        are done, and a failed entry stays until read back.
+       Its line buffer is given back once the line is sent
+       and no copy from it is pending.
 F9     A slot is released after the read capture and tag      stated
        check, not at the allocator grant.
+F10    A refetch whose line is sent and has no B waits for    stated
+       the B, then reads DRAM. A line still in its buffer
+       is copied and never waited for.
 =====  =====================================================  ==============
 
 F1 is the important one. The interface specification (Memory port) says
@@ -202,7 +244,10 @@ the write in the cycle it sees the grant, and a clear that wins leaves the
 line unreadable for good. F4 only
 matters when the release empties a full window, which needs a window of
 one line. Legal windows are at least 8 lines, so F4 is not reachable on the
-block, but it costs nothing to state.
+block, but it costs nothing to state. The second half of F10 is needed for
+more than speed. Under F1 a queued reservation holds the AW of its own line,
+so a reservation that waited for the B of a line still in its buffer would
+wait for good (line protocol BUG 9, pipeline BUG 10).
 
 Review cases
 ------------
@@ -220,6 +265,13 @@ a failed spill write must not yield stale DRAM data    line protocol (BUG 2),
 with OKAY                                              bench case 3
 B must not free a spill entry while its buffer is      line protocol (BUG 3),
 being copied back                                      bench case 4
+a refetch of a line that is sent and has no B must     line protocol (BUG 5),
+not read DRAM before the B                             pipeline (BUG 6),
+                                                       bench case 2
+a line buffer must not be reused while a copy from it  line protocol (BUG 6),
+is pending                                             no bench case
+buffers and entries must come back once the line is    line protocol (BUG 7,
+sent and answered                                      8), pipeline (BUG 8, 9)
 a core reset during a register access must not hang    reference model test
 AHB                                                    (the Murphi models
                                                        leave out registers)
@@ -257,11 +309,47 @@ pipeline, BUG 1               slot given out while still owned      7
 pipeline, BUG 2               deadlock                              7
 (ready set at command load,
 clear wins)
-pipeline window 1, BUG 3      deadlock                              11
+pipeline window 1, BUG 3      deadlock                              14
 (retry clear wins)
 pipeline, BUG 4               an idle stream holds no tracker       11
 (failed entry kept)           entry
+line protocol, BUG 5          a refetch read follows the B of its   10
+(AR before the B of a sent    line's write
+line)
+line protocol, BUG 6          a spilled line is in its buffer       10
+(buffer given back at the     until sent and copied
+send, copy still pending)
+line protocol, BUG 7          no line buffer leak                   11
+(copy after the send keeps
+the buffer)
+line protocol, BUG 8          no tracker entry leak                 13
+(copy after the B keeps the
+entry)
+line protocol, BUG 9          deadlock                              14
+(wait for the B of a line
+still in its buffer)
+pipeline, BUG 6               a refetch read follows the B of its   12
+(AR before the B of a sent    line's write
+line)
+pipeline window 1, BUG 7      a spilled line is in its buffer       11
+(``spill_ok`` without buffer  until sent and copied
+room)
+pipeline, BUG 8               no line buffer leak                   9
+(buffer given back with the
+entry)
+pipeline, BUG 9               no tracker entry leak                 13
+(B of a copied line keeps
+the entry)
+pipeline, BUG 10              deadlock                              12
+(wait for the B of a line
+still in its buffer)
 ============================  ====================================  =======
+
+The data checks alone also catch line protocol BUG 5 and pipeline BUG 6,
+later in the trace, and the invariant names the rule at the AR. In
+pipeline window 1 BUG 7, line 1 spills as the consumer empties the window
+and is reserved at once, which holds its AW, and line 2's spill is granted
+two cycles later on the only buffer.
 
 The release at grant (pipeline BUG 1) is the slot hazard of the plan
 review. Lines 0 and 1 are written to slots 0 and 1 of a full window. The
@@ -291,14 +379,15 @@ DRAM line *a* is ``DRAM_BASE + 64 * a``.
    data with OKAY. A memory model that performs the write of line 16 ahead
    of the held read exposes the fault as line 16's data on line 8.
 
-2. Two writes to one DRAM line (F1, line protocol BUG 4). Write lines 0 to
-   7. Write line 8, which spills to DRAM line 0, and hold its B. Read line 0,
-   so line 8 is copied from its spill buffer. Read lines 1 to 7. Write lines
-   9 to 15 to the window and line 16, which spills to DRAM line 0. The AW of
-   line 16 must not appear until the B of line 8 has been returned. Let the
-   memory model perform line 16's write first whenever both are
-   outstanding. Read lines 8 to 16, and check line 16 has its own data
-   with OKAY.
+2. Two writes to one DRAM line (F1 and F10, line protocol BUG 4 and 5,
+   pipeline BUG 6). Write lines 0 to 7. Write line 8, which spills to DRAM
+   line 0, and hold its B. Read line 0, so line 8 is reserved, and its
+   refetch waits for the B since both beats are sent. Read lines 1 to 7.
+   Write lines 9 to 15 to the window and line 16, which spills to DRAM line
+   0. Neither the AR of line 8 nor the AW of line 16 may appear until the B
+   of line 8 has been returned. Let the memory model perform line 16's
+   write first whenever both are outstanding. Read lines 8 to 16, and check
+   line 16 has its own data with OKAY.
 
 3. Failed spill write over a stale DRAM line (F8, line protocol BUG 2).
    Run lines 0 to 15 through the ring so that DRAM line 0 holds line 8.
@@ -308,13 +397,18 @@ DRAM line *a* is ``DRAM_BASE + 64 * a``.
    must return two SLVERR beats with zero data. S_CONS_COUNT must still
    count it.
 
-4. B during the copy from a spill buffer (F8, line protocol BUG 3). Write
-   lines 0 to 7 and line 8, which spills, and hold its B. Read line 0, so
-   that line 8 is copied from the buffer. Keep the copy waiting by driving
-   memory R beats of another stream's refetch into the same bank group, and
-   return the B of line 8 with OKAY in that time. Then write line 9, which
-   spills and may reuse line 8's entry number only after the copy is done.
-   Read lines 1 to 9 and check every line's data.
+4. B during the copy from a spill buffer (F8 and F10, line protocol BUG 3
+   and 9, pipeline BUG 10). Write lines 0 to 7 and line 8, which spills,
+   while the memory takes no W data, so line 8 stays in its buffer. Read
+   line 0, so that line 8 is copied from the buffer and never read from
+   DRAM. Keep the copy waiting by driving memory R beats of another
+   stream's refetch into the same bank group, and in that time let the
+   memory take line 8's W beats and return its B with OKAY. Then write line
+   9, which spills and may reuse line 8's entry number only after the copy
+   is done. Read lines 1 to 9 and check every line's data. Line 8 is sent
+   while its copy waits, but no spill takes its buffer before the copy
+   reads it, so the case does not show a buffer given back early (line
+   protocol BUG 6).
 
 5. Slot released at grant (F9, pipeline BUG 1). Fill the window with lines
    0 to 7, then hold ``cons_rready`` low and issue the read of line 0 and
@@ -344,7 +438,10 @@ SPILL_EN at 1 line 8 spills rather than waits. Case 7 needs a second stream,
 because a ring of 8 lines allows at most 8 spills in flight. Cases 1, 2 and 4
 are in the bench run ``test=hazards``, case 3 in ``test=mem_errors``, cases 5
 and 6 in ``test=latency`` and case 7 in ``test=registers``, each under a step
-labelled "model case N".
+labelled "model case N". In every run the scoreboard also fails an AR of a
+spilled line that comes before the B of its spill write. No bench case
+shows a leaked buffer or entry (line protocol BUG 7 and 8, pipeline BUG 8
+and 9) on its own.
 
 8. Retry flag (F4, pipeline at window 1, BUG 3). Not reachable on the
    block, because the smallest legal window is 8 lines. No bench case.

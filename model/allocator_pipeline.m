@@ -10,7 +10,8 @@
 -- different slots contend. One stream only, so the turn between streams is
 -- left out, as are register accesses, resets, producer line errors and the
 -- committed counts. The ingress holds one unwritten line at a time and the
--- egress two granted lines.
+-- egress two granted lines. A spill holds a line buffer until its line is
+-- sent and its entry until its B, and AW and W go out in one cycle.
 --
 -- BUG selects a known wrong rule, 0 is the design:
 --   1  a consumer line releases its slot at its allocator grant
@@ -19,12 +20,19 @@
 --   3  a retry flag clear wins over a release in the same cycle
 --   4  an entry that fails after the drain pulse is kept
 --   5  spill AW without the DRAM address check
+--   6  a refetch of a line that is sent and has no B reads DRAM at once
+--   7  spill_ok counts free entries only, and a spill takes buffer 0 when
+--      none is free
+--   8  the line buffer is given back with the entry, not at the send
+--   9  the B of a copied line keeps the entry
+--  10  a refetch waits for the B also while its line is still in the buffer
 
 const
   LINES: 3;
   WINDOW: 2;
   RING: 2;
-  ENTRIES: 2;
+  ENTRIES: 3;
+  BUFFERS: 1;
   QUEUE: 2;
   GRANTED: 2;
   RBUF_BEATS: 4;
@@ -38,6 +46,8 @@ type
   SlotCount: 0..WINDOW;
   EntryNum: 0..ENTRIES-1;
   EntryChoice: 0..ENTRIES;
+  BufferNum: 0..BUFFERS-1;
+  BufferChoice: 0..BUFFERS;
   Address: 0..RING-1;
   Value: 0..2*LINES;
   Gen: 0..1;
@@ -62,13 +72,20 @@ type
   Entry: record
     state: EntryState;
     line: LineNum;
-    value: Value;
+    has_buffer: boolean;
+    buffer: BufferNum;
     b_done: boolean;
     failed: boolean;
     copy: CopyState;
     slot: SlotNum;
     beat: 0..1;
     bad: boolean;
+  end;
+
+  Buffer: record
+    used: boolean;
+    owner: EntryNum;
+    value: Value;
   end;
 
   Place: record
@@ -161,12 +178,15 @@ var
   spill_entry: EntryNum;
   refetch_space: boolean;
   tracker: array [EntryNum] of Entry;
+  buffers: array [BufferNum] of Buffer;
   queue_count: QueueCount;
   queue: array [0..QUEUE-1] of Place;
   copy_valid: boolean;
   copy_entry: EntryNum;
   copy_slot: SlotNum;
   dram: array [Address] of Value;
+  -- W data that memory holds until it returns B
+  mem_wdata: array [EntryNum] of Value;
 
   -- checking state
   errors_left: 0..MAX_ERRORS;
@@ -204,11 +224,25 @@ begin
   undefine stage.line;
 end;
 
+procedure release_buffer(e: EntryNum);
+var b: BufferNum;
+begin
+  b := tracker[e].buffer;
+  assert buffers[b].used & buffers[b].owner = e "buffer given back twice";
+  buffers[b].used := false;
+  undefine buffers[b].owner;
+  undefine buffers[b].value;
+  tracker[e].has_buffer := false;
+  undefine tracker[e].buffer;
+end;
+
 procedure free_entry(e: EntryNum);
 begin
+  if tracker[e].has_buffer then release_buffer(e); end;
   tracker[e].state := E_FREE;
   undefine tracker[e].line;
-  undefine tracker[e].value;
+  tracker[e].has_buffer := false;
+  undefine tracker[e].buffer;
   undefine tracker[e].b_done;
   undefine tracker[e].failed;
   undefine tracker[e].copy;
@@ -269,11 +303,39 @@ begin
   return count;
 end;
 
-function spill_holds(e: EntryNum; line: LineNum): boolean;
+function free_buffer(): BufferChoice;
 begin
-  return (tracker[e].state = E_FILLING | tracker[e].state = E_SPILL
-          | tracker[e].state = E_SENT)
-         & tracker[e].line = line & tracker[e].copy = COPY_NONE;
+  for b: BufferNum do
+    if !buffers[b].used then return b; end;
+  end;
+  return BUFFERS;
+end;
+
+function is_spill(e: EntryNum): boolean;
+begin
+  return tracker[e].state = E_FILLING | tracker[e].state = E_SPILL
+         | tracker[e].state = E_SENT;
+end;
+
+-- filling, waiting to send, or sent with a copy from it still pending
+function needs_buffer(e: EntryNum): boolean;
+begin
+  return tracker[e].state = E_FILLING | tracker[e].state = E_SPILL
+         | (tracker[e].state = E_SENT & tracker[e].copy = COPY_PENDING);
+end;
+
+-- a spill entry of the line that no refetch has found yet
+function spill_of(e: EntryNum; line: LineNum): boolean;
+begin
+  return is_spill(e) & tracker[e].line = line & tracker[e].copy = COPY_NONE;
+end;
+
+-- The line can be copied while it is in its buffer or once its write has
+-- failed. A line that is sent and not answered is neither, so its refetch
+-- waits for the B.
+function spill_holds(e: EntryNum): boolean;
+begin
+  return tracker[e].failed | (tracker[e].state != E_SENT & BUG != 10);
 end;
 
 -- another transfer to the same DRAM line is outstanding or queued
@@ -372,6 +434,7 @@ var
   e: EntryNum;
   hit: EntryChoice;
   free_low: EntryChoice;
+  buffer: BufferNum;
   served: boolean;
   old_spilled: LineCount;
   idle_now: boolean;
@@ -479,7 +542,13 @@ begin
     new_copy.slot := copy_slot;
     new_copy.beat0 := true;
     new_copy.beat1 := true;
-    new_copy.value := tracker[e].value;
+    if tracker[e].failed then
+      new_copy.value := 2 * LINES;
+    else
+      assert tracker[e].has_buffer & buffers[tracker[e].buffer].owner = e
+             "copy from a buffer that no longer holds the line";
+      new_copy.value := buffers[tracker[e].buffer].value;
+    end;
     new_copy.tag := true;
     new_copy.tag_line := tracker[e].line;
     new_copy.tag_state := tracker[e].failed ? TAG_ERROR : TAG_READY;
@@ -598,6 +667,10 @@ begin
   -- memory engine: copy done, a B in the same cycle comes after it
   if copy_granted then
     tracker[copy_entry].copy := COPY_DONE;
+    if tracker[copy_entry].state = E_SENT & tracker[copy_entry].has_buffer
+       & BUG != 8 then
+      release_buffer(copy_entry);
+    end;
     copy_valid := false;
     undefine copy_entry;
     undefine copy_slot;
@@ -615,14 +688,17 @@ begin
         tracker[e].failed := true;
       end;
     else
-      dram[tracker[e].line % RING] := tracker[e].value;
+      dram[tracker[e].line % RING] := mem_wdata[e];
     end;
+    undefine mem_wdata[e];
   end;
 
   -- memory engine: AW and W, then the spill fill
   for f: EntryNum do
     if tracker[f].state = E_SPILL & (BUG = 5 | !address_busy(f)) then
       tracker[f].state := E_SENT;
+      mem_wdata[f] := buffers[tracker[f].buffer].value;
+      if tracker[f].copy != COPY_PENDING & BUG != 8 then release_buffer(f); end;
     end;
   end;
   if prod_answer = P_SPILL then
@@ -630,7 +706,7 @@ begin
     assert tracker[e].state = E_FILLING & tracker[e].line = prod_answer_line
            "spill data for an entry it does not own";
     tracker[e].state := E_SPILL;
-    tracker[e].value := value_of(prod_answer_line);
+    buffers[tracker[e].buffer].value := value_of(prod_answer_line);
   end;
 
   -- memory engine: refetch queue head
@@ -639,13 +715,16 @@ begin
     hit := ENTRIES;
     free_low := ENTRIES;
     for f: EntryNum do
-      if spill_holds(f, queue[0].line) then hit := f; end;
+      if spill_of(f, queue[0].line) then hit := f; end;
+    end;
+    if BUG = 6 & hit != ENTRIES then
+      if !spill_holds(hit) then hit := ENTRIES; end;
     end;
     for f := ENTRIES - 1 to 0 by -1 do
       if tracker[f].state = E_FREE then free_low := f; end;
     end;
     if hit != ENTRIES then
-      if !copy_valid then
+      if spill_holds(hit) & !copy_valid then
         copy_valid := true;
         copy_entry := hit;
         copy_slot := queue[0].slot;
@@ -675,7 +754,7 @@ begin
   -- memory engine: entries whose B and copy are both done
   for f: EntryNum do
     if tracker[f].state = E_SENT & tracker[f].b_done then
-      if tracker[f].copy = COPY_DONE then
+      if tracker[f].copy = COPY_DONE & BUG != 9 then
         free_entry(f);
         dram_releases := dram_releases + 1;
       elsif tracker[f].copy = COPY_NONE & !tracker[f].failed then
@@ -719,8 +798,18 @@ begin
   if !reserve then undefine rsv; end;
   if prod_grant = P_SPILL then
     assert tracker[spill_entry].state = E_FREE "spill entry not free";
+    if BUG = 7 & free_buffer() = BUFFERS then
+      buffer := 0;
+    else
+      assert free_buffer() != BUFFERS "spill with no free line buffer";
+      buffer := free_buffer();
+    end;
+    buffers[buffer].used := true;
+    buffers[buffer].owner := spill_entry;
     tracker[spill_entry].state := E_FILLING;
     tracker[spill_entry].line := next_write;
+    tracker[spill_entry].has_buffer := true;
+    tracker[spill_entry].buffer := buffer;
     tracker[spill_entry].b_done := false;
     tracker[spill_entry].failed := false;
     tracker[spill_entry].copy := COPY_NONE;
@@ -798,7 +887,7 @@ begin
   end;
 
   -- engine flags for the next cycle
-  spill_ok := free_count() >= 2;
+  spill_ok := free_count() >= 2 & (free_buffer() != BUFFERS | BUG = 7);
   if spill_ok then
     for f: EntryNum do
       if tracker[f].state = E_FREE then spill_entry := f; end;
@@ -843,7 +932,16 @@ begin
     sram[s].tag_state := TAG_FREE;
   end;
   for a: Address do dram[a] := 2 * LINES; end;
-  for e: EntryNum do free_entry(e); end;
+  for e: EntryNum do
+    tracker[e].has_buffer := false;
+    free_entry(e);
+    undefine mem_wdata[e];
+  end;
+  for b: BufferNum do
+    buffers[b].used := false;
+    undefine buffers[b].owner;
+    undefine buffers[b].value;
+  end;
   clear_command(cmd_rwr);
   clear_command(cmd_copy);
   clear_command(cmd_wr);
@@ -901,6 +999,38 @@ invariant "unread lines are held"
 
 invariant "DRAM lines within the ring"
   dram_lines <= RING;
+
+invariant "a refetch read follows the B of its line's write"
+  forall e: EntryNum do
+    tracker[e].state = E_REFETCH
+    -> !exists f: EntryNum do
+         is_spill(f) & tracker[f].line = tracker[e].line & !tracker[f].b_done
+       endexists
+  endforall;
+
+invariant "a spilled line is in its buffer until sent and copied"
+  forall e: EntryNum do
+    (needs_buffer(e) & !tracker[e].failed)
+    -> (tracker[e].has_buffer & buffers[tracker[e].buffer].used
+        & buffers[tracker[e].buffer].owner = e
+        & (tracker[e].state = E_FILLING
+           | buffers[tracker[e].buffer].value = value_of(tracker[e].line)))
+  endforall;
+
+invariant "no line buffer leak"
+  forall b: BufferNum do
+    buffers[b].used
+    -> (needs_buffer(buffers[b].owner)
+        & tracker[buffers[b].owner].has_buffer
+        & tracker[buffers[b].owner].buffer = b)
+  endforall;
+
+invariant "no tracker entry leak"
+  forall e: EntryNum do
+    (is_spill(e) & tracker[e].b_done)
+    -> (tracker[e].copy = COPY_PENDING
+        | (tracker[e].failed & tracker[e].copy = COPY_NONE))
+  endforall;
 
 invariant "an idle stream holds no tracker entry"
   stream_state != IDLE

@@ -6,18 +6,26 @@
 -- performs outstanding transfers in any order, so a write may overtake an
 -- earlier read of another ID. At most MAX_ERRORS error responses are
 -- injected in a frame. Registers, resets and the cycle timing are left out.
+-- A spill holds a line buffer until its line is sent and its entry until
+-- its B.
 --
 -- BUG selects a known wrong rule, 0 is the design:
 --   1  spill AW without the DRAM address check (the count rule alone)
 --   2  a spill entry is freed by a B with an error
 --   3  a B frees a spill entry while its copy is pending
 --   4  as 1, with the address ownership invariant, which fails first
+--   5  a refetch of a line that is sent and has no B reads DRAM at once
+--   6  the send gives the line buffer back while a copy from it is pending
+--   7  a copy that ends after the send keeps the line buffer
+--   8  a copy that ends after the B keeps the entry
+--   9  a refetch waits for the B also while its line is still in the buffer
 
 const
   LINES: 6;
   WINDOW: 2;
   RING: 2;
   ENTRIES: 3;
+  BUFFERS: 1;
   MAX_ERRORS: 1;
   BUG: 0;
 
@@ -27,6 +35,8 @@ type
   SlotNum: 0..WINDOW-1;
   SlotCount: 0..WINDOW;
   EntryNum: 0..ENTRIES-1;
+  BufferNum: 0..BUFFERS-1;
+  BufferChoice: 0..BUFFERS;
   Address: 0..RING-1;
   RingCount: 0..RING;
   -- line data is its line number, GARBAGE is anything else
@@ -46,13 +56,19 @@ type
   Entry: record
     state: EntryState;
     line: LineNum;
-    data: Data;
+    has_buffer: boolean;
+    buffer: BufferNum;
     b_done: boolean;
     failed: boolean;
     copy: CopyState;
     target: SlotNum;
   end;
 
+  Buffer: record
+    used: boolean;
+    owner: EntryNum;
+    data: Data;
+  end;
 
   RequestKind: enum { MEM_IDLE, MEM_WRITE, MEM_READ, MEM_B, MEM_R };
   Transfer: record
@@ -84,6 +100,7 @@ var
 
   window: array [SlotNum] of Slot;
   tracker: array [EntryNum] of Entry;
+  buffers: array [BufferNum] of Buffer;
   channel: array [EntryNum] of Transfer;
   dram: array [Address] of Data;
 
@@ -105,11 +122,25 @@ begin
   undefine window[slot].marked;
 end;
 
+procedure release_buffer(e: EntryNum);
+var b: BufferNum;
+begin
+  b := tracker[e].buffer;
+  assert buffers[b].used & buffers[b].owner = e "buffer given back twice";
+  buffers[b].used := false;
+  undefine buffers[b].owner;
+  undefine buffers[b].data;
+  tracker[e].has_buffer := false;
+  undefine tracker[e].buffer;
+end;
+
 procedure free_entry(e: EntryNum);
 begin
+  if tracker[e].has_buffer then release_buffer(e); end;
   tracker[e].state := ENTRY_FREE;
   undefine tracker[e].line;
-  undefine tracker[e].data;
+  tracker[e].has_buffer := false;
+  undefine tracker[e].buffer;
   undefine tracker[e].b_done;
   undefine tracker[e].failed;
   undefine tracker[e].copy;
@@ -142,7 +173,16 @@ begin
   undefine copy_entry;
   undefine copy_slot;
   for s: SlotNum do clear_slot(s); end;
-  for e: EntryNum do free_entry(e); clear_channel(e); end;
+  for e: EntryNum do
+    tracker[e].has_buffer := false;
+    free_entry(e);
+    clear_channel(e);
+  end;
+  for b: BufferNum do
+    buffers[b].used := false;
+    undefine buffers[b].owner;
+    undefine buffers[b].data;
+  end;
   errors_left := MAX_ERRORS;
   for l: LineNum do must_fail[l] := false; may_fail[l] := false; end;
 end;
@@ -157,11 +197,40 @@ begin
   return count;
 end;
 
+function free_buffer(): BufferChoice;
+begin
+  for b: BufferNum do
+    if !buffers[b].used then return b; end;
+  end;
+  return BUFFERS;
+end;
+
+function is_spill(e: EntryNum): boolean;
+begin
+  return tracker[e].state = ENTRY_FILLING | tracker[e].state = ENTRY_SPILL
+         | tracker[e].state = ENTRY_SENT;
+end;
+
+-- filling, waiting to send, or sent with a copy from it still pending
+function needs_buffer(e: EntryNum): boolean;
+begin
+  return tracker[e].state = ENTRY_FILLING | tracker[e].state = ENTRY_SPILL
+         | (tracker[e].state = ENTRY_SENT & tracker[e].copy = COPY_PENDING);
+end;
+
+-- a spill entry of the line that no refetch has found yet
+function spill_of(e: EntryNum; line: LineNum): boolean;
+begin
+  return is_spill(e) & tracker[e].line = line & tracker[e].copy = COPY_NONE;
+end;
+
+-- The line can be copied while it is in its buffer or once its write has
+-- failed. A line that is sent and not answered is neither, so its refetch
+-- waits for the B.
 function spill_holds(e: EntryNum; line: LineNum): boolean;
 begin
-  return (tracker[e].state = ENTRY_FILLING | tracker[e].state = ENTRY_SPILL
-          | tracker[e].state = ENTRY_SENT)
-         & tracker[e].line = line & tracker[e].copy = COPY_NONE;
+  return spill_of(e, line)
+         & (tracker[e].failed | (tracker[e].state != ENTRY_SENT & BUG != 9));
 end;
 
 -- another transfer to the same DRAM line is outstanding or queued
@@ -187,7 +256,10 @@ end;
 
 function spill_hit(line: LineNum): boolean;
 begin
-  return exists e: EntryNum do spill_holds(e, line) endexists;
+  if BUG = 5 then
+    return exists e: EntryNum do spill_holds(e, line) endexists;
+  end;
+  return exists e: EntryNum do spill_of(e, line) endexists;
 end;
 
 procedure dram_release();
@@ -233,10 +305,17 @@ ruleset e: EntryNum do
     next_write < LINES & (spilled > 0 | occupancy = WINDOW)
     & dram_lines < RING & tracker[e].state = ENTRY_FREE
     & channel[e].kind = MEM_IDLE & free_entry_count() >= 2
+    & free_buffer() != BUFFERS
   ==>
+  var b: BufferNum;
   begin
+    b := free_buffer();
+    buffers[b].used := true;
+    buffers[b].owner := e;
     tracker[e].state := ENTRY_FILLING;
     tracker[e].line := next_write;
+    tracker[e].has_buffer := true;
+    tracker[e].buffer := b;
     tracker[e].b_done := false;
     tracker[e].failed := false;
     tracker[e].copy := COPY_NONE;
@@ -250,7 +329,7 @@ ruleset e: EntryNum do
   ==>
   begin
     tracker[e].state := ENTRY_SPILL;
-    tracker[e].data := tracker[e].line;
+    buffers[tracker[e].buffer].data := tracker[e].line;
   end;
 
   rule "spill AW and W"
@@ -262,8 +341,9 @@ ruleset e: EntryNum do
     tracker[e].state := ENTRY_SENT;
     channel[e].kind := MEM_WRITE;
     channel[e].address := tracker[e].line % RING;
-    channel[e].data := tracker[e].data;
+    channel[e].data := buffers[tracker[e].buffer].data;
     channel[e].bad := false;
+    if tracker[e].copy != COPY_PENDING | BUG = 6 then release_buffer(e); end;
   end;
 end;
 
@@ -330,13 +410,22 @@ begin
   assert tracker[e].state != ENTRY_FREE & tracker[e].line = window[slot].line
          "copy from an entry that no longer holds the line";
   window[slot].state := SLOT_FULL;
-  window[slot].data := tracker[e].data;
   window[slot].marked := tracker[e].failed;
+  if tracker[e].failed then
+    window[slot].data := LINES;
+  else
+    assert tracker[e].has_buffer & buffers[tracker[e].buffer].owner = e
+           "copy from a buffer that no longer holds the line";
+    window[slot].data := buffers[tracker[e].buffer].data;
+  end;
   tracker[e].copy := COPY_DONE;
   copy_valid := false;
   undefine copy_entry;
   undefine copy_slot;
-  if tracker[e].b_done then
+  if tracker[e].state = ENTRY_SENT & tracker[e].has_buffer & BUG != 7 then
+    release_buffer(e);
+  end;
+  if tracker[e].b_done & BUG != 8 then
     free_entry(e);
     dram_release();
   end;
@@ -464,9 +553,42 @@ rule "frame done"
 ==>
 begin
   assert occupancy = 0 & spilled = 0 & dram_lines = 0 & !queue_valid
-         & !copy_valid "frame ended with lines held";
+         & !copy_valid & forall b: BufferNum do !buffers[b].used endforall
+         "frame ended with lines held";
   start_frame();
 end;
+
+invariant "a refetch read follows the B of its line's write"
+  forall e: EntryNum do
+    tracker[e].state = ENTRY_REFETCH
+    -> !exists f: EntryNum do
+         is_spill(f) & tracker[f].line = tracker[e].line & !tracker[f].b_done
+       endexists
+  endforall;
+
+invariant "a spilled line is in its buffer until sent and copied"
+  forall e: EntryNum do
+    (needs_buffer(e) & !tracker[e].failed)
+    -> (tracker[e].has_buffer & buffers[tracker[e].buffer].used
+        & buffers[tracker[e].buffer].owner = e
+        & (tracker[e].state = ENTRY_FILLING
+           | buffers[tracker[e].buffer].data = tracker[e].line))
+  endforall;
+
+invariant "no line buffer leak"
+  forall b: BufferNum do
+    buffers[b].used
+    -> (needs_buffer(buffers[b].owner)
+        & tracker[buffers[b].owner].has_buffer
+        & tracker[buffers[b].owner].buffer = b)
+  endforall;
+
+invariant "no tracker entry leak"
+  forall e: EntryNum do
+    (is_spill(e) & tracker[e].b_done)
+    -> (tracker[e].copy = COPY_PENDING
+        | (tracker[e].failed & tracker[e].copy = COPY_NONE))
+  endforall;
 
 invariant "one owner per DRAM line"
   BUG = 1 | forall e: EntryNum do forall f: EntryNum do
