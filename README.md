@@ -157,9 +157,6 @@ Open, each listed in `signoff/pending` with its figure:
   bench run measures it yet. Spill writes keep full rate only while other
   streams' refetches stay below about 180 beats per 1,000 cycles at depth
   16 (T-2, a cycle count, not a measurement).
-- The Murphi models still describe a spill entry that keeps its line until
-  its B, so the refetch's wait for the B of a sent line is not
-  model-checked.
 - Two mutants survive on the repaired RTL (above) and have no better test
   yet.
 - The routed clock is later than its estimate on long upper-tree nets,
