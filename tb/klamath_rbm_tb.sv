@@ -2931,6 +2931,45 @@ module klamath_rbm_tb;
       check_level(s);
     end
     check_errors();
+
+    // The same two busy streams, and five quiet streams enabled again, which
+    // must bring their counts to 0 within the copy lag. Enabling moves no
+    // port, and stream 4 reads only lines already in its window, so no other
+    // transfer shifts the pace of the busy streams.
+    step("counts of streams enabled again while one stream writes and another reads at full rate");
+    begin
+      int quiet[5];
+      int last;
+      quiet = '{5, 6, 7, 12, 13};
+      foreach (quiet[i]) begin
+        stream_disable(quiet[i]);
+        reg_check(s_addr(quiet[i], S_PROD_COUNT), 32'h1, 32'h000f_ffff);
+        reg_check(s_addr(quiet[i], S_CONS_COUNT), 32'h1, 32'h000f_ffff);
+      end
+      last = sb_next_wr[4] + sb_size[4];
+      ap_limit[4] = last;
+      ap_on[4] = 1;
+      wait_until_taken(4, last);
+      wait_quiet(20);
+      ap_limit[0] = 1 << 19;
+      ap_on[0] = 1;
+      ac_limit[4] = last;
+      ac_on[4] = 1;
+      wait_cycles(20);
+      foreach (quiet[i]) stream_enable(quiet[i]);
+      wait_cycles(48);
+      foreach (quiet[i]) begin
+        reg_check(s_addr(quiet[i], S_PROD_COUNT), 32'h0, 32'h000f_ffff);
+        reg_check(s_addr(quiet[i], S_CONS_COUNT), 32'h0, 32'h000f_ffff);
+      end
+      if (sb_cons_done[4] >= last) fail("registers: the reading stream ran dry before the counts were read");
+    end
+    ap_limit[0] = ap_next[0];
+    finish_streams();
+    check_counts(0);
+    check_counts(4);
+    check_level(4);
+    check_errors();
     stream_disable(0);
 
     step("model case 7: failed spill after the drain pulse");
@@ -3233,6 +3272,64 @@ module klamath_rbm_tb;
     wait_consumed(0, 26);
     wait_quiet(20);
     check_counts(0);
+
+    // Model case 4 again, on entry 1, the lowest entry that a spill can take.
+    // Every entry gets a held refetch of stream 1 and the first two reads are
+    // let go, so only entries 0 and 1 are free when line 8 spills. The R beats
+    // of the even slots then hold the copy of line 8 while its B comes back.
+    // Entry 1 must stay until the copy is done, because only then is the DRAM
+    // line given back to stream 0, whose whole ring must fill again after.
+    step("model case 4 on entry 1: B during the copy from the lowest spill entry");
+    begin
+      int first_held;
+      first_held = ENTRIES + 2;
+      stream_disable(1);
+      stream_enable(1);
+      stream_disable(0);
+      stream_enable(0);
+      for (int n = ENTRIES; n < 2 * ENTRIES; n++) mem_hold_r_addr.push_back(ring_address(1, n));
+      write_lines(1, 0, 2 * ENTRIES);
+      wait_until_taken(1, 2 * ENTRIES);
+      wait_spill_write(1, 2 * ENTRIES - 1, 1, "model case 4 on entry 1");
+      read_lines(1, 0, ENTRIES);
+      wait_consumed(1, ENTRIES);
+      wait_held(0, ENTRIES, "model case 4 on entry 1");
+      mem_release_r_addr.push_back(ring_address(1, ENTRIES));
+      mem_release_r_addr.push_back(ring_address(1, ENTRIES + 1));
+      wait_cycles(40);
+      if (mr_busy[0] || mr_busy[1]) fail("model case 4 on entry 1: the reads let go did not free IDs 0 and 1");
+      mem_hold_w_addr.push_back(ring_address(0, 8));
+      mem_wready_pct = 0;
+      write_lines(0, 0, 9);
+      wait_until_taken(0, 9);
+      wait_cycles(20);
+      if (!mw_busy[1] || mw_addr[1] != ring_address(0, 8)) fail("model case 4 on entry 1: the write of line 8 did not take ID 1");
+      read_lines(0, 0, 1);
+      while (exp_r.size() == 0) @(negedge clk);
+      wait_cycles(8);
+      for (int n = first_held; n < 2 * ENTRIES; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
+      wait_cycles(10);
+      mem_wready_pct = 100;
+      release_write(ring_address(0, 8), OKAY);
+      wait_cycles(30);
+      for (int n = first_held + 1; n < 2 * ENTRIES; n += 2) mem_release_r_addr.push_back(ring_address(1, n));
+      read_lines(0, 1, 8);
+      read_lines(1, ENTRIES, ENTRIES);
+      wait_consumed(0, 9);
+      wait_consumed(1, 2 * ENTRIES);
+    end
+    wait_quiet(20);
+    older = spill_of(0, 8);
+    if (older.ar_cycle >= 0) fail("model case 4 on entry 1: line 8 was read from DRAM instead of its spill buffer");
+    write_lines(0, 9, 16);
+    wait_until_taken(0, 25, 2000);
+    read_lines(0, 9, 16);
+    wait_consumed(0, 25);
+    wait_quiet(20);
+    check_counts(0);
+    check_counts(1);
+    check_errors();
+
     step("port waits with SPILL_EN 1: a producer line waits for DRAM room, and the reads that free it follow a read that waits");
     port_waits(1);
     step("port waits with SPILL_EN 0: the same on a full window, with one ID for both reads");
