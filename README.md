@@ -119,7 +119,7 @@ Each row names the run its figure comes from.
 | ECO revision, sign-off | SIGNOFF PASS | SIGNOFF FAIL (eco-tenth): 23 passed; open: routing (1), slack, electrical (18 slew pins at SS), goals (cells_added); failed: drc, lvs and record only on pending rows that no longer cover a miss (LVS clean, DRC clean, 17 figures recorded) | `make eco-signoff` |
 | ECO revision, refetch path after route, SS | at least 120 ps | 113.2 ps (eco-tenth, flow's extraction; eco-eighth 118.8; base 156.4); eco-seventh's input path was 557 ps short on placement estimates and eco-fifth -386.1 ps at the full period (missed) | `flow/finish.tcl` on the ECO build |
 | ECO revision, routing | clean | 1 violation (M3 spacing, VDD to a held clock net) from the repair round's 16th router iteration to its end (eco-tenth); 299 after eco-eighth's bounded route; about 210 on eco-ninth's; eco-twelfth's closing route reported 0 but LVS found 36 shorts with nets it did not see (missed) | `eco/repair.tcl`, `signoff run` (routing) |
-| bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 93.3% (28 of 30, control 100%) on the repaired RTL; the two survivors (a select bit of the stream table's write-behind, stuck at 1, and entry 1's condition in the tracker's copy-pending flag) have no better test yet | `make ci` (signoff bench, coverage, mutants) |
+| bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0% on the repaired RTL. Mutants 100% (30 of 30, control 20 of 20) once the bench caught the two that had survived at 93.3% (a select bit of the stream table's write-behind, stuck at 1, and entry 1's condition in the tracker's copy-pending flag) | `make ci` (signoff bench, coverage, mutants), `signoff run --only mutants` |
 | ECO revision bench, coverage, mutants | pass | 16 of 16 bench items, lines 99.7%, branches 99.0%, mutants 96.7% (control 100%), on the ECO RTL of eco-tenth | `signoff run signoff/klamath_rbm_eco.toml` |
 
 Timing that involves the SRAMs rests on their typical-only views with a
@@ -157,8 +157,6 @@ Open, each listed in `signoff/pending` with its figure:
   bench run measures it yet. Spill writes keep full rate only while other
   streams' refetches stay below about 180 beats per 1,000 cycles at depth
   16 (T-2, a cycle count, not a measurement).
-- Two mutants survive on the repaired RTL (above) and have no better test
-  yet.
 - The routed clock is later than its estimate on long upper-tree nets,
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
