@@ -859,7 +859,11 @@ data and order through the scoreboard.
        their own lines. Then, with MARGIN 7, a paused stream's failed spill
        writes hold all but seven tracker entries, and a burst of 8 lines
        whose first six spills fail waits for an entry. Its write response
-       must come once the consumer has read the window.
+       must come once the consumer has read the window. Last, the SPILL_EN 0
+       case with MARGIN 7 again, with lines 12 to 15 waiting before the
+       window is read while a second stream writes one-line bursts of
+       other IDs. The producer port then offers the waiting line only in
+       its turn, and the second stream's lines must pass it.
 
 ``make eco-bench`` runs every run on the patched copies, and ``make
 eco-trace-match`` runs every base run and ``test=margin0`` on the ECO

@@ -10,7 +10,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    logic [31:0] exp_err_mem;
    logic [31:0] exp_err_port;
    int          spill_queue[16][$];
-@@ -476,6 +478,7 @@
+@@ -479,6 +481,7 @@
        clear_scoreboard_stream(s);
      end
      sb_spill_en = 1;
@@ -18,7 +18,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      exp_err_mem = 0;
      exp_err_port = 0;
      aw_queue.delete();
-@@ -1523,7 +1526,7 @@
+@@ -1577,7 +1580,7 @@
    endtask
  
    task automatic set_spill_enable(bit enable);
@@ -27,7 +27,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      @(negedge clk);
      sb_spill_en = enable;
    endtask
-@@ -2635,13 +2638,14 @@
+@@ -2688,13 +2691,14 @@
        reg_check(unmapped[i], 32'h0);
      end
  
@@ -46,7 +46,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      reg_check(A_CTRL, 32'h1);
      reg_write(A_STATUS, 32'hffff_ffff);
      reg_check(A_STATUS, 32'h0);
-@@ -3248,6 +3252,322 @@
+@@ -3443,6 +3447,399 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -307,6 +307,82 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +    check_counts(s);
 +  endtask
 +
++  // one-line bursts of a stream with AWIDs 0 to 7, while writing_turns is set
++  bit writing_turns;
++
++  task automatic write_turns(int s);
++    while (writing_turns) begin
++      if (aw_queue.size() < 2 && w_queue.size() < 8) begin
++        push_prod(s, ap_next[s], 1, ap_attempt[s], E_NONE, 0, 4'(ap_next[s] % 8), -1);
++        ap_next[s] = ap_next[s] + 1;
++      end
++      @(negedge clk);
++    end
++  endtask
++
++  // Burst X of stream s as in margin_wait_case with SPILL_EN 0, but its last
++  // lines are sent before lines 0 to 7 are read, while stream other writes
++  // one-line bursts and its consumer reads them. The waiting line 12 then
++  // shares the producer port and is offered only in its turn, so the margin
++  // must stay aside between its showings.
++  task automatic margin_turns_case(int s, int other, int margin);
++    wbeat_t later[$];
++    longint start;
++    int passed;
++    stream_start(s, 8 * s, 8, 6, default_ring(s));
++    stream_start(other, 64, 64, 6, default_ring(other));
++    set_margin(margin);
++    write_lines(s, 0, 8);
++    wait_until_taken(s, 8);
++
++    step("lines 8 to 11 of burst X spill, then SPILL_EN goes to 0");
++    push_prod(s, 8, 8, ap_attempt[s], E_NONE, 0, 4'h8, -1);
++    repeat (8) later.push_front(w_queue.pop_back());
++    wait_spill_write(s, 11, 1, "margin");
++    wait_cycles(400);
++    set_spill_enable(0);
++    expect_no_spill = 1;
++
++    step("lines 12 to 15 wait while another stream writes one-line bursts");
++    foreach (later[i]) w_queue.push_back(later[i]);
++    ac_limit[other] = 1000000;
++    ac_on[other] = 1;
++    writing_turns = 1;
++    fork
++      write_turns(other);
++    join_none
++    wait_until_taken(other, 16, 4000);
++    if (sb_acked[s] > 8) fail($sformatf("margin: burst X of stream %0d was answered with its window full", s));
++
++    step("lines 0 to 7 read, then X's write response awaited");
++    passed = sb_acked[other];
++    read_lines(s, 0, 8);
++    start = cycle;
++    while (sb_acked[s] < 16) begin
++      @(negedge clk);
++      if (cycle - start > 20000) begin
++        fail($sformatf("margin: no write response for burst X of stream %0d with MARGIN %0d and SPILL_EN 0 while stream %0d writes", s, margin, other));
++      end
++    end
++    passed = sb_acked[other] - passed;
++    if (passed == 0) fail($sformatf("margin: no line of stream %0d passed the waiting lines of stream %0d", other, s));
++
++    $display("INFO margin: write response for burst X of stream %0d %0d cycles after the reads of lines 0 to 7 began, with %0d lines of stream %0d answered meanwhile", s, cycle - start, passed, other);
++
++    writing_turns = 0;
++    @(negedge clk);
++    ac_limit[other] = ap_next[other];
++    wait_consumed(s, 8);
++    wait_consumed(other, ap_next[other]);
++    ac_on[other] = 0;
++    read_lines(s, 8, 8);
++    wait_consumed(s, 16);
++    expect_no_spill = 0;
++    set_spill_enable(1);
++    check_counts(s);
++    check_counts(other);
++  endtask
++
 +  // producer lines that cannot spill, with the refetch level below the lines spilled
 +  task automatic run_margin_wait();
 +    margin_wait_case(0, 7, 1);
@@ -314,8 +390,9 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +    margin_wait_case(2, 7, 0);
 +    margin_wait_case(3, 5, 0);
 +    margin_entries_case(4, 5, 7);
++    margin_turns_case(6, 7, 7);
 +    wait_quiet(40);
-+    for (int s = 0; s < 6; s++) check_level(s);
++    for (int s = 0; s < 8; s++) check_level(s);
 +    check_errors();
 +  endtask
 +
@@ -369,7 +446,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    // start
  
    initial begin
-@@ -3357,6 +3677,11 @@
+@@ -3554,6 +3951,11 @@
        "registers": run_registers();
        "hazards": run_hazards();
        "random": run_random(seed);
