@@ -228,14 +228,17 @@ room when it must spill and cannot, because SPILL_EN is 0, because
 because the tracker has no free entry or line buffer (entries held by
 failed spill writes, for example). M falls to 0 one cycle after the line
 first waits and returns to MARGIN one cycle after it is taken, and in the
-cycle after a refetch of the stream M may stay at MARGIN. The sum does not
-wrap. A stream that was passed over is also tried again after every write
-of CTRL, and in every cycle after one in which a producer line of the
-stream waited for spill room while its window was not full. Refetch raises
-a window above L = max(SIZE - MARGIN, 1) lines only while M is 0, and a
-stream that still has spilled lines is never left at rest below L. At
-rest, with no transfer in flight on any port, no producer line waits, and
-S_LEVEL shows:
+cycle after a refetch of the stream M may stay at MARGIN. While lines of
+other streams pass the waiting line, it is offered to the allocator in
+turns of at least two cycles. M is then 0 only in the cycle after each
+cycle of a turn and MARGIN between turns, so a refetch of the stream may
+wait for a later turn. The sum does not wrap. A stream that was passed
+over is also tried again after every write of CTRL, and after every turn in
+which a producer line of the stream waited for spill room while its window
+was not full. Refetch raises a window above L = max(SIZE - MARGIN, 1)
+lines only while M is 0, and a stream that still has spilled lines is never
+left at rest below L. At rest, with no transfer in flight on any port, no
+producer line waits, and S_LEVEL shows:
 
 - with spilled lines, an occupancy of at least L, which is exactly L when
   the consumer has read the window down to L or below since the producer

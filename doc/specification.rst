@@ -433,12 +433,12 @@ slot release sets it again. In the ECO revision every write of the global
 control register also sets every retry flag, because a smaller margin can
 make a passed-over stream eligible with no slot released. A producer line
 that waits for spill room while its window is not full sets the retry flag
-too, in every cycle that it waits, because the stream may have no release
-to come. No line waits once traffic stops, so a stream with spilled lines
-then holds max(SIZE - MARGIN, 1) lines in its window, or more if the
-producer, or a refetch while a line waited, left more there. For example, a
-window of 24 with MARGIN 9 settles at 15 lines, and one of 8 with MARGIN 15
-at one line.
+too, in the cycle after every cycle in which the allocator is shown it,
+because the stream may have no release to come. No line waits once traffic
+stops, so a stream with spilled lines then holds max(SIZE - MARGIN, 1)
+lines in its window, or more if the producer, or a refetch while a line
+waited, left more there. For example, a window of 24 with MARGIN 9
+settles at 15 lines, and one of 8 with MARGIN 15 at one line.
 
 In the base revision bits [11:8] read as zero and ignore writes, and the
 decision is the window-full flag of the candidate. The ECO revision keeps a
@@ -472,7 +472,13 @@ full) is 0, while the window is not full. In a cycle with ``spill_blocked``
 and no advance of the stream's tail, the flag is set, so the next cycle
 sees M as 0. The window cannot fill in that cycle, so the flag never allows
 more than SIZE lines. M therefore falls to 0 one cycle after the line first
-waits and returns to MARGIN one cycle after the line is taken. After the
+waits and returns to MARGIN one cycle after the line is taken. While lines
+of other streams can pass it, the ingress shows the waiting line for at
+least two cycles at each of its turns, and M is 0 only in the cycle after
+each cycle in which it is shown. The candidate picked in the cycle after
+the first showing of a turn is examined in the cycle after the second. When
+that candidate is the stream and the refetch queue has room, the stream is
+tried with M at 0, and otherwise it waits for a later turn. After the
 stream's own reservation the flag keeps to MARGIN for one cycle and may
 refuse the candidate once, and ``spill_blocked`` also sets the retry flag,
 so the stream comes back in the rotation. The flag is never set where the
