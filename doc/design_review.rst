@@ -281,8 +281,8 @@ lists its cells as a miss.
      - Open. Setting the retry flags only on a write that lowers MARGIN
        would keep margin 0 exactly the base revision, but the change
        states that every write sets them, and the specification keeps that
-       rule. No bench run has this sequence, so ``make eco-trace-match``
-       passes without it.
+       rule. With the repaired ports the base run ``test=random +seed=1``
+       has this sequence, so ``make eco-trace-match`` fails on that run.
      - none yet; listed in signoff/pending (``eco_margin0_ctrl_write``)
 
 A later review of the margin rule, as it then stood (M as 0 only with
