@@ -362,7 +362,7 @@ module klamath_rbm_tb;
   exp_r_t      exp_r[$];
   bit          r_pair_open;
   logic [3:0]  r_pair_id;
-  longint      last_handshake;
+  longint      last_port_handshake;
 
   // memory port
   bit          mw_busy[64];
@@ -1189,10 +1189,8 @@ module klamath_rbm_tb;
     check_stability();
     monitor_memory();
     if (prod_awvalid && prod_awready || prod_wvalid && prod_wready || prod_bvalid && prod_bready ||
-        cons_arvalid && cons_arready || cons_rvalid && cons_rready ||
-        mem_awvalid && mem_awready || mem_wvalid && mem_wready || mem_bvalid && mem_bready ||
-        mem_arvalid && mem_arready || mem_rvalid && mem_rready) begin
-      last_handshake = cycle;
+        cons_arvalid && cons_arready || cons_rvalid && cons_rready) begin
+      last_port_handshake = cycle;
     end
 
     // producer
@@ -1481,16 +1479,19 @@ module klamath_rbm_tb;
     return count;
   endfunction
 
-  // Traffic that the interface allows must never hang the block, so some
-  // port must complete a handshake at least every 2,000 cycles until the
-  // awaited event.
+  // Traffic that the interface allows must never hang the block, so the
+  // producer or consumer port must complete a handshake at least every 2,000
+  // cycles until the awaited event. Memory handshakes do not count, because
+  // spill and refetch traffic can go on while both of those ports are stuck.
   task automatic wait_moving(string label, string what);
     @(negedge clk);
-    if (cycle - last_handshake > 2000) fail($sformatf("%s: no handshake on any port for 2000 cycles while %s", label, what));
+    if (cycle - last_port_handshake > 2000) begin
+      fail($sformatf("%s: no handshake on the producer or consumer port for 2000 cycles while %s", label, what));
+    end
   endtask
 
   task automatic wait_answered_moving(string label);
-    last_handshake = cycle;
+    last_port_handshake = cycle;
     while (aw_queue.size() > 0 || w_queue.size() > 0 || ar_queue.size() > 0 || exp_b.size() > 0 || exp_r.size() > 0) begin
       wait_moving(label, $sformatf("%0d AW, %0d W and %0d AR are queued and %0d B and %0d R beats expected",
                                    aw_queue.size(), w_queue.size(), ar_queue.size(), exp_b.size(), exp_r.size()));
@@ -1498,12 +1499,12 @@ module klamath_rbm_tb;
   endtask
 
   task automatic wait_consumed_moving(int s, int line, string label);
-    last_handshake = cycle;
+    last_port_handshake = cycle;
     while (sb_cons_done[s] < line) wait_moving(label, $sformatf("stream %0d line %0d is not read", s, line - 1));
   endtask
 
   task automatic wait_acked_moving(int s, int line, string label);
-    last_handshake = cycle;
+    last_port_handshake = cycle;
     while (sb_acked[s] < line) wait_moving(label, $sformatf("the write of stream %0d line %0d is not answered", s, line - 1));
   endtask
 
@@ -3334,20 +3335,15 @@ module klamath_rbm_tb;
     port_waits(1);
     step("port waits with SPILL_EN 0: the same on a full window, with one ID for both reads");
     port_waits(0);
-    step("port waits: a waiting one-line burst and an 8-line burst behind it hold no line of another stream");
+    step("port waits: 11 waiting lines hold no line of another stream, and 12 stop W until they are read");
     port_wait_bound();
+    step("port waits: one AWID, 7 bursts pass a waiting line and the eighth AW waits for its B");
+    port_wait_one_id();
   endtask
 
-  // Stream 0's window is full with SPILL_EN 0, and a one-line burst and an
-  // 8-line burst of it wait in the W buffer. 32 lines of stream 1, in bursts
-  // of 1 to 8 lines with other IDs, must still be taken, answered and read
-  // while those 9 lines wait.
-  task automatic port_wait_bound();
-    string label;
-    int sizes[8];
-    int n;
-    label = "port wait bound";
-    sizes = '{1, 3, 8, 2, 5, 1, 4, 8};
+  // Streams 0 and 1 for the wait bounds of the producer port, with SPILL_EN
+  // 0 and stream 0's window of 8 lines full
+  task automatic port_wait_setup(string label);
     set_spill_enable(0);
     stream_disable(0);
     stream_disable(1);
@@ -3358,23 +3354,9 @@ module klamath_rbm_tb;
     expect_no_spill = 1;
     push_prod(0, 0, 8, ap_attempt[0], E_NONE, 0, 4'h1, -1);
     wait_answered_moving(label);
-    push_prod(0, 8, 1, ap_attempt[0], E_NONE, 0, 4'h1, -1);
-    push_prod(0, 9, 8, ap_attempt[0], E_NONE, 0, 4'h2, -1);
-    ap_next[0] = 17;
-    last_handshake = cycle;
-    while (w_queue.size() > 0) wait_moving(label, "the W beats of the waiting lines are not all taken");
-    n = 0;
-    foreach (sizes[i]) begin
-      push_prod(1, n, sizes[i], ap_attempt[1], E_NONE, 0, 4'(3 + i), -1);
-      n = n + sizes[i];
-    end
-    ap_next[1] = n;
-    wait_acked_moving(1, n, label);
-    read_lines(1, 0, n);
-    wait_consumed_moving(1, n, label);
-    if (sb_acked[0] > 8 || sb_cons_done[0] > 0) fail($sformatf("%s: stream 0 moved with its window full", label));
-    read_lines(0, 0, 17);
-    wait_answered_moving(label);
+  endtask
+
+  task automatic port_wait_close();
     wait_quiet(20);
     expect_no_spill = 0;
     set_spill_enable(1);
@@ -3383,6 +3365,95 @@ module klamath_rbm_tb;
       check_level(s);
     end
     check_errors();
+  endtask
+
+  // Lines 8 to 18 of stream 0 wait in the W buffer in three bursts. 32 lines
+  // of stream 1, in bursts of 1 to 8 lines with other IDs, must still be
+  // taken, answered and read while those 11 lines wait. A twelfth waiting
+  // line then fills the buffer, and W must stay stopped until stream 0 is
+  // read.
+  task automatic port_wait_bound();
+    string label;
+    int sizes[8];
+    int n;
+    longint start;
+    longint beats;
+    label = "port wait bound";
+    sizes = '{1, 3, 8, 2, 5, 1, 4, 8};
+    port_wait_setup(label);
+    push_prod(0, 8, 1, ap_attempt[0], E_NONE, 0, 4'h1, -1);
+    push_prod(0, 9, 8, ap_attempt[0], E_NONE, 0, 4'h2, -1);
+    push_prod(0, 17, 2, ap_attempt[0], E_NONE, 0, 4'h2, -1);
+    ap_next[0] = 19;
+    last_port_handshake = cycle;
+    while (w_queue.size() > 0) wait_moving(label, "the W beats of the 11 waiting lines are not all taken");
+    n = 0;
+    foreach (sizes[i]) begin
+      push_prod(1, n, sizes[i], ap_attempt[1], E_NONE, 0, 4'(3 + i), -1);
+      n = n + sizes[i];
+    end
+    ap_next[1] = n;
+    start = cycle;
+    wait_acked_moving(1, n, label);
+    $display("INFO %s: 32 lines of stream 1 answered in %0d cycles beside 11 waiting lines", label, cycle - start);
+    read_lines(1, 0, n);
+    wait_consumed_moving(1, n, label);
+    if (sb_acked[0] > 8 || sb_cons_done[0] > 0) fail($sformatf("%s: stream 0 moved with its window full", label));
+
+    // The twelfth waiting line. The W skid pair at the pins still takes two
+    // beats once the buffer is full, so stream 1 sends a 2-line burst and
+    // its second line must wait.
+    push_prod(0, 19, 1, ap_attempt[0], E_NONE, 0, 4'h2, -1);
+    ap_next[0] = 20;
+    last_port_handshake = cycle;
+    while (w_queue.size() > 0) wait_moving(label, "the W beats of the 12 waiting lines are not all taken");
+    push_prod(1, n, 2, ap_attempt[1], E_NONE, 0, 4'h3, -1);
+    ap_next[1] = n + 2;
+    beats = prod_w_beats;
+    wait_cycles(300);
+    if (prod_w_beats - beats > 2 || sb_acked[1] > n) begin
+      fail($sformatf("%s: %0d W beats of stream 1 were taken while 12 lines waited", label, prod_w_beats - beats));
+    end
+    read_lines(0, 0, 20);
+    wait_answered_moving(label);
+    read_lines(1, n, 2);
+    wait_answered_moving(label);
+    if (sb_acked[0] != 20 || sb_acked[1] != n + 2) fail($sformatf("%s: writes left unanswered", label));
+    port_wait_close();
+  endtask
+
+  // Every burst carries one AWID. Behind a waiting line of stream 0, seven
+  // one-line bursts of stream 1 must be taken and their lines read back while
+  // their B responses wait for the waiting burst's. The eighth AW must wait
+  // until a B leaves, which needs reads of stream 0.
+  task automatic port_wait_one_id();
+    string label;
+    label = "port wait, one AWID";
+    port_wait_setup(label);
+    push_prod(0, 8, 1, ap_attempt[0], E_NONE, 0, 4'h1, -1);
+    ap_next[0] = 9;
+    last_port_handshake = cycle;
+    while (w_queue.size() > 0) wait_moving(label, "the W beats of the waiting line are not taken");
+    for (int k = 0; k < 7; k++) push_prod(1, k, 1, ap_attempt[1], E_NONE, 0, 4'h1, -1);
+    ap_next[1] = 7;
+    last_port_handshake = cycle;
+    while (aw_queue.size() > 0 || w_queue.size() > 0) wait_moving(label, "7 bursts behind the waiting line are not all taken");
+    read_lines(1, 0, 7);
+    wait_consumed_moving(1, 7, label);
+    if (sb_acked[0] > 8 || sb_acked[1] > 0) fail($sformatf("%s: a B came before the waiting burst's", label));
+
+    push_prod(1, 7, 1, ap_attempt[1], E_NONE, 0, 4'h1, -1);
+    ap_next[1] = 8;
+    wait_cycles(300);
+    if (aw_queue.size() == 0) fail($sformatf("%s: the eighth AW behind the waiting line was taken with 8 bursts held", label));
+    read_lines(0, 0, 9);
+    last_port_handshake = cycle;
+    while (aw_queue.size() > 0) wait_moving(label, "the eighth AW is not taken after reads of stream 0");
+    if (sb_acked[0] < 9) fail($sformatf("%s: the eighth AW was taken before a B left", label));
+    read_lines(1, 7, 1);
+    wait_answered_moving(label);
+    if (sb_acked[0] != 9 || sb_acked[1] != 8) fail($sformatf("%s: writes left unanswered", label));
+    port_wait_close();
   endtask
 
   // Streams 0 and 1 have windows and DRAM rings of 8 lines. A line of stream 0
@@ -3568,7 +3639,7 @@ module klamath_rbm_tb;
     cons_error_beats = 0;
     prod_error_bursts = 0;
     r_pair_open = 0;
-    last_handshake = 0;
+    last_port_handshake = 0;
     ap_pointer = 0;
     ac_pointer = 0;
     ap_run_left = 0;
