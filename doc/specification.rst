@@ -813,9 +813,13 @@ by one run only.
        spill buffer while B is outstanding, small DRAM rings reused, paused
        streams beside active ones, and waits on one port that hold traffic
        the other port needs (a producer line waiting for room ahead of the
-       line that a waiting read needs, with SPILL_EN 1 and 0, and 9 waiting
-       lines beside another stream). A wait fails when no port completes a
-       handshake for 2,000 cycles.
+       line that a waiting read needs, with SPILL_EN 1 and 0). The producer
+       port's wait bounds are checked with SPILL_EN 0. Another stream's 32
+       lines pass 11 waiting lines. A twelfth waiting line stops W until
+       reads come, once the W skid pair at the pins holds two more beats.
+       With one AWID, seven bursts pass a waiting line while the eighth AW
+       waits until a B leaves. A wait fails when neither the producer nor
+       the consumer port completes a handshake for 2,000 cycles.
    * - ``test=random``
      - Random traffic, stalls and memory latencies on every port.
 
