@@ -87,14 +87,16 @@ accepts one beat every cycle.
 A line that waits holds back only the later lines of its own stream. Lines
 of other streams that arrive behind it are taken and stored without waiting
 for it, and their bursts get their B once no older burst of their ID is
-left. The port holds up to 12 lines whose beats have arrived and that are
-not yet stored or discarded, and up to 8 bursts from the AW handshake to the
-B. While at most 9 lines
-wait, for example a one-line burst and an 8-line burst of a stream whose
-window is full, lines of other streams still pass. When waiting lines fill
-all 12 places, W waits until one of them is taken, and when 8 bursts are
-held, AW waits until a B leaves. A burst held only by the B of an older
-burst of its ID counts among the 8.
+left. The port holds up to 12 lines, each from its first W beat until it is
+stored or discarded, and up to 8 bursts from the AW handshake to the B. A
+burst whose lines are all stored keeps its place while its B waits for an
+older burst of its ID. While at most 11 lines wait and fewer than 8 bursts
+are held, lines of other streams still pass. When waiting lines fill all 12
+places, the port takes two more W beats into its input registers and then
+W waits until one of the places is freed, and when 8 bursts are held, AW
+waits until a B leaves. Bursts with the waiting burst's ID therefore pass it
+at most 7 at a time: when every burst carries one AWID, the eighth AW after
+a waiting burst waits for it.
 
 Checks and errors
 ~~~~~~~~~~~~~~~~~
@@ -143,9 +145,10 @@ their ID or stream, AR waits until one of them moves.
 
 Beyond these places the two ports can still wait on each other, and then
 only a disable of a stream or a core reset ends the wait. This happens when
-more lines wait than the producer port holds, when all 4 read bursts wait,
-or when a read waits for a line that the producer sends only after a later
-read of the same ID has freed room.
+more lines wait than the producer port holds, when 8 write bursts are held
+behind waiting lines or the B of a waiting burst of their ID, when all 4
+read bursts wait, or when a read waits for a line that the producer sends
+only after a later read of the same ID has freed room.
 
 A line's slot is freed once both of its beats have been read out of the
 window, which can be before they reach the port.
