@@ -373,3 +373,86 @@ drain, reset and error rules. It found the faults below.
      - The README and *Klamath-RBM integration* say which RTL the views
        belong to.
      - none; a new layout of both revisions
+
+Port repair
+-----------
+
+The producer and consumer ports were changed so that a waiting line holds
+only its own stream and ID: the ingress keeps a buffer of 12 lines and a
+table of 8 bursts, and the egress a table of 4 read bursts. The change was
+reviewed the same way, from the requirements, the plan and the change
+alone, by reading the RTL cycle by cycle and from the placement of the
+changed RTL. It held for line order within a stream, the two-cycle offer
+and its withdrawal, the reuse of a buffer place, B order per AWID, R order
+and RLAST per ARID, SLVERR on a refused or withdrawn line, reset, and the
+stream counts. It found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - P-1
+     - Every producer burst carries one AWID. A line of stream 0 waits for
+       room, and one-line bursts of stream 1 follow. Each is stored, but
+       its B waits behind the waiting burst's, so it keeps its place in the
+       burst table, and the eighth AW waits with one line waiting.
+     - medium
+     - The interface states the burst table as a bound of its own: bursts
+       of the waiting burst's ID pass it 7 at a time.
+     - bench ``test=hazards``: 7 one-AWID bursts pass a waiting line,
+       the eighth AW waits
+   * - P-2
+     - The interface gave 9 waiting lines as the bound for other streams'
+       lines to pass, while a passing line needs only one of the 12 places,
+       taken at its first beat.
+     - low
+     - The interface states 11 waiting lines and counts a place from a
+       line's first beat.
+     - bench ``test=hazards``: 11 waiting lines pass another stream's
+       32, a twelfth stops W after two beats
+   * - P-3
+     - ECO revision: a waiting producer line is now shown for two cycles
+       and then gives its turn to another stream, and the margin is set
+       aside only in the cycle after a showing. The refetch examined in the
+       second cycle still sees the room, so the rule holds, but only through
+       that pairing, and ``test=margin_wait`` has no other producer traffic.
+     - low
+     - Kept, since the rule holds at every turn. The interface states that
+       M is 0 only after each cycle of a turn, so a refetch may wait for
+       the line's next turn.
+     - ECO bench ``test=margin_wait``, with another stream's one-line
+       bursts passing the waiting line
+   * - P-4
+     - The offer register ``req_hot`` also selects the 512-bit spill data,
+       so about 336 ps of the ingress's worst path after placement is
+       buffers on it, and the class met by 0.4 ps.
+     - medium
+     - Open. A copy of the register for the data select would take the
+       buffers off the offer path.
+     - run repair-first, placement (+0.4 ps); no routed timing yet
+   * - P-5
+     - The change adds 4,652 flops, 4,096 of them line data: 13,340 placed
+       cells and 2,806 um2, from 52.9% to 58.3% utilization on the frozen
+       outline.
+     - medium
+     - Open. One read port shared by spill answers and window writes would
+       save about 3% of the cells; 10 places would keep 9 waiting lines
+       for 1,024 fewer flops.
+     - run repair-first, synthesis and placement
+   * - P-6
+     - The egress holds 4 read bursts, where it held 4 queued and 1 current.
+     - low
+     - The interface states 4.
+     - bench ``test=workload`` (egress 1000)
+   * - P-7
+     - The bench's wait check counts handshakes on the memory port too, so
+       a wait of both block ports while spill or refetch traffic moves is
+       seen only once that traffic ends.
+     - low
+     - The port-wait cases count producer and consumer handshakes only.
+     - bench ``test=hazards``
