@@ -6,7 +6,7 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
    logic [STREAM_W-1:0]    reg_disable_stream;
    logic                   reg_spill_enable;
 +  logic [MARGIN_W-1:0]    reg_refetch_margin_next;
-+  logic                   reg_ctrl_write;
++  logic                   reg_margin_lowered;
    logic [STREAMS-1:0]     alloc_active;
    logic [STREAMS-1:0]     alloc_draining;
    logic [STREAM_W-1:0]    reg_status_stream;
@@ -15,7 +15,7 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
      .disable_stream         (reg_disable_stream),
      .spill_enable           (reg_spill_enable),
 +    .refetch_margin_next    (reg_refetch_margin_next),
-+    .retry_all              (reg_ctrl_write),
++    .retry_all              (reg_margin_lowered),
      .active                 (alloc_active),
      .draining               (alloc_draining),
      .status_stream          (reg_status_stream),
@@ -24,7 +24,7 @@ diff -ruN a/rtl/klamath_rbm.sv b/rtl/klamath_rbm.sv
      .disable_stream         (reg_disable_stream),
      .spill_enable           (reg_spill_enable),
 +    .refetch_margin_next    (reg_refetch_margin_next),
-+    .ctrl_write             (reg_ctrl_write),
++    .margin_lowered         (reg_margin_lowered),
      .active                 (alloc_active),
      .draining               (alloc_draining),
      .status_stream          (reg_status_stream),
@@ -144,8 +144,8 @@ diff -ruN a/rtl/rbm_allocator.sv b/rtl/rbm_allocator.sv
  
 -        // a release, or a first spill, gives the stream another refetch try
 -        if (released[s] || (spill_taken[s] && !spilled_nonzero_q)) begin
-+        // a release, a first spill, a new margin or a waiting producer line
-+        // gives the stream another refetch try
++        // a release, a first spill, a lower margin or a waiting producer
++        // line gives the stream another refetch try
 +        if (released[s] || (spill_taken[s] && !spilled_nonzero_q) || retry_all || spill_blocked) begin
            retry_q <= 1'b1;
          end else if (refused[s]) begin
@@ -177,31 +177,34 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
    output logic [STREAM_W-1:0]    disable_stream,
    output logic                   spill_enable,
 +  output logic [MARGIN_W-1:0]    refetch_margin_next,
-+  output logic                   ctrl_write,
++  output logic                   margin_lowered,
    input  logic [STREAMS-1:0]     active,
    input  logic [STREAMS-1:0]     draining,
    output logic [STREAM_W-1:0]    status_stream,
-@@ -91,6 +93,7 @@
+@@ -91,6 +93,8 @@
    logic                    aborted;
    logic [11:0]             access_addr;
    logic                    access_write;
 +  logic [MARGIN_W-1:0]     refetch_margin;
++  logic                    ctrl_write;
    logic [31:0]             access_wdata;
    logic [39:0]             table_data;
    logic [16:0]             err_mem;
-@@ -144,6 +147,11 @@
+@@ -144,6 +148,13 @@
    assign stream_offset = access_addr[4:2];
    assign stream = {access_addr[9], access_addr[7:5]};
  
-+  // The allocator takes a global control write as a possible new margin and
-+  // gives every stream another refetch try.
++  // The allocator takes a global control write as a possible new margin.
++  // Only a lower margin can make a passed-over stream eligible, so only that
++  // write sets the retry flags, and a write at margin 0 changes no refetch.
 +  assign ctrl_write = (step == ACCESS_DECODE) & access_write & global_hit & (global_offset == GLOBAL_CTRL);
 +  assign refetch_margin_next = ctrl_write ? access_wdata[11:8] : refetch_margin;
++  assign margin_lowered = ctrl_write & (access_wdata[11:8] < refetch_margin);
 +
    assign stream_active = active[stream];
    assign stream_draining = draining[stream];
    assign stream_idle = !stream_active & !stream_draining;
-@@ -168,6 +176,7 @@
+@@ -168,6 +179,7 @@
        case (global_offset)
          GLOBAL_CTRL: begin
            decode_rdata[0] = spill_enable;
@@ -209,7 +212,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
          end
          GLOBAL_STATUS: begin
            decode_rdata = {draining, active};
-@@ -333,6 +342,7 @@
+@@ -333,6 +345,7 @@
        st_req <= 1'b0;
        st_write <= 1'b0;
        spill_enable <= 1'b1;
@@ -217,7 +220,7 @@ diff -ruN a/rtl/rbm_registers.sv b/rtl/rbm_registers.sv
        enable_valid <= 1'b0;
        disable_valid <= 1'b0;
      end else begin
-@@ -357,8 +367,9 @@
+@@ -357,8 +370,9 @@
          end
  
          ACCESS_DECODE: begin
