@@ -46,7 +46,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
      reg_check(A_CTRL, 32'h1);
      reg_write(A_STATUS, 32'hffff_ffff);
      reg_check(A_STATUS, 32'h0);
-@@ -3443,6 +3447,399 @@
+@@ -3540,6 +3544,466 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -135,6 +135,73 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
 +    finish_streams();
 +    check_counts(0);
 +    check_level(0);
++    check_errors();
++    if (margin == 0) margin0_ctrl_writes();
++  endtask
++
++  bit ctrl_written;
++
++  // one read of stream s, a CTRL write that keeps MARGIN at 0 started lead
++  // cycles before it unless lead is negative, and the cycles from the read
++  // to the AR of the refetch that it makes room for
++  task automatic refetch_after_read(int s, int line, int lead, output longint delay);
++    longint start;
++    ctrl_written = (lead < 0);
++    if (lead >= 0) begin
++      fork
++        begin
++          set_margin(0);
++          ctrl_written = 1;
++        end
++      join_none
++      wait_cycles(lead);
++    end
++    start = cycle;
++    read_lines(s, line, 1);
++    while (spill_of(s, line + 8).ar_cycle < 0 || !ctrl_written) begin
++      @(negedge clk);
++      if (cycle - start > 2000) fail($sformatf("margin: no refetch of stream %0d line %0d after the read of line %0d", s, line + 8, line));
++    end
++    delay = spill_of(s, line + 8).ar_cycle - start;
++    wait_consumed(s, line + 1);
++    wait_quiet(40);
++  endtask
++
++  // Streams 1 to 3 hold full windows of 8 and spilled lines, and each was
++  // refused a refetch, so none is in the refetch rotation. Each read of
++  // stream 3 frees a slot for its oldest spilled line. A CTRL write at
++  // MARGIN 0 changes no refetch, so with the write started 0 to 23 cycles
++  // ahead of the read, which lands it on every cycle around the release,
++  // the refetch AR must leave as long after the read as with no write.
++  task automatic margin0_ctrl_writes();
++    longint reference;
++    longint delay;
++    step("CTRL writes at MARGIN 0 beside streams refused for a full window");
++    for (int s = 1; s <= 3; s++) begin
++      stream_start(s, 8 * s, 8, 6, default_ring(s));
++      write_lines(s, 0, (s == 3) ? 33 : 12);
++    end
++    for (int s = 1; s <= 3; s++) wait_until_taken(s, ap_next[s]);
++    wait_quiet(40);
++    refetch_after_read(3, 0, -1, reference);
++    for (int lead = 0; lead < 24; lead++) begin
++      refetch_after_read(3, lead + 1, lead, delay);
++      if (delay != reference) begin
++        fail($sformatf("margin: the refetch of stream 3 line %0d left %0d cycles after its read, %0d with no CTRL write (write started %0d cycles ahead)",
++                       lead + 9, delay, reference, lead));
++      end
++    end
++    $display("INFO margin: each refetch left %0d cycles after its read, with and without a CTRL write", reference);
++
++    for (int s = 1; s <= 3; s++) begin
++      read_lines(s, ac_next[s], sb_next_wr[s] - ac_next[s]);
++      wait_consumed(s, sb_next_wr[s]);
++    end
++    wait_quiet(40);
++    for (int s = 1; s <= 3; s++) begin
++      check_counts(s);
++      check_level(s);
++    end
 +    check_errors();
 +  endtask
 +
@@ -446,7 +513,7 @@ diff -ruN a/tb/klamath_rbm_tb.sv b/tb/klamath_rbm_tb.sv
    // start
  
    initial begin
-@@ -3554,6 +3951,11 @@
+@@ -3651,6 +4115,11 @@
        "registers": run_registers();
        "hazards": run_hazards();
        "random": run_random(seed);
