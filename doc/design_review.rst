@@ -223,8 +223,8 @@ the specification.
      - Each stream has a retry flag, cleared when its refetch is refused for
        a full window and set by a slot release, by its first spill and, in
        the ECO revision where it carries the margin, by a write of the global
-       control register. The rotation visits only flagged streams with
-       spilled lines.
+       control register that lowers the margin. The rotation visits only
+       flagged streams with spilled lines.
      - fixed in the specification
      - ``test=hazards``
 
@@ -278,12 +278,13 @@ lists its cells as a miss.
        retry flag, picks stream 0 and then stream 1 first, and every later
        refetch AR leaves two cycles later than in the base revision.
      - medium
-     - Open. Setting the retry flags only on a write that lowers MARGIN
-       would keep margin 0 exactly the base revision, but the change
-       states that every write sets them, and the specification keeps that
-       rule. With the repaired ports the base run ``test=random +seed=1``
-       has this sequence, so ``make eco-trace-match`` fails on that run.
-     - none yet; listed in signoff/pending (``eco_margin0_ctrl_write``)
+     - Only a write that lowers MARGIN sets the retry flags, since no
+       other write can make a passed-over stream eligible. A write at
+       margin 0 then changes no refetch (*Klamath-RBM specification*,
+       Refetch margin).
+     - ECO bench ``test=margin0`` (CTRL writes at margin 0 beside three
+       streams refused for a full window), ``make eco-trace-match``
+       (``test=random +seed=1`` has the sequence)
 
 A later review of the margin rule, as it then stood (M as 0 only with
 SPILL_EN 0 or a full ring), found the fault below.

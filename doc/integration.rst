@@ -259,14 +259,13 @@ In the ECO revision, firmware sets ``MARGIN`` to hold refetch back
 until a stream's occupancy is that many lines below its window. The margin
 is set aside while a producer line of the stream waits for spill room, so a
 producer line never waits for it (*Klamath-RBM interface*, Refetch). A margin of 0 gives the base
-revision's port trace on every bench run. A write of ``CTRL`` also sets
-every stream's retry flag, so a stream that was passed over is tried again
-under the new margin; at margin 0 such a write, landing while streams
-refused for a full window wait, can delay a refetch by two cycles against
-the base revision (*Klamath-RBM design review*, E-2), so firmware that
-needs the base revision's exact order writes ``CTRL`` only while traffic
-is stopped. Because the base revision reads the field as zero, firmware can
-tell the revisions apart by writing a non-zero margin and reading it back.
+revision's port trace on every bench run. A write of ``CTRL`` that lowers
+``MARGIN`` also sets every stream's retry flag, so a stream that was passed
+over is tried again under the new margin. Any other write of ``CTRL``
+leaves refetch as it was, so at margin 0 firmware can write ``SPILL_EN``
+in traffic and still get the base revision's order. Because the base
+revision reads the field as zero, firmware can tell the revisions apart by
+writing a non-zero margin and reading it back.
 The other fields of ``CTRL`` keep their meaning in both revisions, so
 firmware writes ``SPILL_EN`` as before.
 
@@ -276,9 +275,9 @@ What was not checked
 - The views of both revisions were built on the RTL of commit 3d11fc7 and
   its ECO patch of then. The RTL has been repaired since (the tracker's
   spill rate, the register error through a core reset, and in the ECO
-  revision the margin's rule while a producer line waits), and the
-  repaired RTL has no layout and no views yet. The figures below are those
-  of the earlier RTL.
+  revision the margin's rule while a producer line waits and the retry
+  flags on a control write), and the repaired RTL has no layout and no
+  views yet. The figures below are those of the earlier RTL.
 - The base revision was signed off on run clean-first, a clean-checkout
   ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
   leaves little for the slice's flat timing to take away.

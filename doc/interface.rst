@@ -9,8 +9,7 @@ the specification and is not needed to verify the block.
 The block has two revisions. The ECO revision adds the refetch margin, the
 field MARGIN in bits [11:8] of CTRL, and differs from the base revision
 only where this document says so. With MARGIN at 0 the two revisions behave
-identically at every port, except that a CTRL write can change when waiting
-streams are refetched.
+identically at every port.
 
 Terms
 -----
@@ -236,12 +235,12 @@ other streams pass the waiting line, it is offered to the allocator in
 turns of at least two cycles. M is then 0 only in the cycle after each
 cycle of a turn and MARGIN between turns, so a refetch of the stream may
 wait for a later turn. The sum does not wrap. A stream that was passed
-over is also tried again after every write of CTRL, and after every turn in
-which a producer line of the stream waited for spill room while its window
-was not full. Refetch raises a window above L = max(SIZE - MARGIN, 1)
-lines only while M is 0, and a stream that still has spilled lines is never
-left at rest below L. At rest, with no transfer in flight on any port, no
-producer line waits, and S_LEVEL shows:
+over is also tried again after every write of CTRL that lowers MARGIN,
+and after every turn in which a producer line of the stream waited for
+spill room while its window was not full. Refetch raises a window above
+L = max(SIZE - MARGIN, 1) lines only while M is 0, and a stream that still
+has spilled lines is never left at rest below L. At rest, with no transfer
+in flight on any port, no producer line waits, and S_LEVEL shows:
 
 - with spilled lines, an occupancy of at least L, which is exactly L when
   the consumer has read the window down to L or below since the producer

@@ -430,17 +430,17 @@ keeps a stream moving when MARGIN is not below its window. With a window of
 brings the oldest line back once the window empties (review finding DR-9).
 Since occupancy never exceeds the window size, a margin of 0 gives exactly
 the base revision's decision, and the ECO revision then gives the base
-revision's port trace on every bench run. One sequence differs: a global
-control write sets every retry flag (below), and landing while streams
-refused for a full window wait, it can delay a refetch by two cycles against
-the base revision (*Klamath-RBM design review*, ECO revision, E-2).
+revision's port trace on every bench run.
 
 A refusal clears the stream's retry flag as in the base revision, and a
-slot release sets it again. In the ECO revision every write of the global
-control register also sets every retry flag, because a smaller margin can
-make a passed-over stream eligible with no slot released. A producer line
-that waits for spill room while its window is not full sets the retry flag
-too, in the cycle after every cycle in which the allocator is shown it,
+slot release sets it again. In the ECO revision a write of the global
+control register that lowers MARGIN also sets every retry flag, because a
+smaller margin can make a passed-over stream eligible with no slot
+released. A write that keeps or raises MARGIN makes no stream eligible and
+sets no flag, so at margin 0 a write leaves the rotation as in the base
+revision (review finding E-2). A producer line that waits for spill room
+while its window is not full sets the retry flag too, in the cycle after
+every cycle in which the allocator is shown it,
 because the stream may have no release to come. No line waits once traffic
 stops, so a stream with spilled lines then holds max(SIZE - MARGIN, 1)
 lines in its window, or more if the producer, or a refetch while a line

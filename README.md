@@ -34,6 +34,9 @@ is laid out or signed off yet. The repairs are these:
 - The register file keeps a refused write's ERROR through a core reset.
 - In the ECO revision the refetch margin is set aside while a producer line
   of the stream waits for spill room.
+- In the ECO revision only a control write that lowers the margin sets the
+  retry flags, so a write at margin 0 changes no refetch (review finding
+  E-2).
 - The floorplan keeps the outline frozen with the RTL.
 
 Placement alone has run on the repaired tracker (run `repair-placement`:
@@ -178,9 +181,6 @@ Open, each listed in `signoff/pending` with its figure:
   router did not see the other nets' wires and LVS found 36 shorts; with
   the other nets held as special wiring its route was still at 1,105
   violations after 11 iterations. It is not in the default flow.
-- Review finding E-2: at margin 0, a global control write can delay a
-  refetch by two cycles against the base revision, in a sequence that no
-  bench run has.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
   both revisions. The repaired RTL is not laid out in either revision.
 - Run eco-ninth's repair round (hold, slew and the route's leftovers after
