@@ -274,10 +274,18 @@ What was not checked
 
 - The views of both revisions were built on the RTL of commit 3d11fc7 and
   its ECO patch of then. The RTL has been repaired since (the tracker's
-  spill rate, the register error through a core reset, and in the ECO
-  revision the margin's rule while a producer line waits and the retry
-  flags on a control write), and the repaired RTL has no layout and no
-  views yet. The figures below are those of the earlier RTL.
+  spill rate, the producer and consumer ports' waits, the register error
+  through a core reset, and in the ECO revision the margin's rule while a
+  producer line waits and the retry flags on a control write), and the
+  repaired RTL has no finished layout and no views yet. The figures below
+  are those of the earlier RTL.
+- Since the port repair, the producer port returns B in AW order per ID
+  only, and the consumer port returns R in AR order per ID only, with
+  bursts of different IDs passing each other and interleaving a whole line
+  at a time (*Klamath-RBM interface*, Producer port and Consumer port). An
+  ISP or encoder that relied on B or R in handshake order across IDs must
+  use one ID or reorder by ID. The earlier views' port timing was taken on
+  the ports before this change.
 - The base revision was signed off on run clean-first, a clean-checkout
   ``make signoff``. Hold at FF passes by 3.3 ps inside the block, which
   leaves little for the slice's flat timing to take away.

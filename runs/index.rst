@@ -49,6 +49,8 @@ repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n
 (third)            AR handover from the
                    pins, detailed
                    placement
+repair-first       detailed route, stopped  -171.9  -11,646  -11.8   0         43      n/a         119,284
+(port repair)      before its ECO round                      (FF)
 eco-twelfth        eco-tenth after its      +2.7    0        -1.7    n/a       0       29,592 (1)  98,450
                    swap round: closing                       (FF)               (11)               + 3,019
                    round, only its own                                                             - 459
@@ -166,6 +168,9 @@ Records:
 - *Clean-checkout make signoff of commit 3d11fc7* covers the clean-first
   row (sign-off timing, drc and placed cells, the flow's stage lines and the
   project's own checks on that run's final database).
+- *Layout of the repaired RTL* covers the repair-first row (timing from
+  the route's extraction, DRC the router's count, cells those of the global
+  route's database).
 - *Placement of the repaired tracker* covers the two repair-placement rows
   (its second placement, on an outline over the die area, is in the record).
 - *ECO revision on clean-first: a closing round that routes only its own

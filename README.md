@@ -26,33 +26,51 @@ four-state check, the trace match and the target measurement passed on that
 run's final database (*Clean-checkout make signoff of commit 3d11fc7*).
 
 The RTL has been repaired since, and neither revision of the repaired RTL
-is laid out or signed off yet. The repairs are these:
+is signed off yet. The repairs are these:
 
 - The tracker holds eight entries beyond its line buffers and frees a
   spill's buffer once its line is sent, so that spill writes keep full rate
   at a write round trip of twice its depth.
+- A producer line that must wait holds only the later lines of its own
+  stream, and a read burst that waits holds only later bursts of its ID and
+  stream: the ingress keeps a W buffer of 12 lines and a table of 8 bursts
+  and returns B in order per ID, and the egress keeps a table of 4 read
+  bursts and returns R in order per ID, a whole line at a time. The ports
+  no longer hang on each other within these places (*Klamath-RBM
+  interface*, Producer port and Consumer port, state the bounds).
 - The register file keeps a refused write's ERROR through a core reset.
 - In the ECO revision the refetch margin is set aside while a producer line
   of the stream waits for spill room.
 - In the ECO revision only a control write that lowers the margin sets the
   retry flags, so a write at margin 0 changes no refetch (review finding
   E-2).
-- The floorplan keeps the outline frozen with the RTL.
+- The floorplan keeps the outline frozen with the RTL, and the clock tree
+  stage legalizes with the same displacement window as placement.
 
-Placement alone has run on the repaired tracker (run `repair-placement`:
-WNS +3.3 ps, 87,094 cells at 52.9% utilization). The views, GDS and
-databases of runs clean-first and eco-tenth belong to the RTL before these
-repairs. The ECO closing round (`ECO_CLOSE=1`, `eco/close.tcl`) last ran at
-commit f1b13fa (run eco-twelfth) and stays out of the default flow and CI.
+Run `repair-first` lays out the repaired RTL with `make gds` (*Layout of
+the repaired RTL*). It has passed synthesis, placement (WNS +0.4 ps,
+100,434 cells at 58.3% utilization), the clock tree and global route (no
+overflow, SS WNS -23.0 ps after repair). Its detailed route ended its 31
+iterations with 43 violations, 35 of them in the densest squares of the
+logic band, and SS WNS -171.9 ps on its extraction. The ECO round that
+routes every signal net again, the swap round, finish, GDS and sign-off
+have not run on it.
+The views, GDS and databases of runs clean-first and eco-tenth belong to
+the RTL before these repairs. The ECO closing round (`ECO_CLOSE=1`,
+`eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
+out of the default flow and CI.
 
 Still open:
 
-- The producer and consumer ports can wait on each other and hang. A line
-  that must wait at the producer port holds every later line of every
-  stream, and the consumer port presents only the first unanswered line of
-  its oldest read burst, so a read that waits for a line queued behind a
-  waiting line of another stream hangs both ports. This is not repaired
-  yet, and the bench has no run of it.
+- Beyond their places the ports can still wait on each other: more than
+  11 waiting lines, 8 write bursts held (with one AWID, the eighth AW after
+  a waiting burst), all 4 read bursts waiting, or a read that waits for a
+  line sent only after a later read of its ID. Bench `test=hazards` checks
+  these bounds.
+- The port repair costs 4,652 flops and 13,340 placed cells (58.3%
+  utilization on the frozen outline, 52.9% before), and its offer path was
+  the tightest class after placement at +0.4 ps (review findings P-4 and
+  P-5, open).
 - The ECO revision is not signed off. Its revision of record is run
   eco-tenth, the sixth attempt, on clean-first's database: a refetch room
   flag in every stream record (2,960 cells added against the 150 that the
@@ -86,9 +104,9 @@ Still open:
   the repair round about one, the ECO's sign-off and own checks about an
   hour and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
-- Both revisions are to be laid out again on the repaired RTL, in one run,
-  and signed off: synthesis to GDS, the ECO on the new base, and both
-  whole sign-off runs.
+- Both revisions are to be laid out on the repaired RTL and signed off:
+  run repair-first's remaining base stages (the ECO round, the swap round,
+  finish and GDS), the ECO on its database, and both whole sign-off runs.
 
 The figures below come from run `clean-first`, unless a row names another
 run.
@@ -104,7 +122,7 @@ Each row names the run its figure comes from.
 | refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 956 | bench `test=refetch` |
 | spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 1000 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| placed cells | about 48,000 in the requirements, an estimate; about 82,000 before the tree in the corrected plan | 82,012 after detailed placement and 98,450 on the final database (clean-first); 98,250 on route-sixth-eco4 | *Clean-checkout make signoff*, `signoff run` (placement) |
+| placed cells | about 48,000 in the requirements, an estimate; about 100,000 before the tree in the corrected plan | 100,434 after detailed placement on the repaired RTL (repair-first); 82,012 after detailed placement and 98,450 on the final database (clean-first, before the repairs) | *Clean-checkout make signoff*, `signoff run` (placement) |
 | cells added by the tree, hold and slew repair | tracked | clean-first: 8,378 clock tree cells, 5,208 hold buffers and 9,823 repair buffers on the final database; its tree stage inserted 3,020 hold buffers and its round eco1 legalized 177 new or resized cells (route-sixth-eco4: 8,436, 4,989 and 9,784) | *Clean-checkout make signoff*, layout picture legend |
 | die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um (clean-first) | `signoff run` (goals) |
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
@@ -182,7 +200,10 @@ Open, each listed in `signoff/pending` with its figure:
   the other nets held as special wiring its route was still at 1,105
   violations after 11 iterations. It is not in the default flow.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions. The repaired RTL is not laid out in either revision.
+  both revisions. The repaired RTL's base layout (run repair-first) has
+  not reached GDS, and the ECO revision is not laid out on it.
+- The producer and consumer ports can still wait on each other beyond
+  their places (above).
 - Run eco-ninth's repair round (hold, slew and the route's leftovers after
   eco-eighth's route) has not yet routed clean (*ECO revision on
   clean-first: a repair round after the route*).
