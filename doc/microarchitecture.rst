@@ -102,9 +102,11 @@ A refusal because occupancy has reached SIZE clears the retry flag. A
 refusal for want of ``refetch_space`` leaves it set, since the stream may
 have no release to come (its consumer may be waiting for this very line).
 The flag is set by a release, by a spill grant when spilled was 0, and by
-``enable_valid``. A set and a clear in one cycle leave it set. (The later ECO adds a
-margin to the occupancy compare. It decides the room of the next candidate
-in the cycle before it is examined and registers it.)
+``enable_valid``. A set and a clear in one cycle leave it set. (The ECO
+revision adds a margin to the occupancy compare through a room flag in
+every stream record, and also sets the retry flag after a cycle in which a
+producer line of the stream waited for spill room and on a control write
+that lowers MARGIN; *Klamath-RBM specification*, Refetch margin.)
 
 DRAM release (``dram_release0`` and ``dram_release1``, up to two a cycle)
 takes one from DRAM lines for each.
