@@ -32,6 +32,13 @@ read_slang --top klamath_rbm --blackboxed-module rbm_clock_gate {*}$parameters {
 read_verilog -sv flow/rbm_clock_gate_cell.v
 hierarchy -check -top klamath_rbm
 
+# The memory engine registers the group select of each R beat once for every
+# bank, and each copy must stay a flop of its own
+yosys proc
+flatten
+setattr -set keep 1 w:*g_rwr_group*select %ci1 {t:$dff} %i
+select -assert-count 16 {t:$dff} a:keep %i
+
 # Generic synthesis, flat
 synth -top klamath_rbm -flatten -noabc
 opt -purge

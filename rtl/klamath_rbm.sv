@@ -213,6 +213,7 @@ module klamath_rbm
   logic                   me_rwr_valid;
   logic [SLOT_W-1:0]      me_rwr_slot;
   logic                   me_rwr_beat;
+  logic [3:0][3:0]        me_rwr_select;
   logic [BEAT_W-1:0]      me_rwr_data;
   logic                   me_rwr_tag_valid;
   logic [1:0]             me_rwr_tag_state;
@@ -413,6 +414,7 @@ module klamath_rbm
     .rwr_valid              (me_rwr_valid),
     .rwr_slot               (me_rwr_slot),
     .rwr_beat               (me_rwr_beat),
+    .rwr_select             (me_rwr_select),
     .rwr_data               (me_rwr_data),
     .rwr_tag_valid          (me_rwr_tag_valid),
     .rwr_tag_state          (me_rwr_tag_state),
@@ -564,6 +566,7 @@ module klamath_rbm
     .rwr_valid              (me_rwr_valid),
     .rwr_slot               (me_rwr_slot),
     .rwr_beat               (me_rwr_beat),
+    .rwr_select             (me_rwr_select),
     .rwr_data               (me_rwr_data),
     .rwr_tag_valid          (me_rwr_tag_valid),
     .rwr_tag_state          (me_rwr_tag_state),

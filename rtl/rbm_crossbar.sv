@@ -16,6 +16,7 @@ module rbm_crossbar
   input  logic                    rwr_valid,
   input  logic [SLOT_W-1:0]       rwr_slot,
   input  logic                    rwr_beat,
+  input  logic [3:0][3:0]         rwr_select,
   input  logic [BEAT_W-1:0]       rwr_data,
   input  logic                    rwr_tag_valid,
   input  logic [1:0]              rwr_tag_state,
@@ -93,9 +94,15 @@ module rbm_crossbar
                                | ({8{copy_side[SIDE]}} & copy_slot[8:1])
                                | ({8{rd_side[SIDE]}} & rd_slot[8:1])
                                | ({8{wr_side[SIDE]}} & wr_slot[8:1]);
-    assign group_wdata_next[g] = ({BEAT_W{group_rwr[g]}} & rwr_data)
-                               | ({BEAT_W{copy_side[SIDE]}} & copy_data[BEAT_W*BEAT +: BEAT_W])
-                               | ({BEAT_W{wr_side[SIDE]}} & wr_data[BEAT_W*BEAT +: BEAT_W]);
+
+    // write data, bank by bank, with the beat's select copy for that bank
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      localparam int LOW = 64 * b;
+
+      assign group_wdata_next[g][LOW +: 64] = ({64{rwr_select[g][b]}} & rwr_data[LOW +: 64])
+                                            | ({64{copy_side[SIDE]}} & copy_data[BEAT_W*BEAT + LOW +: 64])
+                                            | ({64{wr_side[SIDE]}} & wr_data[BEAT_W*BEAT + LOW +: 64]);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -5,9 +5,10 @@
 // of its tracker entry, which waits for B. Reservations from the allocator
 // wait in a four-place queue, where each one gets its DRAM address from the
 // stream table and is searched against the spill entries. A line still in
-// its buffer is copied from there, a line that was sent waits for its B, and
-// any other line is read back with an AR whose ID is a newly taken refetch
-// entry, its R beats going straight on to the reserved slot.
+// its buffer is copied from there, a line that was sent is parked in its
+// spill entry and queued again after its B, and any other line is read back
+// with an AR whose ID is a newly taken refetch entry, its R beats going
+// straight on to the reserved slot.
 module rbm_memory_engine
   import rbm_pkg::*;
 #(
@@ -88,6 +89,7 @@ module rbm_memory_engine
   output logic                    rwr_valid,
   output logic [SLOT_W-1:0]       rwr_slot,
   output logic                    rwr_beat,
+  output logic [3:0][3:0]         rwr_select,
   output logic [BEAT_W-1:0]       rwr_data,
   output logic                    rwr_tag_valid,
   output logic [1:0]              rwr_tag_state,
@@ -210,6 +212,14 @@ module rbm_memory_engine
   logic [STREAM_W-1:0]    head_stream;
   logic [LINE_W-1:0]      head_line;
   logic                   queue_pop;
+  logic                   iss_load;
+  logic [SLOT_W-1:0]      head_slot;
+  logic                   again_valid;
+  logic [STREAM_W-1:0]    again_stream;
+  logic [LINE_W-1:0]      again_line;
+  logic [SLOT_W-1:0]      again_slot;
+  logic [RING_LOG2_W-1:0] again_ring_log2;
+  logic                   again_take;
   logic [ENTRIES-1:0]     search_match;
   logic                   search_waits;
   logic [BUFFER_W-1:0]    search_buffer;
@@ -290,10 +300,17 @@ module rbm_memory_engine
     .r_slot               (r_slot),
     .search_stream        (head_stream),
     .search_line          (head_line),
+    .search_slot          (head_slot),
     .search_commit        (queue_pop),
     .search_match         (search_match),
     .search_waits         (search_waits),
     .search_buffer        (search_buffer),
+    .again_valid          (again_valid),
+    .again_stream         (again_stream),
+    .again_line           (again_line),
+    .again_slot           (again_slot),
+    .again_ring_log2      (again_ring_log2),
+    .again_take           (again_take),
     .alias_stream         (aw_cur_stream),
     .alias_offset         (aw_cur_offset),
     .alias_mask           (aw_cur_mask),
@@ -351,6 +368,28 @@ module rbm_memory_engine
     rwr_stream           <= r_stream;
     rwr_line             <= r_line;
     dram_release0_stream <= r_stream;
+  end
+
+  // The group that takes the beat, one copy for each bank of each group.
+  // The copies are kept apart in synthesis, so that each can sit beside
+  // its bank's write data instead of one net crossing the core.
+  for (genvar g = 0; g < 4; g++) begin : g_rwr_group
+    localparam int SIDE = g / 2;
+    localparam int BEAT = g % 2;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic select;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          select <= 1'b0;
+        end else begin
+          select <= r_take & (r_slot[0] == SIDE[0]) & (r_last == BEAT[0]);
+        end
+      end
+
+      assign rwr_select[g][b] = select;
+    end
   end
 
   rbm_clock_gate u_rwr_gate (
@@ -596,13 +635,20 @@ module rbm_memory_engine
   end
 
   // refetch queue places
-  logic queue_push;
+  // A parked reservation comes back behind the allocator's, and only while
+  // the queue has room for both, since the allocator may push in any cycle
+  // in which it saw space.
+  logic       queue_push;
+  logic [1:0] again_place;
 
   assign queue_push    = rsv_valid;
+  assign again_take    = again_valid & (rq_count <= 3'd2);
+  assign again_place   = rq_tail + 2'(queue_push);
   assign head_ready    = rq_valid[rq_head] & rq_addressed[rq_head];
   assign head_stream   = rq_stream[rq_head];
   assign head_line     = rq_line[rq_head];
-  assign rq_count_next = rq_count + 3'(queue_push) - 3'(queue_pop);
+  assign head_slot     = rq_slot[rq_head];
+  assign rq_count_next = rq_count + 3'(queue_push) + 3'(again_take) - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -619,8 +665,13 @@ module rbm_memory_engine
         rq_valid[rq_tail]     <= 1'b1;
         rq_requested[rq_tail] <= 1'b0;
         rq_addressed[rq_tail] <= 1'b0;
-        rq_tail               <= rq_tail + 1'b1;
       end
+      if (again_take) begin
+        rq_valid[again_place]     <= 1'b1;
+        rq_requested[again_place] <= 1'b0;
+        rq_addressed[again_place] <= 1'b0;
+      end
+      rq_tail <= rq_tail + 2'(queue_push) + 2'(again_take);
       if (rq_desc_grant) begin
         rq_requested[rq_fill] <= 1'b1;
         rq_fill               <= rq_fill + 1'b1;
@@ -643,6 +694,12 @@ module rbm_memory_engine
       rq_line[rq_tail]   <= rsv_line;
       rq_slot[rq_tail]   <= rsv_slot;
       rq_offset[rq_tail] <= rsv_line & ring_mask(rsv_ring_log2);
+    end
+    if (again_take) begin
+      rq_stream[again_place] <= again_stream;
+      rq_line[again_place]   <= again_line;
+      rq_slot[again_place]   <= again_slot;
+      rq_offset[again_place] <= again_line & ring_mask(again_ring_log2);
     end
     if (rq_address_valid) begin
       rq_address[desc_wait_place] <= desc_address;
@@ -676,7 +733,8 @@ module rbm_memory_engine
   assign iss_to_ar_offered  = iss_ar_ready & refetch_free;
   assign iss_to_ar_handed   = iss_ar_ready & ~refetch_free & handover_valid;
   assign iss_move_early     = iss_to_copy | iss_to_ar_offered;
-  assign queue_pop          = head_ready & ~search_waits & (~iss_valid | iss_move_early);
+  assign iss_load           = head_ready & ~search_waits & (~iss_valid | iss_move_early);
+  assign queue_pop          = iss_load | (head_ready & search_waits);
 
   assign ar_take       = iss_to_ar_offered | iss_to_ar_handed;
   assign ar_take_entry = refetch_take_entry;
@@ -689,7 +747,7 @@ module rbm_memory_engine
     if (!rst_n) begin
       iss_valid <= 1'b0;
     end else begin
-      if (queue_pop) begin
+      if (iss_load) begin
         iss_valid <= 1'b1;
       end else if (iss_move_early | iss_to_ar_handed) begin
         iss_valid <= 1'b0;
@@ -698,7 +756,7 @@ module rbm_memory_engine
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (iss_load) begin
       iss_match   <= search_match;
       iss_hit     <= |search_match;
       iss_buffer  <= search_buffer;

@@ -4,8 +4,10 @@
 // a spill entry lives from the spill grant until its B has returned and any
 // copy from it is done, and a refetch entry from its AR to its last R beat.
 // The spilled data waits in one of DEPTH line buffers, which the engine hands
-// out and takes back, so a write waiting for B holds only its entry. The
-// tracker keeps the entry flags, answers lookups by memory ID, by one-hot
+// out and takes back, so a write waiting for B holds only its entry. A
+// reservation of a line that is sent and still waiting for B is parked in
+// that line's entry and handed back to the refetch queue once the B is in.
+// The tracker keeps the entry flags, answers lookups by memory ID, by one-hot
 // select and by stream and line (the search for a spill entry), and registers
 // the free entries that the allocator and the refetch path may take next.
 module rbm_tracker
@@ -62,10 +64,19 @@ module rbm_tracker
   // search for the spill entry of a reserved line
   input  logic [STREAM_W-1:0]     search_stream,
   input  logic [LINE_W-1:0]       search_line,
+  input  logic [SLOT_W-1:0]       search_slot,
   input  logic                    search_commit,
   output logic [ENTRIES-1:0]      search_match,
   output logic                    search_waits,
   output logic [BUFFER_W-1:0]     search_buffer,
+
+  // parked reservations whose B is in, back to the refetch queue
+  output logic                    again_valid,
+  output logic [STREAM_W-1:0]     again_stream,
+  output logic [LINE_W-1:0]       again_line,
+  output logic [SLOT_W-1:0]       again_slot,
+  output logic [RING_LOG2_W-1:0]  again_ring_log2,
+  input  logic                    again_take,
 
   // search for an earlier transfer to a DRAM address
   input  logic [STREAM_W-1:0]     alias_stream,
@@ -163,6 +174,8 @@ module rbm_tracker
   logic [ENTRIES-1:0] failed;
   logic [ENTRIES-1:0] copy_pending;
   logic [ENTRIES-1:0] copied;
+  logic [ENTRIES-1:0] parked;
+  logic [ENTRIES-1:0] requeued;
   logic [ENTRIES-1:0] discard;
   logic [ENTRIES-1:0] ar_done;
   logic [ENTRIES-1:0] beat;
@@ -275,7 +288,7 @@ module rbm_tracker
   logic [ENTRIES-1:0] release_sel;
   logic [ENTRIES-1:0] free_now;
 
-  assign spill_settled = valid & spill & b_done & ~copy_pending;
+  assign spill_settled = valid & spill & b_done & ~copy_pending & ~parked;
   assign free_quiet    = spill_settled & ~copied & (~failed | (discard & {ENTRIES{discard_enable}}));
   assign free_copied   = spill_settled & copied;
   assign release_sel   = free_copied & ~below_or(free_copied);
@@ -285,11 +298,14 @@ module rbm_tracker
   // Entries that leave this cycle are left out, so a reserved line whose
   // spill entry goes now is read back from DRAM. Its B has returned.
   // A line that was sent and is still waiting for B is no longer in its
-  // buffer and must not be read yet, so its refetch waits. No entry is hit
-  // twice, so a pending copy plays no part here.
+  // buffer and must not be read yet, so its reservation is parked in the
+  // entry. No entry is hit twice, so a pending copy or a parked reservation
+  // plays no part here.
   logic [ENTRIES-1:0] searchable;
+  logic [ENTRIES-1:0] search_parks;
 
-  assign searchable = valid & spill & ~free_quiet & ~free_copied;
+  assign searchable   = valid & spill & ~free_quiet & ~free_copied;
+  assign search_parks = search_match & w_done & ~failed;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -297,7 +313,7 @@ module rbm_tracker
     end
   end
 
-  assign search_waits = |(search_match & w_done & ~failed);
+  assign search_waits = |search_parks;
 
   always_comb begin
     search_buffer = '0;
@@ -306,14 +322,39 @@ module rbm_tracker
     end
   end
 
+  // parked reservations, lowest entry first
+  // An entry is freed once its reservation is back in the queue. A failed
+  // one stays parked until the search finds it again, so that a drain cannot
+  // drop it first, and the line is then marked.
+  logic [ENTRIES-1:0] again_ready;
+  logic [ENTRIES-1:0] again_sel;
+
+  assign again_ready = valid & spill & parked & b_done & ~requeued;
+  assign again_sel   = again_ready & ~below_or(again_ready);
+  assign again_valid = |again_ready;
+
+  always_comb begin
+    again_stream    = '0;
+    again_line      = '0;
+    again_slot      = '0;
+    again_ring_log2 = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      again_stream    = again_stream | ({STREAM_W{again_sel[i]}} & stream[i]);
+      again_line      = again_line | ({LINE_W{again_sel[i]}} & line[i]);
+      again_slot      = again_slot | ({SLOT_W{again_sel[i]}} & slot[i]);
+      again_ring_log2 = again_ring_log2 | ({RING_LOG2_W{again_sel[i]}} & ring_log2[i]);
+    end
+  end
+
   // earlier transfers to the DRAM address of a spill about to be sent
   // Refetch entries are still to be read back, and spill entries whose AW is
-  // committed are still to be written. Entries that are not yet sent come
-  // later in send order and are left out.
+  // committed are still to be written. A parked reservation is still to be
+  // read back too. Entries that are not yet sent come later in send order
+  // and are left out.
   logic [ENTRIES-1:0] alias_candidate;
   logic [ENTRIES-1:0] alias_sel;
 
-  assign alias_candidate = valid & (~spill | (aw_done & ~b_done));
+  assign alias_candidate = valid & (~spill | (aw_done & ~b_done) | parked);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -343,6 +384,8 @@ module rbm_tracker
       failed       <= '0;
       copy_pending <= '0;
       copied       <= '0;
+      parked       <= '0;
+      requeued     <= '0;
       discard      <= '0;
       ar_done      <= '0;
       beat         <= '0;
@@ -359,6 +402,8 @@ module rbm_tracker
           failed[i]       <= 1'b0;
           copy_pending[i] <= 1'b0;
           copied[i]       <= 1'b0;
+          parked[i]       <= 1'b0;
+          requeued[i]     <= 1'b0;
           discard[i]      <= drain_valid & (spill_take_stream == drain_stream);
         end else if (refetch_take_sel[i]) begin
           // An entry handed over from the pins is taken one cycle after its
@@ -380,10 +425,20 @@ module rbm_tracker
           discard[i] <= discard[i] | drain_sel[i];
           ar_done[i] <= ar_done[i] | ar_sent_sel[i];
           beat[i]    <= beat[i] | r_sel[i];
-          if (search_commit & search_match[i]) begin
+          if (search_commit & search_match[i] & ~search_parks[i]) begin
             copy_pending[i] <= 1'b1;
           end else if (copy_done & copy_sel[i]) begin
             copy_pending[i] <= 1'b0;
+          end
+          if (search_commit & search_parks[i]) begin
+            parked[i] <= 1'b1;
+          end else if ((again_take & again_sel[i] & ~failed[i]) | (search_commit & search_match[i])) begin
+            parked[i] <= 1'b0;
+          end
+          if (again_take & again_sel[i]) begin
+            requeued[i] <= 1'b1;
+          end else if (search_commit & search_match[i]) begin
+            requeued[i] <= 1'b0;
           end
           if (r_sel[i] & ~beat[i]) begin
             beat_error[i] <= r_error;
@@ -405,6 +460,8 @@ module rbm_tracker
         stream[i] <= refetch_take_stream;
         line[i]   <= refetch_take_line;
         slot[i]   <= refetch_take_slot;
+      end else if (search_commit & search_parks[i]) begin
+        slot[i] <= search_slot;
       end
     end
   end
@@ -480,10 +537,11 @@ module rbm_tracker
   // streams in use
   // A failed entry that waits for its refetch does not hold its stream. Once
   // the stream is drained it does, until it is freed, so that the stream
-  // cannot be enabled again while the old line is still searchable.
+  // cannot be enabled again while the old line is still searchable. A
+  // parked reservation holds it as a queued one does.
   logic [ENTRIES-1:0] holds_stream;
 
-  assign holds_stream = valid & ~(failed & ~copy_pending & ~copied & ~discard);
+  assign holds_stream = valid & (parked | ~(failed & ~copy_pending & ~copied & ~discard));
 
   always_comb begin
     busy = '0;
