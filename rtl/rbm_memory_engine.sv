@@ -635,14 +635,15 @@ module rbm_memory_engine
   end
 
   // refetch queue places
-  // A parked reservation comes back behind the allocator's, and only while
-  // the queue has room for both, since the allocator may push in any cycle
-  // in which it saw space.
+  // A parked reservation comes back behind the allocator's push of the same
+  // cycle. It takes a place only while one stays free beyond it, since the
+  // allocator may already have decided a reservation on the space of this
+  // cycle, which arrives in the next.
   logic       queue_push;
   logic [1:0] again_place;
 
   assign queue_push    = rsv_valid;
-  assign again_take    = again_valid & (rq_count <= 3'd2);
+  assign again_take    = again_valid & (rq_count + 3'(queue_push) <= 3'd2);
   assign again_place   = rq_tail + 2'(queue_push);
   assign head_ready    = rq_valid[rq_head] & rq_addressed[rq_head];
   assign head_stream   = rq_stream[rq_head];
