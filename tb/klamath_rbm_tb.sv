@@ -849,20 +849,23 @@ module klamath_rbm_tb;
       if (s < 0 || mem_araddr[5:0] != 0) begin
         fail($sformatf("mem: AR address %h is in no stream's ring", mem_araddr));
       end else begin
+        // The newest spill to the address is the line read. A line that
+        // waits for the B of its spill may be read after later lines of its
+        // stream, and an older line whose address a newer spill has written
+        // again was served from the spill buffer.
         for (int i = 0; i < spill_queue[s].size(); i++) begin
           int n;
           n = spill_queue[s][i];
-          // lines older than the last read back were served from the spill buffer,
-          // and so was an older line whose address a newer spill has written again
-          if (n > sb_last_ar[s] && (n & ((1 << sb_ring_log2[s]) - 1)) == index) found = n;
+          if ((n & ((1 << sb_ring_log2[s]) - 1)) == index) found = n;
         end
+        if (found >= 0 && spill_rec[line_key(s, found)].ar_cycle >= 0) found = -1;
         if (found < 0) begin
-          fail($sformatf("mem: AR of %h (stream %0d ring index %0d) matches no spilled line after line %0d", mem_araddr, s, index, sb_last_ar[s]));
+          fail($sformatf("mem: AR of %h (stream %0d ring index %0d) matches no spilled line that is still to be read", mem_araddr, s, index));
         end else begin
           longint key;
           key = line_key(s, found);
           if (spill_rec[key].b_cycle < 0) fail($sformatf("mem: AR of stream %0d line %0d before the B of its spill", s, found));
-          sb_last_ar[s] = found;
+          if (found > sb_last_ar[s]) sb_last_ar[s] = found;
           if (show_steps) $display("INFO cycle %0d: mem AR id %0d stream %0d line %0d", cycle, id, s, found);
           spill_rec[key].ar_cycle = cycle;
           mr_key[id] = key;
