@@ -275,7 +275,8 @@ refetch of a line whose spill write has no B yet     served from the spill buffe
                                                      are not yet sent. Otherwise the refetch waits for the
                                                      B and then reads the line with an AR (after a B error
                                                      the line is given in the error state, with no AR).
-                                                     Later refetches of every stream wait behind it
+                                                     Later refetches of every stream, its own included, go
+                                                     ahead meanwhile
 several memory R beats, consumer reads and           memory data always wins its bank group, then copies
 producer writes on one bank group                    from the spill buffer, then consumer reads, then
                                                      producer writes. The loser waits, no data is lost

@@ -196,7 +196,11 @@ requester other than ``rwr`` is granted only when all three of its resources
 are free of higher requesters. Grants are combinational in the cycle of the
 request. The group and tag commands of granted requests are registered (the
 group command registers), so the SRAM access happens in the next cycle, and
-read data is captured by the egress one cycle after that. A tag write with
+read data is captured by the egress one cycle after that. The write data
+of an R beat is selected bank by bank: the memory engine registers the
+beat's group once for each of the 16 data banks (``rwr_select``), in the
+same cycle as ``rwr_valid``, so each bank's 64 select gates are driven by a
+flop of their own instead of one net across the core. A tag write with
 state ready or error also sets the slot's ready bit (in the tag store) in
 the cycle the tag bank is written, one cycle after the command register is
 loaded.
@@ -281,11 +285,19 @@ sent, or until a copy that was pending then is done. On a hit on an entry
 that holds its line, or on a failed entry, the line is copied (``copy``
 request, state error with no data needed if the entry failed, ready
 otherwise) once the entry is no longer filling. A hit on an entry whose
-line is sent and whose B has not returned holds the queue head until the
-B, so no AR reads the line before its write is answered. Reservations of
-other streams wait behind it, which costs another stream's refetch up to
-the write round trip for each such hit. The entry is freed when both its B
-and the copy are done, and that pulses a DRAM release. On a miss the engine
+line is sent and whose B has not returned leaves the queue and is parked
+in that entry, which records the slot, so later reservations go ahead and
+no AR reads the line before its write is answered. Once the B is in, the
+tracker hands the parked reservation back to the queue (lowest entry
+first, behind an allocator push of the same cycle, and only while that
+leaves the queue at most three, so a reservation that the allocator
+decided on the space of this cycle still finds its place). A B OKAY entry is freed as it goes, so the second search
+misses and the line is read with an AR. A failed entry stays parked until
+the second search finds it, so a drain cannot drop it first, and the line
+is then copied in the error state. A parked reservation keeps its stream
+busy and counts as an earlier transfer for the AW check below. The entry
+is freed when both its B and the copy are done, and that pulses a DRAM
+release. On a miss the engine
 takes the lowest free entry, reads the descriptor, and issues AR with the
 entry as ID. Each R beat goes straight to the crossbar
 (``rwr``), beat 1 with the tag write (state error if either beat carried an

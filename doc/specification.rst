@@ -336,7 +336,8 @@ are inside the limit of 8, and the latency run settles the figure
        If a spill entry still holds that line in its buffer, or its write
        failed, the line is copied, in the error state for a failed write,
        and no AR is issued. If the line's write is sent and not yet
-       answered, the refetch waits for the B. Otherwise the lowest free
+       answered, the reservation waits in the line's tracker entry for
+       the B, and later reservations go ahead. Otherwise the lowest free
        entry is taken in the cycle the AR is issued, with its number as
        ARID. R beats are always accepted and written to the reserved slot
        at the top priority of their group, the second beat with the tag.
