@@ -140,6 +140,8 @@ class TrackerEntry:
         self.r_beats = []
         self.r_error = False
         self.target = None  # window line a refetch fills
+        self.parked = None  # reservation of a sent line, waiting for B
+        self.requeued = False
 
 
 class WriteBurst:
@@ -406,6 +408,8 @@ class RingModel:
 
     def _retire(self, entry_id):
         entry = self.tracker[entry_id]
+        if entry.parked is not None:
+            return
         if entry.kind == "spill" and entry.b_done and entry.copy_done:
             del self.tracker[entry_id]
             self.streams[entry.stream].dram_lines -= 1
@@ -547,6 +551,7 @@ class RingModel:
             moved = False
             moved |= self._producer_step()
             moved |= self._refetch_step()
+            moved |= self._requeue_parked()
             moved |= self._refetch_service()
             moved |= self._issue_spill_writes()
             moved |= self._consumer_step()
@@ -673,7 +678,7 @@ class RingModel:
         for other_id, other in self.tracker.items():
             if other_id == entry_id or other.address != entry.address:
                 continue
-            if other.kind == "refetch":
+            if other.kind == "refetch" or other.parked is not None:
                 return True
             if other.sent and not other.b_done:
                 return True
@@ -715,6 +720,27 @@ class RingModel:
                 return True
         return False
 
+    def _requeue_parked(self):
+        # Parked reservations whose B is in go back to the queue, lowest
+        # entry first, while it holds at most two, so that an allocator push
+        # still fits. An answered entry is freed then, so the line is read
+        # back. A failed one stays parked until the search finds it, so that
+        # a drain cannot drop it first.
+        moved = False
+        for entry_id in sorted(self.tracker):
+            entry = self.tracker[entry_id]
+            if entry.parked is None or not entry.b_done or entry.requeued:
+                continue
+            if len(self.refetch_queue) > REFETCH_QUEUE_PLACES - 2:
+                break
+            self.refetch_queue.append(entry.parked)
+            entry.requeued = True
+            if not entry.failed:
+                entry.parked = None
+                self._retire(entry_id)
+            moved = True
+        return moved
+
     def _refetch_service(self):
         if not self.refetch_queue:
             return False
@@ -722,13 +748,17 @@ class RingModel:
         for entry_id, entry in self.tracker.items():
             if (entry.kind == "spill" and entry.stream == target.stream
                     and entry.line == target.number and not entry.copy_done):
-                # a line that has left its buffer waits for its B
-                if entry.sent and not entry.failed:
-                    return False
+                # a line that has left its buffer parks its reservation in
+                # the entry until the B, and the queue moves on
+                if entry.sent and not entry.b_done:
+                    entry.parked = target
+                    self.refetch_queue.popleft()
+                    return True
                 target.beats = entry.beats if not entry.failed else \
                     (ZERO_BEAT, ZERO_BEAT)
                 target.state = "error" if entry.failed else "ready"
                 entry.copy_done = True
+                entry.parked = None
                 self.refetch_queue.popleft()
                 self._retire(entry_id)
                 return True
@@ -831,7 +861,8 @@ class RingModel:
                 continue
             if any(t.stream == record.number for t in self.refetch_queue):
                 continue
-            if any(e.stream == record.number and not e.failed
+            if any(e.stream == record.number
+                   and (not e.failed or e.parked is not None)
                    for e in self.tracker.values()):
                 continue
             for entry_id in [i for i, e in self.tracker.items()

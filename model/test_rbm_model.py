@@ -59,6 +59,31 @@ def line_24_held(test):
     return model, memory
 
 
+def line_8_parked_behind_full_queue(test, last_line=16):
+    """Nine entries: line 8 of stream 0 is parked with its B out, line 16
+    waits to spill to the same DRAM line, and refetches of stream 1 hold
+    every other entry and more than two queue places."""
+    model = test.model = RingModel(tracker_depth=1)
+    memory = test.memory = Memory(model)
+    enable(model, 0)
+    enable(model, 1, base=8, size=16, ring_log2=5)
+    for line in range(27):
+        model.prod_write(1, 1, line, 1)
+        memory.serve_all()
+    for line in range(9):
+        model.prod_write(1, 0, line, 1)
+    for line in range(8):
+        model.cons_read(2, 0, line, 1)
+    for line in range(9, last_line + 1):
+        model.prod_write(1, 0, line, 1)
+    model.cons_read(3, 1, 0, 8)
+    model.cons_read(3, 1, 8, 3)
+    test.assertEqual([w[:2] for w in model.mem_writes], [(8, DRAM_BASE)])
+    test.assertEqual(len(model.tracker), model.entries)
+    test.assertGreater(len(model.refetch_queue), 2)
+    return model, memory
+
+
 class RingTest(unittest.TestCase):
     def setUp(self):
         self.model = RingModel()
@@ -273,6 +298,10 @@ class ConsumerPort(RingTest):
 
 class SpillAndRefetch(RingTest):
     def test_spill_when_window_full(self):
+        enable(self.model, 1, base=8)
+        self.write_lines(1, 0, 9)
+        self.memory.serve_all()
+        self.model.prod_b()
         self.write_lines(0, 0, 10)
         self.assertEqual(self.model.prod_b(), [(1, OKAY)] * 10)
         writes = self.model.mem_writes
@@ -283,8 +312,12 @@ class SpillAndRefetch(RingTest):
         self.model.cons_read(2, 0, 0, 1)
         self.assertEqual(self.model.cons_r(), line_beats(0, 0, 2))
 
-        # line 8 has left its buffer, so it waits for its B
+        # line 8 has left its buffer, so its reservation parks in the entry
+        # until the B, and stream 1's refetch does not wait for it
         self.assertEqual(self.model.mem_reads, [])
+        self.model.cons_read(3, 1, 0, 1)
+        self.assertEqual(self.model.cons_r(), line_beats(1, 0, 3))
+        self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE + (1 << 20))])
         self.memory.serve_all()
         beats, expected = self.read_lines(0, 1, 9)
         self.assertEqual(beats, expected)
@@ -414,6 +447,20 @@ class SpillAndRefetch(RingTest):
                          [(NEXT, DRAM_BASE)])
         self.memory.serve_all()
         self.model.cons_r()
+        beats, expected = self.read_lines(0, 8, 9)
+        self.assertEqual(beats, expected)
+
+    def test_parked_line_holds_spill_of_same_dram_line(self):
+        model, memory = line_8_parked_behind_full_queue(self)
+
+        # line 16 shares DRAM line 0 with line 8, which is not read back yet
+        memory.write(8)
+        self.assertEqual(model.mem_writes, [])
+        for entry_id in range(7):
+            memory.read(entry_id)
+        self.assertEqual(model.mem_writes, [])
+        memory.serve_all()
+        model.cons_r()
         beats, expected = self.read_lines(0, 8, 9)
         self.assertEqual(beats, expected)
 
@@ -628,6 +675,32 @@ class MeetingRequests(RingTest):
         self.memory.serve_all()
         self.assertEqual(self.model.cons_r(), line_beats(0, 8, 2))
 
+    def test_refetch_waiting_for_b_holds_no_other_stream(self):
+        enable(self.model, 1, base=8)
+        self.write_lines(1, 0, 12)
+        self.memory.serve_all()
+        self.write_lines(0, 0, 9)
+        self.model.cons_read(2, 0, 0, 1)
+        self.model.cons_read(3, 1, 0, 4)
+
+        # stream 0's line 8 is parked, and stream 1's lines 8 to 11 are
+        # read back while its B is still out
+        self.assertEqual(self.model.mem_reads,
+                         [(i, DRAM_BASE + (1 << 20) + 64 * i)
+                          for i in range(4)])
+        for entry_id in range(4):
+            self.memory.read(entry_id)
+        self.assertEqual(level(self.model, 1), (8, 0))
+        self.assertEqual(self.model.mem_reads, [])
+        self.memory.write(TOP)
+        self.assertEqual(self.model.mem_reads, [(0, DRAM_BASE)])
+        self.memory.read(0)
+        self.model.cons_r()
+        beats, expected = self.read_lines(0, 1, 8)
+        self.assertEqual(beats, expected)
+        beats, expected = self.read_lines(1, 4, 8, arid=3)
+        self.assertEqual(beats, expected)
+
     def test_freed_slot_given_to_next_line(self):
         self.write_lines(0, 0, 8)
         slot_of_line0 = self.model.streams[0].window[0].slot
@@ -674,19 +747,29 @@ class MeetingRequests(RingTest):
         self.assertEqual(self.model.cons_r(), expected)
 
     def test_b_and_r_of_different_ids_any_order(self):
+        enable(self.model, 1, base=8)
+        self.write_lines(1, 0, 9)
+        self.memory.serve_all()
         self.write_lines(0, 0, 10)
         self.memory.write(NEXT)
         self.model.cons_read(2, 0, 0, 2)
+        self.model.cons_read(3, 1, 0, 1)
 
-        # line 8 waits for its B, and line 9 behind it
-        self.assertEqual(self.model.mem_reads, [])
+        # line 8 is parked until its B, and line 9 and stream 1's line 8
+        # are read back first
+        self.assertEqual(self.model.mem_reads,
+                         [(0, DRAM_BASE + 64), (1, DRAM_BASE + (1 << 20))])
         self.memory.write(TOP)
         self.assertEqual(self.model.mem_reads,
-                         [(0, DRAM_BASE), (1, DRAM_BASE + 64)])
+                         [(0, DRAM_BASE + 64), (1, DRAM_BASE + (1 << 20)),
+                          (2, DRAM_BASE)])
+        self.memory.read(2)
         self.memory.read(1)
         self.memory.read(0)
         self.model.cons_r()
         beats, expected = self.read_lines(0, 2, 8)
+        self.assertEqual(beats, expected)
+        beats, expected = self.read_lines(1, 1, 8, arid=3)
         self.assertEqual(beats, expected)
 
 
@@ -911,6 +994,26 @@ class DrainAndEnable(RingTest):
         self.model.cons_read(2, 0, 0, 2)
         self.assertEqual([b[1] for b in self.model.cons_r()],
                          [0x5000, 0x6000, 0x5001, 0x6001])
+
+    def test_drain_waits_for_parked_refetch(self):
+        self.write_lines(0, 0, 9)
+        self.model.cons_read(2, 0, 0, 1)
+        self.model.reg_write(stream_register(0, S_CTRL), 0)
+        self.assertEqual(self.model.reg_read(STATUS)[0], 1 << 16)
+        self.model.mem_b(TOP, SLVERR)
+        self.assertEqual(self.model.mem_reads, [])
+        self.assertEqual(self.model.tracker, {})
+        self.assertEqual(self.model.reg_read(STATUS)[0], 0)
+
+    def test_drain_keeps_failed_entry_of_parked_refetch(self):
+        model, memory = line_8_parked_behind_full_queue(self, last_line=15)
+        model.reg_write(stream_register(0, S_CTRL), 0)
+        model.mem_b(8, SLVERR)
+        self.assertEqual(model.reg_read(STATUS)[0], (1 << 16) | 2)
+        self.assertIn(8, model.tracker)
+        memory.serve_all()
+        self.assertEqual(model.reg_read(STATUS)[0], 2)
+        self.assertEqual(model.tracker, {})
 
     def test_failed_entries_freed_by_drain(self):
         self.write_lines(0, 0, 9)
