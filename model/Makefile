@@ -61,7 +61,7 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 # the BUG number, which the header of each model lists.
 BUG_RUNS := line_protocol-1 line_protocol-2 line_protocol-3 line_protocol-4 \
             line_protocol-5 line_protocol-6 line_protocol-7 line_protocol-8 \
-            line_protocol-9 \
+            line_protocol-9 line_protocol-10 line_protocol-11 \
             allocator_pipeline-1 allocator_pipeline-2 \
             allocator_pipeline_window1-3 allocator_pipeline-4 \
             allocator_pipeline-6 allocator_pipeline_window1-7 \

@@ -7,7 +7,8 @@
 -- earlier read of another ID. At most MAX_ERRORS error responses are
 -- injected in a frame. Registers, resets and the cycle timing are left out.
 -- A spill holds a line buffer until its line is sent and its entry until
--- its B.
+-- its B. A refetch of a line that is sent and not answered parks in the
+-- line's entry and is queued again after the B.
 --
 -- BUG selects a known wrong rule, 0 is the design:
 --   1  spill AW without the DRAM address check (the count rule alone)
@@ -18,7 +19,10 @@
 --   6  the send gives the line buffer back while a copy from it is pending
 --   7  a copy that ends after the send keeps the line buffer
 --   8  a copy that ends after the B keeps the entry
---   9  a refetch waits for the B also while its line is still in the buffer
+--   9  a refetch waits at the queue head for the B of a line still in its
+--      buffer
+--  10  a parked entry is left out of the DRAM address check
+--  11  a failed entry is freed as its parked refetch is queued again
 
 const
   LINES: 6;
@@ -62,6 +66,8 @@ type
     failed: boolean;
     copy: CopyState;
     target: SlotNum;
+    parked: boolean;
+    requeued: boolean;
   end;
 
   Buffer: record
@@ -145,6 +151,8 @@ begin
   undefine tracker[e].failed;
   undefine tracker[e].copy;
   undefine tracker[e].target;
+  undefine tracker[e].parked;
+  undefine tracker[e].requeued;
 end;
 
 procedure clear_channel(e: EntryNum);
@@ -226,21 +234,35 @@ end;
 
 -- The line can be copied while it is in its buffer or once its write has
 -- failed. A line that is sent and not answered is neither, so its refetch
--- waits for the B.
+-- parks in the entry.
 function spill_holds(e: EntryNum; line: LineNum): boolean;
 begin
   return spill_of(e, line)
          & (tracker[e].failed | (tracker[e].state != ENTRY_SENT & BUG != 9));
 end;
 
--- another transfer to the same DRAM line is outstanding or queued
+function spill_parks(e: EntryNum; line: LineNum): boolean;
+begin
+  return spill_of(e, line) & tracker[e].state = ENTRY_SENT
+         & !tracker[e].b_done;
+end;
+
+function is_parked(e: EntryNum): boolean;
+begin
+  return is_spill(e) & tracker[e].parked;
+end;
+
+-- another transfer to the same DRAM line is outstanding, parked or queued
 function address_busy(e: EntryNum): boolean;
 var address: Address;
 begin
   address := tracker[e].line % RING;
   if queue_valid & queue_line % RING = address then return true; end;
   return exists f: EntryNum do
-    f != e & (tracker[f].state = ENTRY_SENT | tracker[f].state = ENTRY_REFETCH)
+    f != e
+    & ((tracker[f].state = ENTRY_SENT & !tracker[f].b_done)
+       | tracker[f].state = ENTRY_REFETCH
+       | (is_parked(f) & BUG != 10))
     & tracker[f].line % RING = address
   endexists;
 end;
@@ -319,6 +341,8 @@ ruleset e: EntryNum do
     tracker[e].b_done := false;
     tracker[e].failed := false;
     tracker[e].copy := COPY_NONE;
+    tracker[e].parked := false;
+    tracker[e].requeued := false;
     spilled := spilled + 1;
     dram_lines := dram_lines + 1;
     next_write := next_write + 1;
@@ -370,12 +394,41 @@ ruleset e: EntryNum do
   ==>
   begin
     tracker[e].copy := COPY_PENDING;
+    tracker[e].parked := false;
+    tracker[e].requeued := false;
     copy_valid := true;
     copy_entry := e;
     copy_slot := queue_slot;
     queue_valid := false;
     undefine queue_line;
     undefine queue_slot;
+  end;
+
+  rule "refetch parks in spill entry"
+    queue_valid & spill_parks(e, queue_line)
+  ==>
+  begin
+    tracker[e].parked := true;
+    tracker[e].target := queue_slot;
+    queue_valid := false;
+    undefine queue_line;
+    undefine queue_slot;
+  end;
+
+  -- An answered entry is freed as its refetch goes back, so the refetch
+  -- reads DRAM. A failed one stays until the refetch finds it again.
+  rule "parked refetch queued again"
+    is_parked(e) & tracker[e].b_done & !tracker[e].requeued & !queue_valid
+  ==>
+  begin
+    queue_valid := true;
+    queue_line := tracker[e].line;
+    queue_slot := tracker[e].target;
+    if tracker[e].failed & BUG != 11 then
+      tracker[e].requeued := true;
+    else
+      free_entry(e);
+    end;
   end;
 
   rule "refetch AR"
@@ -483,6 +536,8 @@ ruleset e: EntryNum do
     if tracker[e].copy = COPY_DONE then
       free_entry(e);
       dram_release();
+    elsif tracker[e].parked then
+      -- the refetch is queued again, and the entry is freed then
     elsif tracker[e].copy = COPY_NONE & !tracker[e].failed then
       free_entry(e);
     elsif BUG = 2 & tracker[e].copy = COPY_NONE then
@@ -587,7 +642,19 @@ invariant "no tracker entry leak"
   forall e: EntryNum do
     (is_spill(e) & tracker[e].b_done)
     -> (tracker[e].copy = COPY_PENDING
-        | (tracker[e].failed & tracker[e].copy = COPY_NONE))
+        | ((tracker[e].failed | tracker[e].parked)
+           & tracker[e].copy = COPY_NONE))
+  endforall;
+
+invariant "a parked refetch holds its slot"
+  forall e: EntryNum do
+    is_parked(e)
+    -> (tracker[e].state = ENTRY_SENT & tracker[e].copy = COPY_NONE
+        & window[tracker[e].target].state = SLOT_RESERVED
+        & window[tracker[e].target].line = tracker[e].line
+        & (tracker[e].requeued
+           -> (tracker[e].failed & queue_valid
+               & queue_line = tracker[e].line)))
   endforall;
 
 invariant "one owner per DRAM line"
