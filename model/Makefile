@@ -65,7 +65,8 @@ BUG_RUNS := line_protocol-1 line_protocol-2 line_protocol-3 line_protocol-4 \
             allocator_pipeline-1 allocator_pipeline-2 \
             allocator_pipeline_window1-3 allocator_pipeline-4 \
             allocator_pipeline-6 allocator_pipeline_window1-7 \
-            allocator_pipeline-8 allocator_pipeline-9 allocator_pipeline-10
+            allocator_pipeline-8 allocator_pipeline-9 allocator_pipeline-10 \
+            allocator_pipeline-11
 
 bug_run = $(firstword $(subst -, ,$(1)))
 bug_number = $(lastword $(subst -, ,$(1)))

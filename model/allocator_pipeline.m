@@ -11,7 +11,9 @@
 -- left out, as are register accesses, resets, producer line errors and the
 -- committed counts. The ingress holds one unwritten line at a time and the
 -- egress two granted lines. A spill holds a line buffer until its line is
--- sent and its entry until its B, and AW and W go out in one cycle.
+-- sent and its entry until its B, and AW and W go out in one cycle. A
+-- refetch of a line that is sent and not answered parks in the line's entry
+-- and is queued again after the B.
 --
 -- BUG selects a known wrong rule, 0 is the design:
 --   1  a consumer line releases its slot at its allocator grant
@@ -25,7 +27,9 @@
 --      none is free
 --   8  the line buffer is given back with the entry, not at the send
 --   9  the B of a copied line keeps the entry
---  10  a refetch waits for the B also while its line is still in the buffer
+--  10  a refetch waits at the queue head for the B of a line still in its
+--      buffer
+--  11  a failed entry is freed as its parked refetch is queued again
 
 const
   LINES: 3;
@@ -80,6 +84,8 @@ type
     slot: SlotNum;
     beat: 0..1;
     bad: boolean;
+    parked: boolean;
+    requeued: boolean;
   end;
 
   Buffer: record
@@ -249,6 +255,8 @@ begin
   undefine tracker[e].slot;
   undefine tracker[e].beat;
   undefine tracker[e].bad;
+  undefine tracker[e].parked;
+  undefine tracker[e].requeued;
 end;
 
 function entry_failed(e: EntryNum): boolean;
@@ -332,13 +340,18 @@ end;
 
 -- The line can be copied while it is in its buffer or once its write has
 -- failed. A line that is sent and not answered is neither, so its refetch
--- waits for the B.
+-- parks in the entry.
 function spill_holds(e: EntryNum): boolean;
 begin
   return tracker[e].failed | (tracker[e].state != E_SENT & BUG != 10);
 end;
 
--- another transfer to the same DRAM line is outstanding or queued
+function is_parked(e: EntryNum): boolean;
+begin
+  return is_spill(e) & tracker[e].parked;
+end;
+
+-- another transfer to the same DRAM line is outstanding, parked or queued
 function address_busy(e: EntryNum): boolean;
 var address: Address;
 begin
@@ -349,7 +362,8 @@ begin
   end;
   return exists f: EntryNum do
     f != e & ((tracker[f].state = E_SENT & !tracker[f].b_done)
-              | tracker[f].state = E_REFETCH)
+              | tracker[f].state = E_REFETCH
+              | is_parked(f))
     & tracker[f].line % RING = address
   endexists;
 end;
@@ -370,7 +384,8 @@ function engine_busy(): boolean;
 begin
   return rsv_valid | queue_count > 0 | copy_valid
          | exists e: EntryNum do
-             tracker[e].state != E_FREE & !entry_failed(e)
+             tracker[e].state != E_FREE
+             & !(entry_failed(e) & !tracker[e].parked)
            endexists;
 end;
 
@@ -439,6 +454,7 @@ var
   old_spilled: LineCount;
   idle_now: boolean;
   released_slot: SlotNum;
+  again: EntryChoice;
 begin
   dram_releases := 0;
   release := release_valid;
@@ -476,6 +492,17 @@ begin
       retry_clear := true;
     elsif refetch_space then
       reserve := true;
+    end;
+  end;
+
+  -- parked refetch whose B is in, lowest entry first, back to the queue
+  -- while it holds at most QUEUE - 2
+  again := ENTRIES;
+  if queue_count <= QUEUE - 2 then
+    for f := ENTRIES - 1 to 0 by -1 do
+      if is_parked(f) & tracker[f].b_done & !tracker[f].requeued then
+        again := f;
+      end;
     end;
   end;
 
@@ -729,6 +756,12 @@ begin
         copy_entry := hit;
         copy_slot := queue[0].slot;
         tracker[hit].copy := COPY_PENDING;
+        tracker[hit].parked := false;
+        tracker[hit].requeued := false;
+        served := true;
+      elsif tracker[hit].state = E_SENT & !tracker[hit].failed then
+        tracker[hit].parked := true;
+        tracker[hit].slot := queue[0].slot;
         served := true;
       end;
     elsif free_low != ENTRIES & !(prod_grant = P_SPILL & free_low = spill_entry)
@@ -750,11 +783,23 @@ begin
     queue[queue_count] := rsv;
     queue_count := queue_count + 1;
   end;
+  if again != ENTRIES then
+    queue[queue_count].line := tracker[again].line;
+    queue[queue_count].slot := tracker[again].slot;
+    queue_count := queue_count + 1;
+    if tracker[again].failed & BUG != 11 then
+      tracker[again].requeued := true;
+    else
+      free_entry(again);
+    end;
+  end;
 
   -- memory engine: entries whose B and copy are both done
   for f: EntryNum do
     if tracker[f].state = E_SENT & tracker[f].b_done then
-      if tracker[f].copy = COPY_DONE & BUG != 9 then
+      if tracker[f].parked then
+        -- held until the refetch is queued again or finds the entry
+      elsif tracker[f].copy = COPY_DONE & BUG != 9 then
         free_entry(f);
         dram_releases := dram_releases + 1;
       elsif tracker[f].copy = COPY_NONE & !tracker[f].failed then
@@ -767,7 +812,10 @@ begin
   end;
   if drain_pulse then
     for f: EntryNum do
-      if entry_failed(f) & tracker[f].copy = COPY_NONE then free_entry(f); end;
+      if entry_failed(f) & tracker[f].copy = COPY_NONE & !tracker[f].parked
+      then
+        free_entry(f);
+      end;
     end;
   end;
 
@@ -813,6 +861,8 @@ begin
     tracker[spill_entry].b_done := false;
     tracker[spill_entry].failed := false;
     tracker[spill_entry].copy := COPY_NONE;
+    tracker[spill_entry].parked := false;
+    tracker[spill_entry].requeued := false;
     prod_answer_entry := spill_entry;
     spilled := spilled + 1;
     dram_lines := dram_lines + 1;
@@ -1029,7 +1079,17 @@ invariant "no tracker entry leak"
   forall e: EntryNum do
     (is_spill(e) & tracker[e].b_done)
     -> (tracker[e].copy = COPY_PENDING
-        | (tracker[e].failed & tracker[e].copy = COPY_NONE))
+        | ((tracker[e].failed | tracker[e].parked)
+           & tracker[e].copy = COPY_NONE))
+  endforall;
+
+invariant "a parked refetch holds its slot"
+  forall e: EntryNum do
+    is_parked(e)
+    -> (tracker[e].state = E_SENT & tracker[e].copy = COPY_NONE
+        & stream_state != IDLE & owner_valid[tracker[e].slot]
+        & owner[tracker[e].slot] = value_of(tracker[e].line)
+        & (tracker[e].requeued -> tracker[e].failed))
   endforall;
 
 invariant "an idle stream holds no tracker entry"
