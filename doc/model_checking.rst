@@ -14,7 +14,7 @@ before the RTL is written. There are three models in ``model/``:
   (``allocator_pipeline.m``), cycle by cycle
 
 ``make model`` runs the two Murphi models with Rumur in five runs, three at
-a time with 4 threads each, in about 2.5 minutes, and fails on a violated
+a time with 4 threads each, in about 3 minutes, and fails on a violated
 property or a deadlock. ``make -C model model-bugs`` runs each model with a
 known wrong rule and fails if any of them is not caught. Neither target runs
 in CI.
@@ -33,18 +33,21 @@ each transfer.
 
 It does not count cycles. Where the block may decide a little earlier or
 later, the model takes the earliest legal choice: refetch is reserved as
-soon as a stream is eligible, and a consumer line is granted as soon as it
-is in the window. The R buffer is not modelled. A bench that compares
-against the model must therefore allow, around a disable, a line that the
-model grants to be refused by the block instead, and must accept either
-result of a register write that a reset cut short.
+soon as a stream is eligible, a parked reservation goes back to the
+refetch queue as soon as its B is in and the queue holds at most two, and
+a consumer line is granted as soon as it is in the window. The R buffer is
+not modelled. A bench that compares against the model must therefore
+allow, around a disable, a line that the model grants to be refused by the
+block instead, and must accept either result of a register write that a
+reset cut short.
 
-``python3 -m unittest discover -s model`` runs 72 scenario tests in about
+``python3 -m unittest discover -s model`` runs 76 scenario tests in about
 0.1 s. They cover the address decode and burst errors, each producer line
 check, W before AW, B and R ordering, waits, spill and refetch with the
-DRAM ring limit, every memory error case, unknown IDs, the turn between
-streams with a paused stream, every row of "Outcome where requests meet",
-the registers, drain and re-enable, and both resets. To show that the tests
+DRAM ring limit, the park of a refetch whose line is sent and not
+answered, every memory error case, unknown IDs, the turn between streams
+with a paused stream, every row of "Outcome where requests meet", the
+registers, drain and re-enable, and both resets. To show that the tests
 catch a wrong rule, we changed the model once so that a B with an error
 frees the spill entry. Three tests failed
 (``test_failed_spill_write_marks_line``,
@@ -53,8 +56,17 @@ frees the spill entry. Three tests failed
 "fewer than 2^RING_LOG2" to "at most 2^RING_LOG2" failed
 ``test_no_spill_past_dram_ring``. Removing the DRAM address check of F1
 (below) failed ``test_spill_waits_for_read_of_same_dram_line`` and
-``test_spill_waits_for_b_of_same_dram_line``. All three edits were
+``test_spill_waits_for_b_of_same_dram_line``. Leaving a parked entry out
+of that check failed ``test_parked_line_holds_spill_of_same_dram_line``,
+and letting a drain pass a failed entry that holds a parked refetch failed
+``test_drain_keeps_failed_entry_of_parked_refetch``. All five edits were
 reverted.
+
+Three tests put a refetch that waits for a B beside refetches of another
+stream (``test_spill_when_window_full``,
+``test_b_and_r_of_different_ids_any_order`` and
+``test_refetch_waiting_for_b_holds_no_other_stream``). In each, the other
+stream's line is read back while the B is still out.
 
 Line protocol model
 -------------------
@@ -63,8 +75,8 @@ One stream writes and reads lines 0 to 5 of a frame, then the frame starts
 again with DRAM holding what the last frame left. Every rule is one message
 or one allocator decision: slot grant, producer slot write, spill grant,
 spill fill, AW and W, memory write performed, B, refetch reservation,
-spill buffer hit, AR, memory read performed, R, copy, consumer grant and
-consumer read with release. Memory performs outstanding transfers in any
+spill buffer hit, park in the spill entry, return to the queue, AR, memory
+read performed, R, copy, consumer grant and consumer read with release. Memory performs outstanding transfers in any
 order, so a write can overtake an earlier read of another ID, and it may
 fail one transfer in a frame (DRAM then keeps its old line).
 
@@ -73,8 +85,11 @@ takes one of each. The buffer is given back when the line is sent (AW and W
 are one message), or later if a copy from it is pending then, and the entry
 when the B has come and no copy is pending. A reservation whose line is
 still in its buffer, or whose write has failed, is copied. One whose line
-is sent and not answered waits at the head of the queue for the B, and the
-refetch then reads DRAM.
+is sent and not answered leaves the queue and is parked in the line's
+entry, with its slot. Once the B is in and the queue place is free, the
+reservation is queued again. An answered entry is freed at that moment, so
+the refetch reads DRAM. A failed entry stays until the refetch finds it
+again and copies the line in the error state.
 
 ===================  ======  ================================================
 item                 size    note
@@ -92,8 +107,9 @@ A response or copy that its entry or slot does not expect is an assertion
 failure. The properties are:
 
 - ownership: a slot is given out only when free, a copy or R fills only the
-  slot reserved for its line, an entry holds one line, and two outstanding
-  transfers never name one DRAM address
+  slot reserved for its line, an entry holds one line, a parked refetch
+  keeps the slot of its line, and two outstanding transfers never name one
+  DRAM address
 - data: an OKAY read returns exactly the line the producer wrote and is not
   on a line that an error response marked, and a SLVERR read is on a line
   that had an error response. A spilled line stays in its own buffer until
@@ -102,22 +118,25 @@ failure. The properties are:
 - order: the consumer gets lines in order and the window and spill counts
   match the lines in flight
 - leaks: a buffer is in use only by an entry that still needs it, a spill
-  entry whose B and copy are done is free, and a frame ends with every
-  entry and buffer free
+  entry whose B and copy are done is free, one whose B is in and whose line
+  is not yet copied stays only while its write failed or it holds a parked
+  refetch, and a frame ends with every entry and buffer free
 - deadlock: Rumur's deadlock check, and "frame completes" must stay
   reachable from every state
 
 With one buffer a second spill waits until the first is sent, while the
 first entry still waits for its B. With two, buffers never run out, since
-three entries allow only two spills. It leaves out registers, resets, cycle
-timing and more than one stream, so the wait at the queue head holds only
-the stream's own later reservations.
+three entries allow only two spills. A spill of line 4 can meet the parked
+refetch of line 2, which shares its DRAM line, and its AW must wait until
+that refetch has read DRAM. The model leaves out registers, resets, cycle
+timing and more than one stream, so a parked refetch is passed only by
+later reservations of its own stream.
 
 =====================  ========  =========  ======
 run                    states    rules      time
 =====================  ========  =========  ======
-1 line buffer          327,536   1,103,577  5 s
-2 line buffers         685,700   2,333,430  11 s
+1 line buffer          438,356   1,484,562  9 s
+2 line buffers         843,242   2,879,208  19 s
 =====================  ========  =========  ======
 
 Allocator pipeline model
@@ -136,12 +155,18 @@ and the copy request. It applies only the stalls and bypasses that the
 specification states: the answer in *t* + 1 and the next request in
 *t* + 2, slot release in the cycle after the read capture and tag check,
 ready bits set when the tag bank is written and cleared when the registered
-grant is valid, the crossbar priorities, the wait of the queue head for the
-B of a sent line, and the drain rules. AW and W leave in one cycle, and
-memory keeps the W data until it returns the B, which writes DRAM. Each
+grant is valid, the crossbar priorities, the park of a refetch whose line
+is sent and not answered, and the drain rules. AW and W leave in one cycle,
+and memory keeps the W data until it returns the B, which writes DRAM. Each
 frame ends with a disable, either after the last read or, in frames chosen
 at enable, in any cycle. The stream is then enabled again with the SRAM,
 ready bits and DRAM left as they were, so every frame starts on stale tags.
+
+A parked refetch goes back to the queue in a cycle that starts with at most
+QUEUE - 2 places in use, behind the allocator's push of that cycle, the
+lowest entry first. An answered entry is freed then. A failed one keeps the
+refetch, and the stream, until the second search copies the line, and
+neither the drain pulse nor a disable frees it before.
 
 ===================  ======  ================================================
 item                 size    note
@@ -170,7 +195,7 @@ there by reading every line.
 Only a window of one slot spills two lines of a frame, so only there does
 a spill wait for the buffer while the entry of the line before it waits for
 its B. That run takes every error response out to stay under five minutes
-(594,629 states and 292 s with them), and a third run puts them back with
+(662,949 states and 394 s with them), and a third run puts them back with
 two entries. At these sizes a copy is granted in the cycle after its hit,
 as no other refetch's R beat can take its group, so a copy is never pending
 when its line is sent. The line protocol model covers that case.
@@ -180,14 +205,20 @@ paused stream), the ports' turns between streams and IDs when a line must
 wait (the reference model and the bench's port-wait cases test them), register
 accesses and resets, producer line errors and the committed counts. With one
 stream and no port errors, a waiting request stays shown until its answer,
-as in the model.
+as in the model. The model's ``refetch_space`` counts a reservation from
+the cycle in which the allocator makes it, and the block's from the cycle
+after, when it enters the queue. With one stream and at most two slots, no
+more than two reservations are queued or parked at a time, so the model
+never brings a parked refetch back to a queue that two other reservations
+are about to fill, and it does not show whether the four places of the
+block suffice then.
 
 ===============================  ========  =========  ======
 run                              states    rules      time
 ===============================  ========  =========  ======
-window 2                         109,263   1,430,144  41 s
-window 1, no errors              248,267   4,123,456  129 s
-window 1 with errors, 2 entries  394,385   5,906,368  113 s
+window 2                         119,557   1,563,040  56 s
+window 1, no errors              260,907   4,358,016  161 s
+window 1 with errors, 2 entries  422,555   6,267,488  148 s
 ===============================  ========  =========  ======
 
 Every run includes the liveness proof, which takes most of the time.
@@ -205,8 +236,9 @@ item   rule                                                   in the spec
 F1     A spill's AW waits while any tracker entry has a       missing
        write without B or a read without its last R beat to
        the same DRAM address, or while a reservation for
-       that address is in the refetch queue. The count of
-       lines in DRAM alone does not ensure this.
+       that address is in the refetch queue or parked in an
+       entry. The count of lines in DRAM alone does not
+       ensure this.
 F2     Spill writes are issued in grant order.                stated
 F3     A ready bit is set when the tag bank is written, one   stated
        cycle after the command register is loaded, so it
@@ -227,9 +259,15 @@ F8     A spill entry stays until both its B and its copy      stated
        and no copy from it is pending.
 F9     A slot is released after the read capture and tag      stated
        check, not at the allocator grant.
-F10    A refetch whose line is sent and has no B waits for    stated
-       the B, then reads DRAM. A line still in its buffer
-       is copied and never waited for.
+F10    A refetch whose line is sent and has no B leaves the   stated
+       queue and is parked in the line's spill entry. After
+       the B it is queued again and reads DRAM, or after a
+       B error copies the line in the error state. A line
+       still in its buffer is copied and never waited for.
+F11    A failed entry that holds a parked refetch stays       stated
+       until the refetch's second search copies the line,
+       and neither the return to the queue nor a drain
+       frees it.
 =====  =====================================================  ==============
 
 F1 is the important one. The interface specification (Memory port) says
@@ -244,10 +282,16 @@ the write in the cycle it sees the grant, and a clear that wins leaves the
 line unreadable for good. F4 only
 matters when the release empties a full window, which needs a window of
 one line. Legal windows are at least 8 lines, so F4 is not reachable on the
-block, but it costs nothing to state. The second half of F10 is needed for
-more than speed. Under F1 a queued reservation holds the AW of its own line,
-so a reservation that waited for the B of a line still in its buffer would
-wait for good (line protocol BUG 9, pipeline BUG 10).
+block, but it costs nothing to state. The park of F10 lets later
+reservations of every stream go ahead while the B is out, and a parked
+refetch still holds its DRAM line under F1, so a new spill to that line
+waits until the refetch has read it (line protocol BUG 10). The second half
+of F10 is needed for more than speed. Under F1 a queued reservation holds
+the AW of its own line, so a reservation that waited at the queue head for
+the B of a line still in its buffer would wait for good (line protocol
+BUG 9, pipeline BUG 10). Without F11 the failed write has left the old line
+in DRAM, and the refetch reads it back with OKAY (line protocol and
+pipeline BUG 11).
 
 Review cases
 ------------
@@ -268,6 +312,12 @@ being copied back                                      bench case 4
 a refetch of a line that is sent and has no B must     line protocol (BUG 5),
 not read DRAM before the B                             pipeline (BUG 6),
                                                        bench case 2
+a refetch that waits for the B of its line must not   reference model tests
+hold the refetches of other streams
+a new spill must not overwrite the DRAM line of a      line protocol (BUG 10),
+parked refetch before the refetch reads it             reference model test
+a parked refetch of a line whose write failed must     line protocol (BUG 11),
+not read the line from DRAM                            pipeline (BUG 11)
 a line buffer must not be reused while a copy from it  line protocol (BUG 6),
 is pending                                             no bench case
 buffers and entries must come back once the line is    line protocol (BUG 7,
@@ -326,8 +376,16 @@ line protocol, BUG 8          no tracker entry leak                 13
 (copy after the B keeps the
 entry)
 line protocol, BUG 9          deadlock                              14
-(wait for the B of a line
-still in its buffer)
+(wait at the queue head for
+the B of a line still in its
+buffer)
+line protocol, BUG 10         one owner per DRAM line               21
+(parked entry left out of
+the DRAM address check)
+line protocol, BUG 11         stale data returned with OKAY         21
+(failed entry freed as its
+parked refetch is queued
+again)
 pipeline, BUG 6               a refetch read follows the B of its   12
 (AR before the B of a sent    line's write
 line)
@@ -341,15 +399,23 @@ pipeline, BUG 9               no tracker entry leak                 13
 (B of a copied line keeps
 the entry)
 pipeline, BUG 10              deadlock                              12
-(wait for the B of a line
-still in its buffer)
+(wait at the queue head for
+the B of a line still in its
+buffer)
+pipeline, BUG 11              wrong data returned with OKAY         21
+(failed entry freed as its
+parked refetch is queued
+again)
 ============================  ====================================  =======
 
 The data checks alone also catch line protocol BUG 5 and pipeline BUG 6,
-later in the trace, and the invariant names the rule at the AR. In
-pipeline window 1 BUG 7, line 1 spills as the consumer empties the window
-and is reserved at once, which holds its AW, and line 2's spill is granted
-two cycles later on the only buffer.
+later in the trace, and the invariant names the rule at the AR. In line
+protocol BUG 10, line 2 spills and its refetch parks. Once its B is in, the
+consumer reads line 1, line 3 takes the freed slot and line 4 spills to
+DRAM line 0. Its AW leaves before line 2 is queued again and issues its AR
+to the same line. In pipeline window 1 BUG 7, line 1 spills as the
+consumer empties the window and is reserved at once, which holds its AW,
+and line 2's spill is granted two cycles later on the only buffer.
 
 The release at grant (pipeline BUG 1) is the slot hazard of the plan
 review. Lines 0 and 1 are written to slots 0 and 1 of a full window. The
@@ -382,12 +448,12 @@ DRAM line *a* is ``DRAM_BASE + 64 * a``.
 2. Two writes to one DRAM line (F1 and F10, line protocol BUG 4 and 5,
    pipeline BUG 6). Write lines 0 to 7. Write line 8, which spills to DRAM
    line 0, and hold its B. Read line 0, so line 8 is reserved, and its
-   refetch waits for the B since both beats are sent. Read lines 1 to 7.
-   Write lines 9 to 15 to the window and line 16, which spills to DRAM line
-   0. Neither the AR of line 8 nor the AW of line 16 may appear until the B
-   of line 8 has been returned. Let the memory model perform line 16's
-   write first whenever both are outstanding. Read lines 8 to 16, and check
-   line 16 has its own data with OKAY.
+   refetch is parked in line 8's entry until the B, since both beats are
+   sent. Read lines 1 to 7. Write lines 9 to 15 to the window and line 16,
+   which spills to DRAM line 0. Neither the AR of line 8 nor the AW of line
+   16 may appear until the B of line 8 has been returned. Let the memory
+   model perform line 16's write first whenever both are outstanding. Read
+   lines 8 to 16, and check line 16 has its own data with OKAY.
 
 3. Failed spill write over a stale DRAM line (F8, line protocol BUG 2).
    Run lines 0 to 15 through the ring so that DRAM line 0 holds line 8.
@@ -441,7 +507,10 @@ and 6 in ``test=latency`` and case 7 in ``test=registers``, each under a step
 labelled "model case N". In every run the scoreboard also fails an AR of a
 spilled line that comes before the B of its spill write. No bench case
 shows a leaked buffer or entry (line protocol BUG 7 and 8, pipeline BUG 8
-and 9) on its own.
+and 9) on its own. None aims at the parked refetches of line protocol
+BUG 10 and 11 and pipeline BUG 11, a spill to the DRAM line of a refetch
+that is still parked after its B and a B error for a line whose refetch is
+parked.
 
 8. Retry flag (F4, pipeline at window 1, BUG 3). Not reachable on the
    block, because the smallest legal window is 8 lines. No bench case.
