@@ -1837,6 +1837,17 @@ module klamath_rbm_tb;
     longint spill_rate;
     int lines;
     int spill_first;
+    int paced;
+    int bulk;
+    int ring_index;
+    int paced_done;
+    int waited;
+    longint next_write;
+    longint measure_end;
+    longint lead;
+    longint r_seen[$];
+    longint sent_at[int];
+    longint done_at[int];
     mem_fixed_round_trip = 1;
     mem_round_trip = ROUND_TRIP;
     mem_write_round_trip = ROUND_TRIP;
@@ -1885,7 +1896,131 @@ module klamath_rbm_tb;
     check_counts(0);
     check_level(0);
     check_errors();
+
+    // Refetch of sent lines beside a full-rate refetch. The paced stream keeps
+    // a full window of 8 and moves one line every 40 cycles, so each of its
+    // reservations names the line whose spill W was just sent, with its B
+    // still up to a round trip away.
+    step("refetch of lines sent and not yet answered, beside a stream refetched at full rate");
+    paced = 1;
+    bulk = 2;
+    stream_disable(0);
+    ap_on[0] = 0;
+    ac_on[0] = 0;
+    stream_start(paced, 0, 8, 6, default_ring(paced));
+    stream_start(bulk, 64, 448, 12, default_ring(bulk));
+
+    // full paced window, 1,600 bulk lines in DRAM
+    write_lines(paced, 0, 8);
+    ap_burst_lines = 8;
+    ap_limit[bulk] = 2048;
+    ap_on[bulk] = 1;
+    wait_until_taken(bulk, 2048);
+    wait_until_taken(paced, 8);
+    wait_quiet(80);
+    check_level(paced);
+    check_level(bulk);
+
+    // bulk reads at full rate, 90 paced lines
+    start = cycle;
+    next_write = cycle + longint'(ap_draw(40));
+    paced_done = 0;
+    measure_end = -1;
+    forever begin
+      @(negedge clk);
+      if (cycle - start > 30000) fail($sformatf("refetch beside sent lines: bulk stream read %0d of 2048 lines, paced stream %0d of 98", sb_cons_done[bulk], sb_cons_done[paced]));
+
+      // The consumer port answers bursts in AR order while their lines are
+      // present, so the bulk reads are one-line bursts, up to six
+      // outstanding. A paced read then waits behind at most six bulk lines
+      // and frees its slot well before the B. Behind 8-line bursts it would
+      // free it after the B at a depth of 16.
+      if (ac_next[bulk] < 2048 && reads_outstanding(bulk) < 6) begin
+        push_cons(bulk, ac_next[bulk], 1, 4'(ac_next[bulk] % 6));
+        ac_next[bulk]++;
+      end
+
+      if (cycle >= next_write && ap_next[paced] < 98) begin
+        write_lines(paced, ap_next[paced], 1);
+        next_write = next_write + 40;
+      end
+
+      // A paced read for each paced spill AW, ahead of queued bulk reads. The
+      // driver registers it, so its AR follows the AW by a cycle. The stream
+      // has one spilled line then, the one just sent, so the slot that the
+      // read frees still brings a reservation of that line.
+      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) begin
+        addr_cmd_t read;
+        int place;
+        push_cons(paced, ac_next[paced], 1, 4'hf);
+        read = ar_queue.pop_back();
+        place = cons_arvalid ? 1 : 0;
+        while (place < ar_queue.size() && int'(ar_queue[place].addr[29:26]) == paced) place++;
+        ar_queue.insert(place, read);
+        ac_next[paced]++;
+      end
+
+      // paced W and last R beat
+      for (int n = 8; n < ap_next[paced]; n++) begin
+        if (!sent_at.exists(n) && spill_rec.exists(line_key(paced, n))) sent_at[n] = cycle;
+      end
+      while (paced_done < sb_cons_done[paced]) begin
+        done_at[paced_done] = cycle;
+        paced_done++;
+      end
+
+      // memory R beats while both streams refetch
+      if ((sb_last_ar[bulk] == 2047 || ac_next[paced] == 90) && measure_end < 0) measure_end = cycle;
+      if (cycle - start > 2 * ROUND_TRIP + 64 && measure_end < 0) r_seen.push_back(mem_r_beats);
+      if (measure_end >= 0 && ac_next[bulk] == 2048 && ac_next[paced] == 90) break;
+    end
+    read_lines(paced, 90, 8);
+    wait_consumed(paced, 98);
+    wait_consumed(bulk, 2048);
+    wait_quiet(80);
+
+    // worst 1,000-cycle window
+    if (r_seen.size() < 2000) fail($sformatf("refetch beside sent lines: %0d cycles measured, too few for the figure", r_seen.size()));
+    rate = 1000;
+    for (int i = 0; i + 1000 < r_seen.size(); i++) begin
+      if (r_seen[i + 1000] - r_seen[i] < rate) rate = r_seen[i + 1000] - r_seen[i];
+    end
+    $display("FIGURE refetch_sent_line_permille %0d", rate);
+
+    // Paced lines whose W was sent before their freeing read was answered,
+    // with the last beat of that read at least a quarter round trip before
+    // the B. The slot is free before that beat, so the reservation named a
+    // line sent and not answered.
+    waited = 0;
+    lead = 0;
+    for (int n = 8; n < 98; n++) begin
+      spill_t rec;
+      rec = spill_of(paced, n);
+      if (sent_at.exists(n) && done_at.exists(n - 8) && rec.b_cycle >= 0 && sent_at[n] <= done_at[n - 8] &&
+          done_at[n - 8] + ROUND_TRIP / 4 <= rec.b_cycle) begin
+        waited++;
+        lead = lead + rec.b_cycle - done_at[n - 8];
+      end
+    end
+    $display("INFO refetch beside sent lines: %0d cycles measured, %0d of 90 paced lines reserved before their B, %0d cycles ahead on average",
+             r_seen.size(), waited, (waited > 0) ? lead / waited : 0);
+    check_counts(paced);
+    check_counts(bulk);
+    check_level(paced);
+    check_level(bulk);
+    check_errors();
+    if (rate < 950) fail($sformatf("refetch beside sent lines: %0d memory R beats in the worst 1000 cycles, below 950", rate));
+    if (waited < 80) fail($sformatf("refetch beside sent lines: %0d of 90 paced lines reserved before their B, expected at least 80", waited));
   endtask
+
+  // bursts of a stream queued or not yet answered in full
+  function automatic int reads_outstanding(int s);
+    int count;
+    count = 0;
+    foreach (ar_queue[i]) if (int'(ar_queue[i].addr[29:26]) == s) count++;
+    foreach (exp_r[i]) if (exp_r[i].stream == s && exp_r[i].last) count++;
+    return count;
+  endfunction
 
   // full windows with stalls on every handshake
   task automatic run_stalls();
