@@ -339,12 +339,16 @@ drain, reset and error rules. It found the faults below.
        about 650 beats per 1,000 cycles. Before the change such a line was
        still in its entry and was copied.
      - high
-     - Open. A park of one place for the waiting reservation, with the
-       search result registered into the issue stage, lets other streams
-       pass, but lost about 38 R cycles in 1,000 in the two-stream case,
-       below 950, and was not taken. *Klamath-RBM microarchitecture*,
-       Memory engine and tracker, states the wait.
-     - none yet
+     - The reservation leaves the queue and is parked in the line's spill
+       entry, which records its slot, and the tracker returns it to the
+       queue once the B is in. Later reservations of every stream go
+       ahead meanwhile. A returning reservation takes a queue place only
+       while one stays free for a reservation that the allocator decided
+       in the same cycle.
+     - ``test=refetch``, phase beside sent lines: 700 to 732 beats per
+       1,000 cycles before, 987 after (seeds 1 to 4), and 973 to 974 with
+       the package's depth set to 48; the reference model and both Murphi
+       models
    * - T-2
      - At D = 16 a full-rate spill stream needs D + 6 entries. With another
        stream refetched at 250 beats per 1,000 cycles, spill writes get
@@ -364,8 +368,7 @@ drain, reset and error rules. It found the faults below.
        entries, which fans out to about 200 flops.
      - medium
      - Timed after placement: every path meets, the tightest into the
-       issue registers at +3.8 ps. The register stage of T-1's park would
-       remove the dependence.
+       issue registers at +3.8 ps.
      - run repair-placement
    * - T-5
      - The views handed over as signed off predate the repairs, and the

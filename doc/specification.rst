@@ -17,7 +17,7 @@ Firmware sets up the streams over AHB-Lite.
 Each of the chip's eight slices has one ring manager. The block is one flat
 level, ``klamath_rbm``, built in ASAP7 for 850 MHz, with 20 SRAM macros and
 about 100,000 cells placed before the clock tree at the smallest accepted
-tracker depth (100,434 after detailed placement in run repair-first). The
+tracker depth (102,345 after detailed placement in run repair-second). The
 48,000 cells of the requirements were an estimate, and the section on units
 below shows where the count went. Without a spill or a bank conflict the
 block moves one 32-byte beat a cycle in and one out.
@@ -219,9 +219,9 @@ pass.
 
 The present RTL adds the tracker's eight entries beyond its line buffers
 and the producer port's buffer of 12 lines with its burst tables. Its
-synthesis (run repair-first) gives 144,001 cells, 91,350 of them without
-ABC buffers, and 27,676 flops, 4,096 of the new ones the W buffer's line
-data. Detailed placement gives 100,434 cells at 58.3% utilization of the
+synthesis (run repair-second) gives 145,843 cells, 92,857 of them without
+ABC buffers, and 27,740 flops, 4,096 of the new ones the W buffer's line
+data. Detailed placement gives 102,345 cells at 58.7% utilization of the
 frozen outline, under the limits' ceiling of 164,000.
 
 Memories

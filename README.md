@@ -38,6 +38,10 @@ is signed off yet. The repairs are these:
   bursts and returns R in order per ID, a whole line at a time. The ports
   no longer hang on each other within these places (*Klamath-RBM
   interface*, Producer port and Consumer port, state the bounds).
+- A refetch of a line that is sent and has no B waits in the line's
+  tracker entry instead of at the head of the refetch queue, so later
+  refetches of every stream go ahead (review finding T-1): 987 beats per
+  1,000 cycles beside such a stream, where 700 to 732 were read before.
 - The register file keeps a refused write's ERROR through a core reset.
 - In the ECO revision the refetch margin is set aside while a producer line
   of the stream waits for spill room.
@@ -120,9 +124,10 @@ Each row names the run its figure comes from.
 | producer throughput, `bench_ingress_permille` | at least 980 | 1000 | bench `test=workload` |
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
 | refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 956 | bench `test=refetch` |
+| refetch throughput beside a stream whose every refetch names a line sent and not yet answered | at least 950 | 987 (seeds 1 to 4; 973 to 974 with the package's depth set to 48) | bench `test=refetch` |
 | spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 1000 | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| placed cells | about 48,000 in the requirements, an estimate; about 100,000 before the tree in the corrected plan | 100,434 after detailed placement on the repaired RTL (repair-first); 82,012 after detailed placement and 98,450 on the final database (clean-first, before the repairs) | *Clean-checkout make signoff*, `signoff run` (placement) |
+| placed cells | about 48,000 in the requirements, an estimate; about 100,000 before the tree in the corrected plan | 102,345 after detailed placement on the repaired RTL (repair-second; 100,434 in repair-first); 82,012 after detailed placement and 98,450 on the final database (clean-first, before the repairs) | *Clean-checkout make signoff*, `signoff run` (placement) |
 | cells added by the tree, hold and slew repair | tracked | clean-first: 8,378 clock tree cells, 5,208 hold buffers and 9,823 repair buffers on the final database; its tree stage inserted 3,020 hold buffers and its round eco1 legalized 177 new or resized cells (route-sixth-eco4: 8,436, 4,989 and 9,784) | *Clean-checkout make signoff*, layout picture legend |
 | die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um (clean-first) | `signoff run` (goals) |
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
@@ -172,12 +177,9 @@ and the hand-off views of a revision from its routed database.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- A refetch reservation that names a line already sent, whose B has not
-  returned, waits at the head of the refetch queue for that B and holds
-  the refetches of every other stream behind it (review finding T-1). No
-  bench run measures it yet. Spill writes keep full rate only while other
-  streams' refetches stay below about 180 beats per 1,000 cycles at depth
-  16 (T-2, a cycle count, not a measurement).
+- Spill writes keep full rate only while other streams' refetches stay
+  below about 180 beats per 1,000 cycles at depth 16 (T-2, a cycle count,
+  not a measurement).
 - The routed clock is later than its estimate on long upper-tree nets,
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
