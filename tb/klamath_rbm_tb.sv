@@ -2011,6 +2011,159 @@ module klamath_rbm_tb;
     check_errors();
     if (rate < 950) fail($sformatf("refetch beside sent lines: %0d memory R beats in the worst 1000 cycles, below 950", rate));
     if (waited < 80) fail($sformatf("refetch beside sent lines: %0d of 90 paced lines reserved before their B, expected at least 80", waited));
+
+    refetch_queue_full();
+  endtask
+
+  // Parked reservations return to a refetch queue that three bulk streams
+  // keep full. The bulk streams have spilled lines and room in their windows,
+  // so the allocator reserves whenever the queue has space, and the memory
+  // takes about one AR in three cycles, so the queue drains slower than it
+  // fills. Every paced reservation names a line that is sent and not
+  // answered. Its B comes four round trips after the AW, and the paced writes
+  // are spaced at random, so the B meets the queue at every point of its fill.
+  task automatic refetch_queue_full();
+    int paced;
+    int window;
+    int paced_lines;
+    int bulk[3];
+    int bulk_lines;
+    int ring_index;
+    int paced_done;
+    int cons_total;
+    int waited;
+    bit last_b_seen;
+    longint start;
+    longint next_write;
+    longint last_read;
+    longint sent_at[int];
+    longint done_at[int];
+    step("parked reservations returning to a refetch queue kept full by three streams");
+    paced = 3;
+    bulk = '{4, 5, 6};
+    bulk_lines = 64 + 520;
+    window = 16;
+    paced_lines = window + 90;
+    stream_disable(1);
+    stream_disable(2);
+    stream_start(paced, 0, window, 6, default_ring(paced));
+    foreach (bulk[i]) stream_start(bulk[i], window + 64 * i, 64, 10, default_ring(bulk[i]));
+
+    // full windows, 520 lines of each bulk stream in DRAM
+    write_lines(paced, 0, window);
+    ap_burst_lines = 8;
+    foreach (bulk[i]) begin
+      ap_limit[bulk[i]] = bulk_lines;
+      ap_on[bulk[i]] = 1;
+    end
+    foreach (bulk[i]) wait_until_taken(bulk[i], bulk_lines);
+    wait_until_taken(paced, window);
+    wait_quiet(80);
+    foreach (bulk[i]) check_level(bulk[i]);
+    check_level(paced);
+
+    mem_write_round_trip = 4 * ROUND_TRIP;
+    mem_arready_pct = 35;
+    start = cycle;
+    last_read = cycle;
+    cons_total = 0;
+    next_write = cycle + longint'(ap_draw(40));
+    paced_done = 0;
+    last_b_seen = 0;
+    forever begin
+      int read_now;
+      @(negedge clk);
+
+      // A lost reservation leaves its slot empty, and its stream's reads
+      // then wait for good.
+      read_now = sb_cons_done[paced];
+      foreach (bulk[i]) read_now += sb_cons_done[bulk[i]];
+      if (read_now != cons_total) begin
+        cons_total = read_now;
+        last_read = cycle;
+      end
+      if (cycle - last_read > 2000 || cycle - start > 12000) begin
+        fail($sformatf("refetch queue kept full: %s, bulk streams read %0d, %0d and %0d of %0d lines, paced stream %0d of %0d",
+                       (cycle - last_read > 2000) ? "no line read for 2000 cycles" : "not done in 12000 cycles",
+                       sb_cons_done[bulk[0]], sb_cons_done[bulk[1]], sb_cons_done[bulk[2]], bulk_lines, sb_cons_done[paced], paced_lines));
+      end
+
+      // one 4-line read of each bulk stream at a time
+      foreach (bulk[i]) begin
+        int count;
+        count = bulk_lines - ac_next[bulk[i]];
+        if (count > 4) count = 4;
+        if (count > 0 && reads_outstanding(bulk[i]) == 0) begin
+          push_cons(bulk[i], ac_next[bulk[i]], count, 4'(i));
+          ac_next[bulk[i]] += count;
+        end
+      end
+
+      // paced lines 20 to 59 cycles apart
+      if (cycle >= next_write && ap_next[paced] < paced_lines) begin
+        write_lines(paced, ap_next[paced], 1);
+        next_write = next_write + 20 + longint'(ap_draw(40));
+      end
+
+      // paced read at each paced spill AW, ahead of queued bulk reads
+      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) begin
+        addr_cmd_t read;
+        int place;
+        push_cons(paced, ac_next[paced], 1, 4'hf);
+        read = ar_queue.pop_back();
+        place = cons_arvalid ? 1 : 0;
+        while (place < ar_queue.size() && int'(ar_queue[place].addr[29:26]) == paced) place++;
+        ar_queue.insert(place, read);
+        ac_next[paced]++;
+      end
+
+      // paced W and freed slots
+      for (int n = window; n < ap_next[paced]; n++) begin
+        if (!sent_at.exists(n) && spill_rec.exists(line_key(paced, n))) sent_at[n] = cycle;
+      end
+      while (paced_done < sb_cons_done[paced]) begin
+        done_at[paced_done] = cycle;
+        paced_done++;
+      end
+
+      // The bulk streams must still be refetching at the last paced B. The
+      // rest of their lines then come at the full AR rate.
+      if (!last_b_seen && spill_of(paced, paced_lines - 1).b_cycle >= 0) begin
+        last_b_seen = 1;
+        foreach (bulk[i]) begin
+          if (sb_last_ar[bulk[i]] >= bulk_lines - 1) fail($sformatf("refetch queue kept full: bulk stream %0d refetched its last line before the B of the last paced line", bulk[i]));
+        end
+        mem_arready_pct = 100;
+      end
+      if (ac_next[paced] == 90 && ar_queue.size() == 0 && ac_next[bulk[0]] == bulk_lines &&
+          ac_next[bulk[1]] == bulk_lines && ac_next[bulk[2]] == bulk_lines) break;
+    end
+    read_lines(paced, 90, window);
+    wait_consumed(paced, paced_lines, 4000);
+    foreach (bulk[i]) wait_consumed(bulk[i], bulk_lines, 4000);
+    wait_quiet(80);
+    mem_write_round_trip = ROUND_TRIP;
+    mem_arready_pct = 100;
+
+    // Paced lines whose slot was freed after their W and at least a round
+    // trip before their B, so each one was parked.
+    waited = 0;
+    for (int n = window; n < paced_lines; n++) begin
+      spill_t rec;
+      rec = spill_of(paced, n);
+      if (sent_at.exists(n) && done_at.exists(n - window) && rec.b_cycle >= 0 && sent_at[n] <= done_at[n - window] &&
+          done_at[n - window] + ROUND_TRIP <= rec.b_cycle) begin
+        waited++;
+      end
+    end
+    $display("INFO refetch queue kept full: %0d cycles, %0d of 90 paced lines freed a slot after their W and a round trip or more before their B",
+             cycle - start, waited);
+    check_counts(paced);
+    foreach (bulk[i]) check_counts(bulk[i]);
+    check_level(paced);
+    foreach (bulk[i]) check_level(bulk[i]);
+    check_errors();
+    if (waited < 80) fail($sformatf("refetch queue kept full: %0d of 90 paced lines freed a slot before their B, expected at least 80", waited));
   endtask
 
   // bursts of a stream queued or not yet answered in full
