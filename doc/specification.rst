@@ -791,6 +791,15 @@ by one run only.
        limit refetch at that round trip. With the window full, refetch
        follows the consumer, whose reads lose bank groups to the R beats,
        so the refetch figure depends on how the two line up in the slots.
+       Two more phases follow. In the first, a stream with a full window of
+       8 reads one line as each of its spill AWs is seen, so every refetch
+       of it names a line that is sent and not yet answered, while a second
+       stream is refetched at full rate. It prints
+       ``FIGURE refetch_sent_line_permille``, the memory R beats in the
+       worst 1,000-cycle window, at least 950. In the second, three streams
+       keep the refetch queue full while such reservations of a fourth
+       stream return after B round trips of 8 x ``TRACKER_DEPTH`` cycles,
+       and every line of the four streams must come back.
    * - ``test=stalls``
      - Full windows with random ``cons_rready`` stalls and contending
        refetch and producer traffic, every beat checked.
