@@ -347,8 +347,9 @@ drain, reset and error rules. It found the faults below.
        in the same cycle.
      - ``test=refetch``, phase beside sent lines: 700 to 732 beats per
        1,000 cycles before, 987 after (seeds 1 to 4), and 973 to 974 with
-       the package's depth set to 48; the reference model and both Murphi
-       models
+       the package's depth set to 48; its phase with the queue kept full,
+       which stopped every stream's refetch under the first form of the
+       queue rule; the reference model and both Murphi models
    * - T-2
      - At D = 16 a full-rate spill stream needs D + 6 entries. With another
        stream refetched at 250 beats per 1,000 cycles, spill writes get
