@@ -50,15 +50,20 @@ is signed off yet. The repairs are these:
   E-2).
 - The floorplan keeps the outline frozen with the RTL, and the clock tree
   stage legalizes with the same displacement window as placement.
+- The memory engine registers each R beat's group select once for every
+  data bank, so that no one select net crosses the core to 256 write data
+  gates (the worst class of run repair-first's route).
 
-Run `repair-first` lays out the repaired RTL with `make gds` (*Layout of
-the repaired RTL*). It has passed synthesis, placement (WNS +0.4 ps,
-100,434 cells at 58.3% utilization), the clock tree and global route (no
-overflow, SS WNS -23.0 ps after repair). Its detailed route ended its 31
-iterations with 43 violations, 35 of them in the densest squares of the
-logic band, and SS WNS -171.9 ps on its extraction. The ECO round that
+Run `repair-second` lays out the repaired RTL of commit a156d38 with the
+committed flow (*Second layout of the repaired RTL*). It has passed
+synthesis, placement (102,345 cells at 58.7% utilization), the clock tree
+(SS WNS -0.7 ps after repair) and global route (no overflow, SS WNS
+-29.3 ps and TNS -227.6 ps after repair). ROUTE_STATUS The ECO round that
 routes every signal net again, the swap round, finish, GDS and sign-off
-have not run on it.
+have not run on it. Run `repair-first` (*Layout of the repaired RTL*), on
+the RTL before the refetch park and the per-bank R beat select, ended its
+detailed route with 43 violations and SS WNS -171.9 ps, most of it on the
+crossbar's bank writes that the per-bank select now drives.
 The views, GDS and databases of runs clean-first and eco-tenth belong to
 the RTL before these repairs. The ECO closing round (`ECO_CLOSE=1`,
 `eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
@@ -109,7 +114,7 @@ Still open:
   hour and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
 - Both revisions are to be laid out on the repaired RTL and signed off:
-  run repair-first's remaining base stages (the ECO round, the swap round,
+  run repair-second's remaining base stages (the ECO round, the swap round,
   finish and GDS), the ECO on its database, and both whole sign-off runs.
 
 The figures below come from run `clean-first`, unless a row names another
@@ -202,7 +207,7 @@ Open, each listed in `signoff/pending` with its figure:
   the other nets held as special wiring its route was still at 1,105
   violations after 11 iterations. It is not in the default flow.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions. The repaired RTL's base layout (run repair-first) has
+  both revisions. The repaired RTL's base layout (run repair-second) has
   not reached GDS, and the ECO revision is not laid out on it.
 - The producer and consumer ports can still wait on each other beyond
   their places (above).
