@@ -1830,6 +1830,18 @@ module klamath_rbm_tb;
   // spill at full rate with the consumer stopped, then refetch at full rate
   // Both directions see a memory round trip of twice the tracker depth, from
   // AR handshake to last R beat and from AW handshake to B.
+  // one-line read of a stream, queued ahead of other streams' waiting reads
+  task automatic read_ahead(int s);
+    addr_cmd_t read;
+    int place;
+    push_cons(s, ac_next[s], 1, 4'hf);
+    read = ar_queue.pop_back();
+    place = cons_arvalid ? 1 : 0;
+    while (place < ar_queue.size() && int'(ar_queue[place].addr[29:26]) == s) place++;
+    ar_queue.insert(place, read);
+    ac_next[s]++;
+  endtask
+
   task automatic run_refetch();
     longint start;
     longint beats;
@@ -1949,16 +1961,7 @@ module klamath_rbm_tb;
       // driver registers it, so its AR follows the AW by a cycle. The stream
       // has one spilled line then, the one just sent, so the slot that the
       // read frees still brings a reservation of that line.
-      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) begin
-        addr_cmd_t read;
-        int place;
-        push_cons(paced, ac_next[paced], 1, 4'hf);
-        read = ar_queue.pop_back();
-        place = cons_arvalid ? 1 : 0;
-        while (place < ar_queue.size() && int'(ar_queue[place].addr[29:26]) == paced) place++;
-        ar_queue.insert(place, read);
-        ac_next[paced]++;
-      end
+      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) read_ahead(paced);
 
       // paced W and last R beat
       for (int n = 8; n < ap_next[paced]; n++) begin
@@ -2106,16 +2109,7 @@ module klamath_rbm_tb;
       end
 
       // paced read at each paced spill AW, ahead of queued bulk reads
-      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) begin
-        addr_cmd_t read;
-        int place;
-        push_cons(paced, ac_next[paced], 1, 4'hf);
-        read = ar_queue.pop_back();
-        place = cons_arvalid ? 1 : 0;
-        while (place < ar_queue.size() && int'(ar_queue[place].addr[29:26]) == paced) place++;
-        ar_queue.insert(place, read);
-        ac_next[paced]++;
-      end
+      if (mem_awvalid && mem_awready && ring_stream(mem_awaddr, ring_index) == paced) read_ahead(paced);
 
       // paced W and freed slots
       for (int n = window; n < ap_next[paced]; n++) begin
