@@ -440,8 +440,9 @@ stream counts. It found the points below.
      - Open. A copy of the register for the data select would take the
        buffers off the offer path.
      - run repair-first, placement (+0.4 ps) and the route's extraction
-       (-45.5 ps); run repair-second, after repair at global route, no
-       ``req_hot`` path within 30 ps of failing
+       (-45.5 ps); run repair-second, after repair at global route: no
+       endpoint within 30 ps of failing has its worst path from
+       ``req_hot``
    * - P-5
      - The change adds 4,652 flops, 4,096 of them line data: 13,340 placed
        cells and 2,806 um2, from 52.9% to 58.3% utilization on the frozen
