@@ -34,8 +34,10 @@ copies as separate flops. The change is cycle for cycle the same at the
 ports, so the bench traces are unchanged by it.
 
 The placer put the 16 copies between x 102 and 142 um, near the R stage,
-not beside their banks. On the global route's parasitics the class no
-longer appears among the paths within 30 ps of failing.
+not beside their banks. We read the stage's database again with a fresh
+global route and its parasitics: of the endpoints within 30 ps of failing,
+one is a bank's write data register, whose worst path comes from the
+ingress (-6.3 ps), and none has its worst path from the R stage.
 
 Figures
 -------
