@@ -51,9 +51,9 @@ repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n
                    placement
 repair-first       detailed route, stopped  -171.9  -11,646  -11.8   0         43      n/a         119,284
 (port repair)      before its ECO round                      (FF)
-repair-second      global route, detailed   -29.3   -227.6   +4.6    0         n/a     n/a         119,802
-(refetch park,     route running (12)                        (FF)
-per-bank select)
+repair-second      global route; detailed   -29.3   -227.6   +4.6    0         2,071   n/a         119,802
+(refetch park,     route stopped in its                      (FF)               (12)
+per-bank select)   13th iteration (12)
 eco-twelfth        eco-tenth after its      +2.7    0        -1.7    n/a       0       29,592 (1)  98,450
                    swap round: closing                       (FF)               (11)               + 3,019
                    round, only its own                                                             - 459
@@ -136,8 +136,9 @@ shorts. Timing is the flow's extraction after the finish, hold at FF (SS
 +17.6); no overflow figure, since the round's global route is
 incremental. Cells from sign-off's frozen check.
 
-(12) timing after repair at global route, hold at FF (SS +13.8); cells
-those of the global route's database.
+(12) timing after repair at global route, hold at FF (SS +13.8); DRC the
+router's count after its 12th iteration; cells those of the global
+route's database.
 
 Records:
 

@@ -89,4 +89,21 @@ mostly wire.
 Detailed route
 --------------
 
-The detailed route started at 09:42 on 14 threads.
+The detailed route ran on 14 threads for 3 h 10 min and was still in its
+13th optimization iteration when the session ended, which stopped it. It
+left no routed database, extraction or final violation count. The
+router's violations after each iteration, against repair-first's::
+
+    repair-second  139612 56879 51460 16818 10393 8166 6978 6047 5254 4858 3218 2428 2071
+    repair-first   130407 49673 45183 12164  6364 4500 3305 2627 2248 1864 1069  740  506
+
+From the fourth iteration on it kept about twice repair-first's count,
+and iterations 10 to 12 took 10 to 20 minutes each on a few of its
+threads. The global route's congestion is about the same as repair-first's
+(M2 to M4 at 45% to 49% of their resources, no overflow) and so is the
+cell density in the column at x 100 um, so neither explains the slower
+route. The router's report of where the violations sit is written only at
+the end, and we have not read it for this run.
+
+Not run on this layout: the end of the detailed route, its extraction,
+the ECO rounds, finish, GDS, sign-off and the ECO revision.
