@@ -89,7 +89,7 @@ mostly wire.
 Detailed route
 --------------
 
-The detailed route ran on 14 threads for 3 h 10 min and was still in its
+The detailed route ran on 14 threads for more than three hours and was in its
 13th optimization iteration when the session ended, which stopped it. It
 left no routed database, extraction or final violation count. The
 router's violations after each iteration, against repair-first's::

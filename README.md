@@ -59,7 +59,7 @@ committed flow (*Second layout of the repaired RTL*). It has passed
 synthesis, placement (102,345 cells at 58.7% utilization), the clock tree
 (SS WNS -0.7 ps after repair) and global route (no overflow, SS WNS
 -29.3 ps and TNS -227.6 ps after repair). Its detailed route was stopped
-by the end of a session in its 13th iteration, after 3 h 10 min, with
+by the end of a session in its 13th iteration, after more than three hours, with
 2,071 violations after the 12th (repair-first had 506 there), so it left
 no routed database. The ECO round that
 routes every signal net again, the swap round, finish, GDS and sign-off
