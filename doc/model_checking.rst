@@ -312,8 +312,8 @@ being copied back                                      bench case 4
 a refetch of a line that is sent and has no B must     line protocol (BUG 5),
 not read DRAM before the B                             pipeline (BUG 6),
                                                        bench case 2
-a refetch that waits for the B of its line must not   reference model tests
-hold the refetches of other streams
+a refetch that waits for the B of its line must not    reference model tests,
+hold the refetches of other streams                    bench ``test=refetch``
 a new spill must not overwrite the DRAM line of a      line protocol (BUG 10),
 parked refetch before the refetch reads it             reference model test
 a parked refetch of a line whose write failed must     line protocol (BUG 11),
