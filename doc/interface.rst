@@ -191,7 +191,9 @@ Ordering rules on the memory port:
   count above alone does not ensure this, because lines come back out of
   order once the window has room again, so no write can overtake an earlier
   read or write of the same DRAM address
-- spilled lines of a stream are read back oldest first
+- spilled lines of a stream are read back oldest first, except that a line
+  whose spill write has no B yet when its refetch is made is read after that
+  B, and later lines may be read before it
 - ``bready`` and ``rready`` are high whenever the core is out of reset and
   its sweep has ended. R beats are never back-pressured
 
@@ -214,10 +216,15 @@ A stream with spilled lines is eligible for refetch while it is enabled and
 not draining and its occupancy is below its window size. The oldest spilled
 line is then given the next slot of the window and read back. Eligible
 streams are served in turn. A stream that was passed over because its window
-was full is tried again once it frees a slot or spills its first line. At
-full rate with a memory round trip (AR handshake to last R beat) of up to
-twice the tracker depth in cycles, the refetch path brings back at least 950
-beats per 1,000 cycles. Each direction holds this rate alone, spill writes
+was full is tried again once it frees a slot or spills its first line. When
+the consumer reads one stream alone and the memory returns each line's two R
+beats together, the refetch path brings back at least 950 beats per 1,000
+cycles at a memory round trip (AR handshake to last R beat) of up to twice
+the tracker depth in cycles. Otherwise refetch with a full window follows the
+consumer, which loses bank groups to the R beats. With R beats of different
+IDs interleaved the figure falls to about 880, and beside another stream's reads
+to about 840 at a depth of 16 and 860 at 48; the project's bench does not
+run these two inputs. Each direction holds this rate alone, spill writes
 up to a write round trip of twice the tracker depth. With both busy the two
 share the tracker, and spill writes beside a refetch of 250 beats per 1,000
 cycles get about 870 at a depth of 16 and 800 at 48 (bench

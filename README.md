@@ -143,8 +143,8 @@ Each row names the run its figure comes from.
 |---|---|---|---|
 | producer throughput, `bench_ingress_permille` | at least 980 | 1000 | bench `test=workload` |
 | consumer throughput, `bench_egress_permille` | at least 980 | 1000 | bench `test=workload` |
-| refetch throughput at a round trip of 2 x depth, `bench_refetch_permille` | at least 950 | 956 | bench `test=refetch` |
-| refetch throughput beside a stream whose every refetch names a line sent and not yet answered | at least 950 | 987 (seeds 1 to 4; 973 to 974 with the package's depth set to 48) | bench `test=refetch` |
+| refetch throughput at a round trip of 2 x depth, one stream read at full rate, R beats in AR order with each line's two beats together, `bench_refetch_permille` | at least 950 | 956 | bench `test=refetch` |
+| refetch throughput of a stream read at full rate beside a stream of SIZE 8 whose every refetch names a line sent and not yet answered, R beats in AR order with each line's two beats together | at least 950 | 987 (seeds 1 to 4; 973 to 974 with the package's depth set to 48) | bench `test=refetch` |
 | spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 1000 | bench `test=refetch` |
 | spill throughput beside a refetch of 250 beats per 1,000 cycles | about 870 at depth 16, 800 at 48 (*Klamath-RBM interface*, Refetch); bench floor 850 and 780 | 874 (seeds 1 to 4; 794 with the package's depth set to 48, seeds 1 and 2) | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
