@@ -59,20 +59,32 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.key
 # with no violation, where the swaps alone left 42 hold misses at FF.
 # ECO_ROUNDS = 1 runs the swaps alone.
 ECO_ROUNDS ?= 2
+
+# A full round in two sessions: repairs and legalization, then a fresh
+# global route and the detailed route (FROM, TO)
+define eco_full
+	ECO_PHASE=repair ECO_MODE=full ECO_FROM=$(1) ECO_TO=$(2) FLOW_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/$(2)_repair.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(2)_repair.log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|CTS|PORTS|ECO|CLOCK|DENSITY)' $(FLOW_BUILD)/$(2)_repair.log
+	ECO_PHASE=route ECO_MODE=full ECO_FROM=$(1) ECO_TO=$(2) FLOW_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(2).log; exit 1; }
+	@grep -E '^(SLACK|ELECTRICAL|CTS|PORTS|ECO|ROUTE|CLOCK|DENSITY)' $(FLOW_BUILD)/$(2).log
+endef
 ECO_MODE ?= swap
 ECO_SOURCE := $(if $(filter 2,$(ECO_ROUNDS)),eco1,route)
 
 $(FLOW_BUILD)/eco1.key: $(FLOW_BUILD)/route.odb FORCE
 	$(call flow_key,$@,$< $(FLOW_BUILD)/route.spef flow/eco.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 $(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/eco1.key
-	ECO_FROM=route ECO_TO=eco1 FLOW_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco1.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
-	@grep -E '^(SLACK|ELECTRICAL|CTS|PORTS|ECO|ROUTE|CLOCK|DENSITY)' $(FLOW_BUILD)/eco1.log
+	$(call eco_full,route,eco1)
 
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/$(ECO_SOURCE).odb FORCE
 	$(call flow_key,$@,$< $(FLOW_BUILD)/$(ECO_SOURCE).spef flow/eco.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
-	ECO_MODE=$(ECO_MODE) ECO_FROM=$(ECO_SOURCE) ECO_TO=eco FLOW_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+ifeq ($(ECO_MODE),swap)
+	ECO_MODE=swap ECO_FROM=$(ECO_SOURCE) ECO_TO=eco FLOW_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
 	@grep -E '^(SLACK|ELECTRICAL|CTS|PORTS|ECO|ROUTE|CLOCK|DENSITY)' $(FLOW_BUILD)/eco.log
+else
+	$(call eco_full,$(ECO_SOURCE),eco)
+endif
 
 $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco.odb FORCE
 	$(call flow_key,$@,$< flow/finish.tcl $(BACKEND_COMMON))

@@ -11,11 +11,13 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 set source $::env(ECO_FROM)
 set target $::env(ECO_TO)
-load_design $source
-apply_settings
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set phase repair
+if {[info exists ::env(ECO_PHASE)]} {
+  set phase $::env(ECO_PHASE)
+}
+if {$phase ni {repair route}} {
+  error "ECO_PHASE must be repair or route, not $phase"
+}
 
 # Pins over the slew and capacitance limits, at any corner
 proc electrical_report {label} {
@@ -26,12 +28,25 @@ proc electrical_report {label} {
 # database. OpenRCX rewrites the wires it extracts and drops the router's
 # patches, and the router then found 26,781 nets broken in such a session
 # and crashed, so the routed database is read afresh here.
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/$source.spef
+# Clock arrivals at the register pins by pin name, which outlive the session
+proc register_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    dict set arrivals [get_full_name $pin] $corners
+  }
+  return $arrivals
 }
-corner_slack "$source, extracted"
-electrical_report "$source, extracted"
-set arrivals_before [lindex [::clock_arrival::measure clk] 1]
+
+proc load_extracted {source} {
+  global build
+  load_design $source
+  apply_settings
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$source.spef
+  }
+  corner_slack "$source, extracted"
+  electrical_report "$source, extracted"
+}
 
 # A threshold swap keeps the cell's layout, so a master is compared
 # without its flavour (_L, _SL) and such a cell neither moves nor takes
@@ -365,18 +380,25 @@ proc eco_round {round setup_margin hold_margin} {
     incr cleared
   }
   puts "ECO $round: [llength $moved] new or resized cells legalized, $changed nets changed, $clocks of them clock nets, $cleared signal nets routed again"
+}
 
-  global_route -end_incremental -congestion_report_file $build/${round}_congestion.rpt
+# The second session of a full round. Closing the first session's
+# incremental global route over every signal net ran 60 minutes on one
+# thread without an end on run repair-third's database, so the repaired
+# database gets a fresh global route with the global route stage's settings.
+proc route_round {round} {
+  global build
+  set block [ord::get_db_block]
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route -congestion_iterations 50 -congestion_report_file $build/${round}_congestion.rpt -verbose
 
   # Access points of the last route go, and the router finds them again
   # beside the new cells
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
-  if {$changed || $cleared} {
-    detailed_route -output_drc $build/${round}_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::route_iterations -verbose 1
-    puts "ROUTE violations after $round [detailed_route_num_drvs]"
-  }
+  detailed_route -output_drc $build/${round}_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::route_iterations -verbose 1
+  puts "ROUTE violations after $round [detailed_route_num_drvs]"
 }
 
 set eco_mode full
@@ -390,10 +412,27 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 
 # Margins, ps: a round on the routed design works to 10 of setup and 5 of
 # hold, a second round on the first one's extraction to 5 and 3
+set margins {5 3}
 if {$source eq "route"} {
-  eco_round $target 10 5
+  set margins {10 5}
+}
+if {$eco_mode eq "swap"} {
+  load_extracted $source
+  set arrivals_before [register_arrivals]
+  eco_round $target {*}$margins
+} elseif {$phase eq "repair"} {
+  load_extracted $source
+  set arrivals [open $build/${target}_arrivals.tcl w]
+  puts $arrivals [list set arrivals_before [register_arrivals]]
+  close $arrivals
+  eco_round $target {*}$margins
+  write_db $build/${target}_repaired.odb
+  exit
 } else {
-  eco_round $target 5 3
+  load_design ${target}_repaired
+  apply_settings
+  source $build/${target}_arrivals.tcl
+  route_round $target
 }
 check_antennas
 write_db $build/$target.odb
@@ -407,13 +446,18 @@ clock_report "after $target"
 # Clock arrivals at the registers against those before the round
 set shift 0.0
 set shifted 0
-dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+set compared 0
+dict for {pin corners} [register_arrivals] {
   if {![dict exists $arrivals_before $pin]} continue
+  incr compared
   set delta [expr {abs([dict get $corners ss] - [dict get $arrivals_before $pin ss])}]
   set shift [expr {max($shift, $delta)}]
   if {$delta > 1e-12} {
     incr shifted
   }
 }
-puts [format "CLOCK after %s: %d register clock pins moved at SS, at most %.1f ps" $target $shifted [expr {$shift * 1e12}]]
+if {$compared < [dict size $arrivals_before] / 2} {
+  error "ECO $target: $compared of [dict size $arrivals_before] register clock pins found again"
+}
+puts [format "CLOCK after %s: %d of %d register clock pins moved at SS, at most %.1f ps" $target $shifted $compared [expr {$shift * 1e12}]]
 density_report "after $target"
