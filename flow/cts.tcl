@@ -425,12 +425,16 @@ while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set previous $inst
   }
   set clock [[[[lindex [tree_path [lindex $order 0]] 0] getInst] findITerm A] getNet]
-  dict lappend chains_of [$clock getName] [list [$start getNet] $end $order]
+  set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  dict lappend chains_of [$clock getName] [list [$start getNet] $end $order $port_x $port_y]
   incr chain
 }
 
 # Each clock's registers in tree order, cut into its chains
 set boundaries_after 0
+set farthest_end 0
 dict for {clock chains} $chains_of {
   set leaf_order {}
   foreach entry $chains {
@@ -448,9 +452,30 @@ dict for {clock chains} $chains_of {
   }
   set position 0
   foreach entry $chains {
-    lassign $entry net end order
+    lassign $entry net end order port_x port_y
+
+    # Each chain ends on its register nearest the scan output, its order
+    # rotated to start after that register. Cut in tree order alone, chain
+    # 29 of a trial placement ended 210 um east of its port, and the func
+    # mode's output path missed by 133 ps after repair at global route.
+    set segment [lrange $sorted $position [expr {$position + [llength $order] - 1}]]
+    set nearest 0
+    set best 1e18
+    set index 0
+    foreach inst $segment {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set segment [concat [lrange $segment [expr {$nearest + 1}] end] [lrange $segment 0 $nearest]]
+    set farthest_end [expr {max($farthest_end, $best)}]
+
     set previous ""
-    foreach inst [lrange $sorted $position [expr {$position + [llength $order] - 1}]] {
+    foreach inst $segment {
       set pin [$inst findITerm SI]
       $pin disconnect
       $pin connect $net
@@ -476,6 +501,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SCAN $chain chains reordered, hops between clock leaves $boundaries_before before and $boundaries_after after, $shared_ends ports taken off a buffer shared with logic"
+puts [format "SCAN chain ends at most %.1f um from their ports" [expr {double($farthest_end) / [$block getDbUnitsPerMicron]}]]
 
 # Port budgets now count from the mean arrival at the registers
 estimate_parasitics -placement
