@@ -51,6 +51,9 @@ repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n
                    placement
 repair-first       detailed route, stopped  -171.9  -11,646  -11.8   0         43      n/a         119,284
 (port repair)      before its ECO round                      (FF)
+repair-fourth      global route; detailed   -35.1   -142.6   +5.6    0         11,144  n/a         120,353
+(room for the      route stopped in its                      (FF)               (13)
+tree in the west)  5th iteration (13)
 repair-third       detailed route bounded   -65.3   -2,436   -13.9   0         4,858   n/a         119,802
 (route bounded at  at 10 iterations, its                     (SS)
 10 iterations)     ECO round not run
@@ -143,6 +146,11 @@ incremental. Cells from sign-off's frozen check.
 router's count after its 12th iteration; cells those of the global
 route's database.
 
+(13) timing after repair at global route, hold at FF (SS +32.6); DRC the
+router's count after its fourth iteration (0 to 3); the route was in its
+fifth when the session ended, and no routed database was written; cells
+those of the global route's database as the layout picture counts them.
+
 Records:
 
 - *First legal placement* covers the two placement rows.
@@ -181,6 +189,8 @@ Records:
 - *Layout of the repaired RTL* covers the repair-first row (timing from
   the route's extraction, DRC the router's count, cells those of the global
   route's database).
+- *Fourth layout of the repaired RTL: room for the clock tree in the west*
+  covers the repair-fourth row.
 - *Third layout of the repaired RTL: the first route bounded* covers the
   repair-third row (timing from the route's extraction, DRC the router's
   count after its tenth iteration, cells those of the global route's

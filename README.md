@@ -54,27 +54,26 @@ is signed off yet. The repairs are these:
   data bank, so that no one select net crosses the core to 256 write data
   gates (the worst class of run repair-first's route).
 
-Run `repair-third` lays out the repaired RTL of commit a156d38 (the RTL
-is unchanged since) from an empty build with the committed flow (*Third
-layout of the repaired RTL: the first route bounded*). Up to global route
-its stage lines equal run repair-second's: 102,345 cells after detailed
-placement at 58.7% utilization, SS WNS -0.7 ps after the tree and its
-repair, and after repair at global route no overflow, SS WNS -29.3 ps,
-TNS -227.6 ps and FF hold +4.6 ps. Its detailed route stops after the
-router's tenth iteration, since the ECO round eco1 routes every signal net
-again: 4,858 violations, and on its extraction SS WNS -65.3 ps, TNS
--2,435.9 ps, hold -13.9 ps at SS and -13.8 ps at FF. Seven squares of
-20 um in the column x 80 to 120 um, where the tracker's line buffers and
-the ingress's W buffer sit at 85% to 89% cell area, hold 93% of the
-violations. Its ECO round eco1 repaired on the extraction (701 new or
-resized cells, 1,421 changed nets) and was stopped after its incremental
-global route had run 60 minutes without ending; the swap round, finish,
-GDS and sign-off have not run on it. Run repair-second's route (*Second layout of the repaired
-RTL*) ran the same first ten iterations and was stopped in its 13th; run
-`repair-first` (*Layout of the repaired RTL*), on the RTL before the
-refetch park and the per-bank R beat select, ended its route with 43
-violations and SS WNS -171.9 ps on the crossbar's bank writes, which are
-at -31.2 ps on repair-third's extraction.
+Run `repair-fourth` lays out the repaired RTL of commit a156d38 (the RTL
+is unchanged since) with the committed flow, whose global placement now
+holds part of the logic band's west free for the clock tree and whose scan
+chains each end on their register nearest the port (*Fourth layout of the
+repaired RTL: room for the clock tree in the west*). After the tree and its
+repair the densest 20 um square is at 80% (run repair-third: 88%, with 20
+squares above 80%) at SS WNS -1.6 ps, and after repair at global route at
+84% with 4 squares above 80% (89% and 20), with no overflow, SS WNS
+-35.1 ps, TNS -142.6 ps and FF hold +5.6 ps (-29.3 ps, -227.6 ps and
++4.6 ps). Its detailed route had 11,144 violations after four of its ten
+iterations (run repair-third: 16,818) and was still running when the
+session ended, so no routed database of it exists. Its ECO round eco1,
+which now runs in two sessions with a fresh global route, the swap round,
+finish, GDS and sign-off have not run. Run `repair-third` (*Third layout of the
+repaired RTL: the first route bounded*), on the placement before, left 93%
+of its route's 4,858 violations after ten iterations in the column at x 80
+to 120 um, where cell area reached 85% to 89%; on its extraction SS WNS was
+-65.3 ps. Its eco1 repairs on that extraction took 10 minutes, and the
+second session's fresh global route 9 minutes with no overflow, where
+closing the incremental global route had run 60 minutes without an end.
 The views, GDS and databases of runs clean-first and eco-tenth belong to
 the RTL before these repairs. The ECO closing round (`ECO_CLOSE=1`,
 `eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
@@ -125,12 +124,10 @@ Still open:
   hour and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
 - Both revisions are to be laid out on the repaired RTL and signed off:
-  run repair-third's remaining base stages (the ECO round, the swap round,
-  finish and GDS), the ECO on its database, and both whole sign-off runs.
-  The ECO round's route meets the same crowded column, where the route of
-  repair-third left 93% of its violations, and its incremental global
-  route, with four times clean-first's changed nets, had not ended after
-  60 minutes.
+  run repair-fourth's remaining base stages (the detailed route, the ECO
+  round, the swap round, finish and GDS), the ECO on
+  its database, and both whole sign-off runs. Whether the router converges
+  on the less crowded placement is not known yet.
 
 The figures below come from run `clean-first`, unless a row names another
 run.
