@@ -13,15 +13,16 @@ ROUTE_THREADS ?= 14
 ECO_THREADS ?= 14
 ROUTE_ITERATIONS ?= 30
 
-# The first detailed route serves the extraction that the ECO round eco1
-# repairs on, and eco1 routes every signal net again, so with two ECO rounds
-# the first route stops after its tenth iteration (last iteration 9). From
-# the tenth iteration on, run repair-first's router kept about 2.5 of its 14
-# threads busy on the violations left in a few regions (31 iterations in
-# 3 h 13 min), and run repair-second's was at 4,858 violations after the
-# tenth. With the swap round alone (ECO_ROUNDS = 1) the first route is the
-# final one and runs to ROUTE_ITERATIONS.
-ROUTE_FIRST_ITERATIONS ?= $(if $(filter 2,$(ECO_ROUNDS)),9,$(ROUTE_ITERATIONS))
+# The first detailed route serves only the extraction that the ECO round
+# eco1 repairs on, and eco1 routes every signal net again, so with two ECO
+# rounds the first route stops after its fourth iteration (last iteration
+# 3). By then every net has its wires and the violations left are local
+# spacing and short misses (run repair-fourth: 11,144 after the fourth
+# iteration, 77 minutes in, where its third and fourth iterations took 18
+# and 12 minutes; run repair-third went from 16,818 to 4,858 in six more
+# iterations). With the swap round alone (ECO_ROUNDS = 1) the first route
+# is the final one and runs to ROUTE_ITERATIONS.
+ROUTE_FIRST_ITERATIONS ?= $(if $(filter 2,$(ECO_ROUNDS)),3,$(ROUTE_ITERATIONS))
 
 .PHONY: cts global-route route eco finish gds
 
