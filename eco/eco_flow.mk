@@ -83,7 +83,7 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_routed.def eco/routed.tcl eco/eco_comm
 	$(ECO_ENV) $(ECO_OPENROAD) eco/routed.tcl > $(ECO_BUILD)/routed.log 2>&1 || { tail -20 $(ECO_BUILD)/routed.log; exit 1; }
 	@grep -E '^(ECO|SLACK|REFETCH)' $(ECO_BUILD)/routed.log
 
-$(ECO_BUILD)/route.odb: $(ECO_BUILD)/routed.odb eco/repair.tcl eco/eco_common.tcl
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/routed.odb eco/repair.tcl eco/eco_common.tcl flow/crowded.tcl
 	$(ECO_ENV) ECO_PHASE=repair ECO_FROM=routed ECO_TO=route \
 	  $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/repair.log 2>&1 || { grep -E '^(ECO|REFETCH)' $(ECO_BUILD)/repair.log; tail -20 $(ECO_BUILD)/repair.log; exit 1; }
 	@grep -E '^(SLACK|ELECTRICAL|ECO|REFETCH)' $(ECO_BUILD)/repair.log | grep -v ' placed: '

@@ -40,7 +40,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 	@grep -E '^(CTS|CLOCK|SLACK|DENSITY)' $(FLOW_BUILD)/cts.log
 
 $(FLOW_BUILD)/global_route.key: $(FLOW_BUILD)/cts.odb FORCE
-	$(call flow_key,$@,$< flow/global_route.tcl flow/layer_rc.tcl $(BACKEND_COMMON))
+	$(call flow_key,$@,$< flow/global_route.tcl flow/layer_rc.tcl flow/crowded.tcl $(BACKEND_COMMON))
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.key
 	$(FLOW_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/global_route.log; exit 1; }
 	@grep -E '^(SLACK|DENSITY)' $(FLOW_BUILD)/global_route.log
@@ -73,12 +73,12 @@ ECO_MODE ?= swap
 ECO_SOURCE := $(if $(filter 2,$(ECO_ROUNDS)),eco1,route)
 
 $(FLOW_BUILD)/eco1.key: $(FLOW_BUILD)/route.odb FORCE
-	$(call flow_key,$@,$< $(FLOW_BUILD)/route.spef flow/eco.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call flow_key,$@,$< $(FLOW_BUILD)/route.spef flow/eco.tcl flow/crowded.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 $(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/eco1.key
 	$(call eco_full,route,eco1)
 
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/$(ECO_SOURCE).odb FORCE
-	$(call flow_key,$@,$< $(FLOW_BUILD)/$(ECO_SOURCE).spef flow/eco.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE))
+	$(call flow_key,$@,$< $(FLOW_BUILD)/$(ECO_SOURCE).spef flow/eco.tcl flow/crowded.tcl $(BACKEND_COMMON),ECO_THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
 ifeq ($(ECO_MODE),swap)
 	ECO_MODE=swap ECO_FROM=$(ECO_SOURCE) ECO_TO=eco FLOW_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }

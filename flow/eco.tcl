@@ -19,6 +19,8 @@ if {$phase ni {repair route}} {
   error "ECO_PHASE must be repair or route, not $phase"
 }
 
+source flow/crowded.tcl
+
 # Pins over the slew and capacitance limits, at any corner
 proc electrical_report {label} {
   puts "ELECTRICAL $label: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
@@ -385,11 +387,18 @@ proc eco_round {round setup_margin hold_margin} {
 # The second session of a full round. Closing the first session's
 # incremental global route over every signal net ran 60 minutes on one
 # thread without an end on run repair-third's database, so the repaired
-# database gets a fresh global route with the global route stage's settings.
+# database gets a fresh global route with the global route stage's settings,
+# and with more of M3 and M4 held back over the squares with the most signal
+# pins (flow/crowded.tcl). The first route's violations lie in those
+# squares (run repair-fourth: 42% in four 20 um squares of the column at
+# x 100 um, shorts and end-of-line keep-outs on M2 to M4), as the ECO
+# revision's did, whose router went from about 210 violations to 1 with
+# these settings (run eco-tenth).
 proc route_round {round} {
   global build
   set block [ord::get_db_block]
   set_global_routing_layer_adjustment M2-M7 0.10
+  crowded_square_adjustments
   global_route -congestion_iterations 50 -congestion_report_file $build/${round}_congestion.rpt -verbose
 
   # Access points of the last route go, and the router finds them again

@@ -9,6 +9,7 @@ clock_wire_estimate
 # platform's, the worst paths of run route-third read up to 40 ps better at
 # global route than extracted.
 source flow/layer_rc.tcl
+source flow/crowded.tcl
 
 # Legalize the repaired cells and route again only the nets that moved
 proc legalize_routed {what} {
@@ -28,7 +29,23 @@ proc legalize_routed {what} {
 # in maze routing after 45 minutes, and the clock nets' detours had added
 # 47 ps of hold miss at SS. At 10% the route takes 3.5 minutes with 28.5% of
 # the tracks used, and the repaired design routes again without a stall.
+#
+# Over the squares of 5 um with the most signal pins, more of M3 and M4 is
+# held back (flow/crowded.tcl), so that wires that only pass go round them.
+# Run repair-fourth's detailed route left 42% of its violations in four
+# 20 um squares of the column at x 100 um, shorts and end-of-line keep-outs
+# on M2 to M4 where the cells stood at 80% to 84% of the area; the ECO
+# revision's router, with the same settings, went from about 210 violations
+# to 1 (run eco-tenth). The regions follow the global-route cell grid,
+# which the first route lays down. On repair-fourth's global-route database
+# the settings held back a quarter of M3 and M4 on average over 509 squares
+# and routed without overflow, with 2.7% more wire; the repair below is
+# made on that route, since the same route read SS WNS -85.6 ps and FF hold
+# -22.6 ps against the -35.1 and +5.6 that the repair on the plain route had
+# reached.
 set_global_routing_layer_adjustment M2-M7 0.10
+global_route -congestion_iterations 50
+crowded_square_adjustments
 global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

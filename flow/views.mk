@@ -5,7 +5,7 @@ VIEWS_DB       ?= $(FLOW_BUILD)/final.odb
 VIEWS_GDS      ?= $(FLOW_BUILD)/final.gds
 VIEWS_OUT      ?= build/views/base
 VIEWS_SDC      ?= constraints/klamath_rbm.sdc
-VIEWS_ECO      ?= $(wildcard flow/eco*.tcl)
+VIEWS_ECO      ?= $(wildcard flow/eco*.tcl flow/crowded.tcl)
 VIEWS_PATCHES  ?= $(wildcard eco/*)
 VIEWS_OPENROAD ?= openroad -no_init -exit -threads 4
 
