@@ -51,6 +51,9 @@ repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n
                    placement
 repair-first       detailed route, stopped  -171.9  -11,646  -11.8   0         43      n/a         119,284
 (port repair)      before its ECO round                      (FF)
+repair-fifth       detailed route bounded   -157.8  -5,103   -4.8    0         8,589   n/a         121,997
+(crowded squares   at 4 iterations, its                      (FF)               (14)
+held back)         ECO round stopped (14)
 repair-fourth      global route; detailed   -35.1   -142.6   +5.6    0         11,144  n/a         120,353
 (room for the      route stopped in its                      (FF)               (13)
 tree in the west)  5th iteration (13)
@@ -151,6 +154,12 @@ router's count after its fourth iteration (0 to 3); the route was in its
 fifth when the session ended, and no routed database was written; cells
 those of the global route's database as the layout picture counts them.
 
+(14) timing on the extraction of the detailed route, bounded at four
+iterations (0 to 3) since it serves only the ECO round's repairs, hold at
+FF (SS +10.6); DRC the router's count after its fourth iteration; the ECO
+round eco1 repaired and its route was stopped when the session ended;
+cells those of the route's database as the layout picture counts them.
+
 Records:
 
 - *First legal placement* covers the two placement rows.
@@ -189,6 +198,10 @@ Records:
 - *Layout of the repaired RTL* covers the repair-first row (timing from
   the route's extraction, DRC the router's count, cells those of the global
   route's database).
+- *Fifth layout of the repaired RTL: crowded squares held back in the
+  global route* covers the repair-fifth row (timing from the route's
+  extraction, DRC the router's count after its fourth iteration, cells
+  those of the layout picture, from the route's database).
 - *Fourth layout of the repaired RTL: room for the clock tree in the west*
   covers the repair-fourth row.
 - *Third layout of the repaired RTL: the first route bounded* covers the

@@ -54,26 +54,29 @@ is signed off yet. The repairs are these:
   data bank, so that no one select net crosses the core to 256 write data
   gates (the worst class of run repair-first's route).
 
-Run `repair-fourth` lays out the repaired RTL of commit a156d38 (the RTL
-is unchanged since) with the committed flow, whose global placement now
-holds part of the logic band's west free for the clock tree and whose scan
-chains each end on their register nearest the port (*Fourth layout of the
-repaired RTL: room for the clock tree in the west*). After the tree and its
-repair the densest 20 um square is at 80% (run repair-third: 88%, with 20
-squares above 80%) at SS WNS -1.6 ps, and after repair at global route at
-84% with 4 squares above 80% (89% and 20), with no overflow, SS WNS
--35.1 ps, TNS -142.6 ps and FF hold +5.6 ps (-29.3 ps, -227.6 ps and
-+4.6 ps). Its detailed route had 11,144 violations after four of its ten
-iterations (run repair-third: 16,818) and was still running when the
-session ended, so no routed database of it exists. Its ECO round eco1,
-which now runs in two sessions with a fresh global route, the swap round,
-finish, GDS and sign-off have not run. Run `repair-third` (*Third layout of the
-repaired RTL: the first route bounded*), on the placement before, left 93%
-of its route's 4,858 violations after ten iterations in the column at x 80
-to 120 um, where cell area reached 85% to 89%; on its extraction SS WNS was
--65.3 ps. Its eco1 repairs on that extraction took 10 minutes, and the
-second session's fresh global route 9 minutes with no overflow, where
-closing the incremental global route had run 60 minutes without an end.
+Run `repair-fifth` lays out the repaired RTL of commit a156d38 (the RTL
+is unchanged since) with the committed flow, whose global route now holds
+back more of M3 and M4 over the 5 um squares with more than 400 signal
+pins, and whose first detailed route stops after four iterations since it
+serves only the ECO round's repairs (*Fifth layout of the repaired RTL:
+crowded squares held back in the global route*). Placement and the clock
+tree came out as run repair-fourth's. After repair at global route the
+densest 20 um square is at 85% with 10 squares above 80%, no overflow, SS
+WNS -92.1 ps and FF hold +0.3 ps (repair-fourth, on the plain route:
+-35.1 ps and +5.6 ps). The route's violations after four iterations fell
+from repair-fourth's 11,144 to 8,589, the square at x 100, y 60 um still
+leading. On the route's extraction SS WNS is -157.8 ps (TNS -5,103 ps, the
+banks' write data registers at the end of long buffered paths), FF hold
+-4.8 ps and 70 pins over the slew limit. The ECO round eco1's repairs ran
+(407 cells, setup +10.3 ps and hold +5.0 ps on the route's parasitics);
+its route was stopped when the session ended, so eco1's slack, the swap
+round, finish, GDS and sign-off have not run on this layout. Run
+`repair-fourth` (*Fourth layout of the repaired RTL: room for the clock
+tree in the west*) held room for the tree in the west of the logic band,
+which the flow keeps. Run `repair-third` (*Third layout of the repaired
+RTL: the first route bounded*) left 93% of its route's 4,858 violations
+after ten iterations in the column at x 80 to 120 um; on its extraction SS
+WNS was -65.3 ps.
 The views, GDS and databases of runs clean-first and eco-tenth belong to
 the RTL before these repairs. The ECO closing round (`ECO_CLOSE=1`,
 `eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
@@ -124,10 +127,11 @@ Still open:
   hour and a half), with the base's sign-off beside it.
 - Release 1.0 is not declared.
 - Both revisions are to be laid out on the repaired RTL and signed off:
-  run repair-fourth's remaining base stages (the detailed route, the ECO
-  round, the swap round, finish and GDS), the ECO on
-  its database, and both whole sign-off runs. Whether the router converges
-  on the less crowded placement is not known yet.
+  run repair-fifth's remaining base stages (the ECO round eco1's route,
+  the swap round, finish and GDS), the ECO on its database, and both whole
+  sign-off runs. Whether eco1's router converges with the crowded squares
+  held back, and what slack the bank write data paths keep after eco1,
+  are not known yet.
 
 The figures below come from run `clean-first`, unless a row names another
 run.
@@ -221,7 +225,7 @@ Open, each listed in `signoff/pending` with its figure:
   the other nets held as special wiring its route was still at 1,105
   violations after 11 iterations. It is not in the default flow.
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions. The repaired RTL's base layout (run repair-third) has
+  both revisions. The repaired RTL's base layout (run repair-fifth) has
   not reached GDS, and the ECO revision is not laid out on it.
 - The producer and consumer ports can still wait on each other beyond
   their places (above).
