@@ -105,9 +105,10 @@ on 151 nets, 248 resized gates for setup and 109 hold buffers, after which
 the repairs read setup at +10.3 ps (the round's margin is 10) and hold at
 +5.0 ps on the route's parasitics. It legalized 407 new or resized cells,
 with 851 changed nets (36 clock nets), and cleared every other signal
-net's wires. The second session (fresh global route with
-the crowded squares held back, and every signal net routed again) was
-started and stopped when the session ended, so no database of eco1
+net's wires. The second session's fresh global route, with
+539 squares held back (0.25 of M3 and M4 on average), had no overflow on
+any layer; its detailed route of every signal net was then in pin access
+and its first iteration when the session ended, so no database of eco1
 exists and its slack is not known.
 
 Not run
