@@ -20,8 +20,8 @@ ROUTE_ITERATIONS ?= 30
 # spacing and short misses (run repair-fourth: 11,144 after the fourth
 # iteration, 77 minutes in, where its third and fourth iterations took 18
 # and 12 minutes; run repair-third went from 16,818 to 4,858 in six more
-# iterations). With the swap round alone (ECO_ROUNDS = 1) the first route
-# is the final one and runs to ROUTE_ITERATIONS.
+# iterations). With the swap round alone (ECO_ROUNDS = 1, the default) the
+# first route is the final one and runs to ROUTE_ITERATIONS.
 ROUTE_FIRST_ITERATIONS ?= $(if $(filter 2,$(ECO_ROUNDS)),3,$(ROUTE_ITERATIONS))
 
 .PHONY: cts global-route route eco finish gds
@@ -51,15 +51,26 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.key
 	FLOW_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_FIRST_ITERATIONS) $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	@grep -E '^(SLACK|ROUTE|Total )' $(FLOW_BUILD)/route.log
 
-# ECO on the routed database in two rounds. The first (eco1) repairs with
-# new and resized cells on the extracted parasitics and routes every signal
-# net again around the clock, which keeps its wires; it costs about as long
-# as the first detailed route. The second swaps thresholds on the first
-# one's extraction (ECO_MODE = swap), which moves no wire. On route-sixth's
-# database the first round met hold at every corner and the router ended
-# with no violation, where the swaps alone left 42 hold misses at FF.
-# ECO_ROUNDS = 1 runs the swaps alone.
-ECO_ROUNDS ?= 2
+# ECO on the routed database in one or two rounds. With two, the first
+# (eco1) repairs with new and resized cells on the extracted parasitics and
+# routes every signal net again around the clock, which keeps its wires; it
+# costs about as long as the first detailed route. The last round swaps
+# thresholds on the extraction before it (ECO_MODE = swap), which moves no
+# wire. On route-sixth's database the first round met hold at every corner
+# and the router ended with no violation, where the swaps alone left 42
+# hold misses at FF.
+#
+# The default is the swap round alone, on a first route run to
+# ROUTE_ITERATIONS. On the repaired RTL a detailed route of every signal
+# net takes about two hours on 14 threads (run repair-fifth: 66 minutes to
+# the end of the fourth iteration; run repair-third: 85 minutes for ten,
+# with 4,858 violations left), so two rounds put the base revision from
+# synthesis to the end of its sign-off at about seven hours by these stage
+# times, and one round at about five and a half. The swap round adds no cell: it fixes hold only by taking
+# SLVT cells back to LVT and by speeding a capture register's own clock
+# buffer, so hold misses at FF on the route's extraction can remain after
+# it. ECO_ROUNDS = 2 runs eco1 before it.
+ECO_ROUNDS ?= 1
 
 # A full round in two sessions: repairs and legalization, then a fresh
 # global route and the detailed route (FROM, TO)

@@ -256,7 +256,7 @@ the trace match's baseline takes each of them in its own form
 | `make trace-match` | every bench run on the first passing RTL and on the current one, port digests compared |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make place-detail` | synthesis, floorplan, power grid, placement, scan and detailed placement in `build/flow` |
-| `make cts global-route route eco finish gds` | clock tree, global route (M3 and M4 held back over the 5 um squares with more than 400 signal pins, `flow/crowded.tcl`) with repair on the fitted wire estimate, detailed route and its extraction (stopped after the router's fourth iteration, `ROUTE_FIRST_ITERATIONS`, since the next round routes every signal net again; the router's violations are written after each iteration), the ECO round eco1 in two sessions (repairs with new and resized cells on the extraction and their legalization, then a fresh global route with the same crowded squares held back and every signal net routed again around the clock, up to `ROUTE_ITERATIONS`), the swap round (threshold swaps on eco1's extraction, which move no wire; `ECO_ROUNDS=1` runs it alone, on a first route run to `ROUTE_ITERATIONS`), fill and extraction, GDS; each stage saves its database and runs again only when the content of its inputs changes |
+| `make cts global-route route eco finish gds` | clock tree, global route (M3 and M4 held back over the 5 um squares with more than 400 signal pins, `flow/crowded.tcl`) with repair on the fitted wire estimate, detailed route up to `ROUTE_ITERATIONS` and its extraction (the router's violations are written after each iteration), the swap round (threshold swaps on the route's extraction, which move no wire), fill and extraction, GDS; `ECO_ROUNDS=2` stops the first route after its fourth iteration and runs the ECO round eco1 before the swap round, in two sessions (repairs with new and resized cells on the extraction and their legalization, then a fresh global route with the same crowded squares held back and every signal net routed again around the clock, up to `ROUTE_ITERATIONS`); each stage saves its database and runs again only when the content of its inputs changes |
 | `make images` | the layout picture (cells by unit, macros, pin edges) and the routing picture by layer of `build/flow` |
 | `make views` | the hand-off views of a revision from its routed database (`VIEWS_DB`, `VIEWS_OUT`), each read back; `make views-all` builds both revisions' (the ECO revision's from `ECO_BUILD` into `build/views/eco`) |
 | `make eco-rtl eco-bench eco-trace-match` | the ECO revision's RTL and bench as patched copies under `build/eco`, its bench runs, and its port trace at margin 0 against the base |
