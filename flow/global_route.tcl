@@ -76,6 +76,16 @@ repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 buffer_logic_ports "after repair"
 legalize_routed "after timing repair"
 
+# On run repair-fifth the repair above ended at -7.8 ps of setup at SS, and
+# the port buffers and the legalization after it took the figure to
+# -92.1 ps (repair-fourth: -10.6 to -35.1), so setup and hold are repaired
+# once more on the legalized design and its few changes legalized again
+estimate_parasitics -global_routing
+corner_slack "after the port buffers and legalization"
+repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
+legalize_routed "after the last repair"
+
 estimate_parasitics -global_routing
 corner_slack "after repair at global route"
 

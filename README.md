@@ -77,8 +77,15 @@ which the flow keeps. Run `repair-third` (*Third layout of the repaired
 RTL: the first route bounded*) left 93% of its route's 4,858 violations
 after ten iterations in the column at x 80 to 120 um; on its extraction SS
 WNS was -65.3 ps.
-The views, GDS and databases of runs clean-first and eco-tenth belong to
-the RTL before these repairs. The ECO closing round (`ECO_CLOSE=1`,
+The last finished layouts are those of the RTL of commit 3d11fc7, before
+these repairs: run clean-first of the base revision and run eco-tenth of
+the ECO revision, whose views, GDS and databases are the delivered ones.
+Both still have the spill writes below memory rate, the hang between the
+producer and consumer ports, and the refused register write answered OKAY
+after a core reset; eco-tenth also has the hang of a burst's write
+response behind reads of that burst under SPILL_EN 0 with a margin. The
+refetch that waits for a B and holds every stream's refetch came with the
+spill repair, so neither layout has it. The ECO closing round (`ECO_CLOSE=1`,
 `eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
 out of the default flow and CI.
 
