@@ -54,29 +54,19 @@ is signed off yet. The repairs are these:
   data bank, so that no one select net crosses the core to 256 write data
   gates (the worst class of run repair-first's route).
 
-Run `repair-fifth` lays out the repaired RTL of commit a156d38 (the RTL
-is unchanged since) with the committed flow, whose global route now holds
-back more of M3 and M4 over the 5 um squares with more than 400 signal
-pins, and whose first detailed route stops after four iterations since it
-serves only the ECO round's repairs (*Fifth layout of the repaired RTL:
-crowded squares held back in the global route*). Placement and the clock
-tree came out as run repair-fourth's. After repair at global route the
-densest 20 um square is at 85% with 10 squares above 80%, no overflow, SS
-WNS -92.1 ps and FF hold +0.3 ps (repair-fourth, on the plain route:
--35.1 ps and +5.6 ps). The route's violations after four iterations fell
-from repair-fourth's 11,144 to 8,589, the square at x 100, y 60 um still
-leading. On the route's extraction SS WNS is -157.8 ps (TNS -5,103 ps, the
-banks' write data registers at the end of long buffered paths), FF hold
--4.8 ps and 70 pins over the slew limit. The ECO round eco1's repairs ran
-(407 cells, setup +10.3 ps and hold +5.0 ps on the route's parasitics);
-its route was stopped when the session ended, so eco1's slack, the swap
-round, finish, GDS and sign-off have not run on this layout. Run
-`repair-fourth` (*Fourth layout of the repaired RTL: room for the clock
-tree in the west*) held room for the tree in the west of the logic band,
-which the flow keeps. Run `repair-third` (*Third layout of the repaired
-RTL: the first route bounded*) left 93% of its route's 4,858 violations
-after ten iterations in the column at x 80 to 120 um; on its extraction SS
-WNS was -65.3 ps.
+Run `repair-sixth` lays out the repaired RTL of commit a156d38 (the RTL
+is unchanged since) with the committed flow (*Sixth layout of the repaired
+RTL: one detailed route to its end*). Synthesis, placement and the clock
+tree are those of runs repair-fourth and repair-fifth (102,278 placed
+cells, SS WNS -1.6 ps after the tree's repair). The global route holds
+back M3 and M4 over the crowded squares and repairs once more after its
+port buffers and last legalization: it has no overflow and reads SS WNS
++0.2 ps, TNS 0 and FF hold +10.0 ps, with the densest 20 um square at 85%
+(x 100, y 60 um). Its detailed route, run to 30 iterations, had 110
+violations after its 18th, 69% of them in that square after the 14th
+(repair-fifth: 8,589 after four). Its swap round, finish, GDS, sign-off
+and the ECO revision on its database had not run when this was written.
+Earlier layouts of the repaired RTL stopped before GDS.
 The last finished layouts are those of the RTL of commit 3d11fc7, before
 these repairs: run clean-first of the base revision and run eco-tenth of
 the ECO revision, whose views, GDS and databases are the delivered ones.
@@ -87,58 +77,8 @@ response behind reads of that burst under SPILL_EN 0 with a margin. The
 refetch that waits for a B and holds every stream's refetch came with the
 spill repair, so neither layout has it. The ECO closing round (`ECO_CLOSE=1`,
 `eco/close.tcl`) last ran at commit f1b13fa (run eco-twelfth) and stays
-out of the default flow and CI.
-
-Still open:
-
-- Beyond their places the ports can still wait on each other: more than
-  11 waiting lines, 8 write bursts held (with one AWID, the eighth AW after
-  a waiting burst), all 4 read bursts waiting, or a read that waits for a
-  line sent only after a later read of its ID. Bench `test=hazards` checks
-  these bounds.
-- The port repair costs 4,652 flops and 13,340 placed cells (58.3%
-  utilization on the frozen outline, 52.9% before), and its offer path was
-  the tightest class after placement at +0.4 ps (review findings P-4 and
-  P-5, open).
-- The ECO revision is not signed off. Its revision of record is run
-  eco-tenth, the sixth attempt, on clean-first's database: a refetch room
-  flag in every stream record (2,960 cells added against the 150 that the
-  ECO allows), a repair round after the patch's route, and a global route
-  that holds back more of M3 and M4 over the squares with the most pins,
-  after which the router left one violation where eco-eighth had left 299
-  and eco-ninth about 210. Its whole `signoff run` (with `--record`) gives
-  SIGNOFF FAIL: LVS, DRC and the frozen check pass; the open misses are
-  one M3 spacing between VDD and a held clock net, setup at SS -27.9 ps on
-  2 endpoints and hold at SS -11.5 ps on 1 (base paths moved by routing
-  every signal net again), 18 pins over the slew limit at SS, and the
-  cells; the refetch path has 113.2 ps against review finding DR-10's 120
-  on the flow's extraction; drc, lvs and record fail only on pending rows
-  that no longer cover a miss, removed since (*ECO revision on
-  clean-first: the crowded squares held back in the global route*).
-  Run eco-twelfth added a closing round on eco-tenth's database that
-  repaired slew, setup and hold and routed only its own 182 nets: sign-off
-  read setup met at every corner (SS +10.7 ps), hold met at SS and -1.7 ps
-  at FF on one SRAM input, and 2 slew pins, but LVS found 36 shorts and
-  the deck and routing checks spacing violations around them, since the
-  router did not see the other nets' wires (SIGNOFF FAIL, 3,019 cells
-  added); the round is out of the default flow
-  (*ECO revision on clean-first: a closing round that routes only its own
-  nets*).
-- No one `make signoff` has yet covered both revisions. A run from an
-  empty build, on the RTL before the repairs, built the base to GDS with
-  every stage line equal to clean-first's, then its ECO patch route was
-  killed by the kernel's out-of-memory handler at 24.5 GB beside two
-  sign-off runs. The ECO part is estimated at about five and a half hours
-  after the base's GDS (the patch's bounded route about two and a quarter,
-  the repair round about one, the ECO's sign-off and own checks about an
-  hour and a half), with the base's sign-off beside it.
-- Release 1.0 is not declared.
-- Both revisions are to be laid out on the repaired RTL and signed off:
-  run repair-fifth's remaining base stages (the ECO round eco1's route,
-  the swap round, finish and GDS), the ECO on its database, and both whole
-  sign-off runs. Whether eco1's router converges with the crowded squares
-  held back, and what slack the bank write data paths keep after eco1,
-  are not known yet.
+out of the default flow and CI; the ECO round eco1 (`ECO_ROUNDS=2`) last
+ran at commit 9bdcfd8 (run repair-fifth).
 
 The figures below come from run `clean-first`, unless a row names another
 run.
@@ -214,31 +154,45 @@ Open, each listed in `signoff/pending` with its figure:
   because routed capacitance runs over the estimate there. A tree built on
   the fitted clock figure with wires capped at 65 um matched global route
   within 1.3 ps on the mean, but has not been repaired or routed.
-- The ECO revision is not signed off (run eco-tenth). Its patch and
-  repairs are 2,960 cells against the 150 that the ECO allows, the patch
+- The producer and consumer ports can still wait on each other beyond
+  their places: more than 11 waiting lines, 8 write bursts held (with one
+  AWID, the eighth AW after a waiting burst), all 4 read bursts waiting,
+  or a read that waits for a line sent only after a later read of its ID.
+  Bench `test=hazards` checks these bounds.
+- The port repair costs 4,652 flops and 13,340 placed cells (58.3%
+  utilization on the frozen outline, 52.9% before), and its offer path was
+  the tightest class after placement at +0.4 ps (review findings P-4 and
+  P-5, open).
+- The ECO revision is not signed off. Its revision of record is run
+  eco-tenth on clean-first's database: a refetch room flag in every stream
+  record, 2,960 cells added against the 150 that the ECO allows, the patch
   proven at every endpoint. No form of the margin rule found fits in 150
   cells, because the base selects neither the candidate's occupancy nor
   its window (*Klamath-RBM specification*, Refetch margin); the sixteen
   room flags keep the refetch path as short as the base's at about 1,240
   cells of their own, and the forms with fewer cells (eco-fifth to
-  eco-seventh) missed the clock by 370 to 560 ps.
-- Its routes route every signal net again around the clock, since routing
-  only the changed nets stops on DRT-1231 at unchanged scan flops' pins.
-  The new routes moved two base setup paths to -27.9 ps and one scan
-  hold path to -11.5 ps at SS, and left one spacing violation at a held
-  clock net. A closing round that routes only its own nets (run
-  eco-twelfth, `ECO_CLOSE=1`) met setup and SS hold at sign-off, but its
-  router did not see the other nets' wires and LVS found 36 shorts; with
-  the other nets held as special wiring its route was still at 1,105
-  violations after 11 iterations. It is not in the default flow.
+  eco-seventh) missed the clock by 370 to 560 ps. Its whole `signoff run`
+  gives SIGNOFF FAIL: LVS, DRC and the frozen check pass; the open misses
+  are one M3 spacing between VDD and a held clock net, setup at SS -27.9 ps
+  on 2 endpoints and hold at SS -11.5 ps on 1, 18 pins over the slew limit
+  at SS, and the cells; the refetch path has 113.2 ps against review
+  finding DR-10's 120 on the flow's extraction (*ECO revision on
+  clean-first: the crowded squares held back in the global route*).
+- The ECO's routes route every signal net again around the clock, since
+  routing only the changed nets stops on DRT-1231 at unchanged scan
+  flops' pins; on eco-tenth this moved two base setup paths and one scan
+  hold path into the misses above. A closing round that routes only its
+  own nets (run eco-twelfth, `ECO_CLOSE=1`) met setup and SS hold at
+  sign-off, with FF hold -1.7 ps on one SRAM input and 2 slew pins, but
+  its router did not see the other nets' wires and LVS found 36 shorts;
+  with the other nets held as special wiring its route was still at 1,105
+  violations after 11 iterations. It is not in the default flow
+  (*ECO revision on clean-first: a closing round that routes only its own
+  nets*).
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
-  both revisions. The repaired RTL's base layout (run repair-fifth) has
-  not reached GDS, and the ECO revision is not laid out on it.
-- The producer and consumer ports can still wait on each other beyond
-  their places (above).
-- Run eco-ninth's repair round (hold, slew and the route's leftovers after
-  eco-eighth's route) has not yet routed clean (*ECO revision on
-  clean-first: a repair round after the route*).
+  both revisions. The repaired RTL's base revision (run
+  repair-sixth) has not reached GDS, and the ECO revision is not laid out
+  on it.
 
 ## RTL freeze
 
