@@ -51,9 +51,9 @@ repair-placement   frozen outline, no       +3.3    0        n/a     n/a       n
                    placement
 repair-first       detailed route, stopped  -171.9  -11,646  -11.8   0         43      n/a         119,284
 (port repair)      before its ECO round                      (FF)
-repair-sixth       global route; detailed   +0.2    0        +10.0   0         110     n/a         n/a
-(one route to its  route at its 18th                         (FF)               (15)
-end)               iteration (15)
+repair-sixth       GDS after one route to   -18.7   -32.8    -4.5    0         15      n/a         122,043
+(one route to its  its 30th iteration and                    (FF)               (15)
+end)               the swap round (15)
 repair-fifth       detailed route bounded   -157.8  -5,103   -4.8    0         8,589   n/a         121,997
 (crowded squares   at 4 iterations, its                      (FF)               (14)
 held back)         ECO round stopped (14)
@@ -163,8 +163,10 @@ FF (SS +10.6); DRC the router's count after its fourth iteration; the ECO
 round eco1 repaired and its route was stopped when the session ended;
 cells those of the route's database as the layout picture counts them.
 
-(15) timing after repair at global route, hold at FF (SS +17.6); DRC the
-router's count after its 18th iteration of 30, while the route went on.
+(15) timing on the flow's extraction of the final database after the
+swap round, hold at FF (SS +8.1); DRC the router's count after its 30th
+iteration; cells those of the final database as the measurement counts
+them.
 
 Records:
 

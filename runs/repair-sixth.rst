@@ -47,31 +47,100 @@ about 72 minutes on 8 threads (repair-fifth: 73).
 Detailed route
 --------------
 
-The route runs on 14 threads to 30 iterations. Violations after each
+The route ran 2 hours 33 minutes on 14 threads to its 30th iteration
+(peak 27.4 GB) and ended at 15 violations. Violations after each
 iteration (minutes of each in brackets)::
 
     120156 (15) 38642 (12) 34995 (10) 8838 (7) 4859 (4) 3009 (3) 2252 (2)
     1992 (2) 1613 (3) 1213 (4) 643 (5) 389 (6) 310 (4) 249 (6) 235 (8)
-    186 (7) 146 (11) 146 (4) 110 (7)
+    186 (7) 146 (10) 146 (4) 110 (7) 81 (5) 85 (1) 32 (11) 21 (0) 20 (2)
+    20 (0) 20 (2) 20 (0) 16 (6) 16 (0) 15 (3) 15 (1)
 
 Run repair-fifth's first four were 119880 39167 35399 8589, repair-third's
-tenth 4,858. ``flow/drc_map.py`` on the report after the 14th iteration::
+tenth 4,858. ``flow/drc_map.py`` on the report after the 14th iteration
+and on the route's last report::
 
     DRC MAP build/flow/route_drc.rpt-14.rpt: 235 violations
     DRC MAP types: Lef58EolKeepOut 69, Short 59, Metal Spacing 42, Recheck 38, Lef58SpacingEndOfLine 17, Lef58CutSpacingTable 9, Cut Short 1
-    DRC MAP layers: M3 103, M2 74, M4 29, M5 15, V3 8, M1 4, V4 2
-    DRC MAP squares of 20 um with violations: 10
     DRC MAP square x 100 y 60 um: 161 (69% so far); Lef58EolKeepOut 56, Short 38, Recheck 27; M3 53, M2 53, M4 29
-    DRC MAP square x 100 y 40 um: 37 (84% so far); Lef58EolKeepOut 9, Recheck 9, Short 7; M3 21, M2 13, V3 3
+
+    DRC MAP build/flow/route_drc.rpt: 15 violations
+    DRC MAP types: Metal Spacing 8, Short 6, Lef58EolKeepOut 1
+    DRC MAP layers: M3 12, M2 3
+    DRC MAP square x 100 y 60 um: 11 (73% so far); Short 5, Metal Spacing 5, Lef58EolKeepOut 1; M3 8, M2 3
+    DRC MAP square x 140 y 60 um: 2 (87% so far); Short 1, Metal Spacing 1; M3 2
+    DRC MAP square x 100 y 80 um: 2 (100% so far); Metal Spacing 2; M3 2
+    DRC MAP most named: net:VSS 9, net:VDD 3, net:_114493_ 2, net:net37031 2, ...
 
 The square at x 100, y 60 um is the densest after repair at global route
-(85%), and led each route of the repaired RTL before.
+(85%) and led each route of the repaired RTL before. Twelve of the 15
+name a supply net: signal wires on M3 against the rails' straps.
 
-Not run yet
------------
+Swap round and finish
+---------------------
 
-The route was in its 19th iteration when this record was written. The
-swap round, finish, GDS, the whole sign-off and the ECO revision's layout
-have not run on this layout.
+::
+
+    SLACK route, extracted: ss WNS -94.9 TNS -3642.2 hold 8.1, ff WNS 195.1 TNS 0.0 hold -4.5
+    ELECTRICAL route, extracted: 67 pins over the slew limit, 0 over the capacitance limit
+    ECO eco: 1317 cells swapped to SLVT, 2 taken back to LVT for hold, 0 kept for setup
+    SLACK after eco, extracted: ss WNS -18.7 TNS -32.8 hold 8.1, ff WNS 195.1 TNS 0.0 hold -4.5
+    ELECTRICAL after eco, extracted: 16 pins over the slew limit, 0 over the capacitance limit
+    CLOCK extracted clk ss: insertion 503.4, registers -50.5 to +90.5, 2195 port registers within 37.4 of the mean, SRAMs -60.3 to +24.3
+    REFETCH setup slack at SS from the candidate registers 31.6 ps
+    SRAM setup slack at SS from the SRAM outputs 29.3 ps, into the SRAM inputs 153.1 ps; hold at FF into the SRAM inputs -4.0 ps
+    GDS cells 185, empty: fakeram7_256x32 fakeram_256x64 fakeram_32x46
+
+The route's extraction read SS WNS 95.1 ps below the last figure at
+global route (+0.2 ps); the swap round's 1,317 SLVT swaps took it to
+-18.7 ps (TNS -32.8 ps), and slew pins from 67 to 16. FF hold stayed at
+-4.5 ps (-4.0 ps into the SRAM inputs). The refetch path from the
+candidate registers keeps 31.6 ps at SS, against the 120 ps that review
+finding DR-10 asks for (run clean-first: 156.4 ps on the RTL before the
+repairs): a miss. The swap round's pass lines print the worst slack of
+the first path group that ``find_timing_paths`` returns (``SS WNS 268.9``),
+not the design's; its ``SLACK after eco`` line is the design's. Synthesis
+to GDS took 4 hours 46 minutes.
+
+Sign-off
+--------
+
+The whole ``signoff run`` of the base configuration (6 jobs) started on
+the final database at 04:28 and had not ended when this record was
+written; lock, design, size, structure, equiv (6 of 6, compared with
+scan_en = 0), crossings (5 of 5) and placement (4 of 4) had passed.
+
+Own checks on the final database::
+
+    SCAN PASS 32 chains, 27733 flops, lengths 86 to 892, 956 shift cycles on both clocks and 150 on hclk alone
+    MEASURE cells 122043 - PASS
+    MEASURE slvt_pct 2.4057 0..35 PASS
+    MEASURE utilization_pct 67.674 50..70 PASS
+    MEASURE clk_insertion_mean_ps 503.37 - PASS
+    MEASURE clk_skew_ps 141.029 - PASS
+    MEASURE port_register_offset_ps 36.4359 <=58.8 PASS
+
+All 28 measure lines pass. The layout picture counts 11,379 clock tree
+cells, 5,672 hold buffers and 12,167 repair buffers.
+
+The hand-off views (``make views``) pass 93 of their 95 read-backs; the
+scan inputs miss their hold budget on the flat netlist, by 8.1 ps at SS
+and 2.5 ps at FF (their Liberty models read +28.9 and +20.4 ps). Every
+other port group meets its budget flat, the tightest the memory inputs'
+setup at SS (+31.5 ps).
+
+.. image:: repair-sixth-layout.png
+
+The picture is drawn from the final database.
+
+Not run
+-------
+
+The ECO revision has not been laid out on this database. The trace match
+(every run matches baseline 58826af40ef3 with 5 mends, 12 runs) and the
+four-state check (834 core and 393 fabric cycles) passed on the RTL of
+this run. No route violation and no setup, hold or slew miss was repaired
+after the swap round.
+
 
 

@@ -55,20 +55,26 @@ is signed off yet. The repairs are these:
   gates (the worst class of run repair-first's route).
 
 Run `repair-sixth` lays out the repaired RTL of commit a156d38 (the RTL
-is unchanged since) with the committed flow (*Sixth layout of the repaired
-RTL: one detailed route to its end*). Synthesis, placement and the clock
-tree are those of runs repair-fourth and repair-fifth (102,278 placed
-cells, SS WNS -1.6 ps after the tree's repair). The global route holds
-back M3 and M4 over the crowded squares and repairs once more after its
-port buffers and last legalization: it has no overflow and reads SS WNS
-+0.2 ps, TNS 0 and FF hold +10.0 ps, with the densest 20 um square at 85%
-(x 100, y 60 um). Its detailed route, run to 30 iterations, had 110
-violations after its 18th, 69% of them in that square after the 14th
-(repair-fifth: 8,589 after four). Its swap round, finish, GDS, sign-off
-and the ECO revision on its database had not run when this was written.
-Earlier layouts of the repaired RTL stopped before GDS.
-The last finished layouts are those of the RTL of commit 3d11fc7, before
-these repairs: run clean-first of the base revision and run eco-tenth of
+is unchanged since) with the committed flow from synthesis to GDS, in 4
+hours 46 minutes (*Sixth layout of the repaired RTL: one detailed route to
+its end*). Placement and the clock tree are those of runs repair-fourth
+and repair-fifth (102,278 placed cells). After repair at global route it
+has no overflow, SS WNS +0.2 ps and FF hold +10.0 ps. Its detailed route
+ran 30 iterations in 2 hours 33 minutes and left 15 violations (M2 and
+M3, 11 of them in the 20 um square at x 100, y 60 um, 12 against supply
+straps). After the swap round its extraction reads SS WNS -18.7 ps (TNS
+-32.8 ps), FF hold -4.5 ps and 16 pins over the slew limit, and the
+refetch path keeps 31.6 ps at SS against review finding DR-10's 120 ps.
+Its whole `signoff run` had not ended when this was written; lock,
+design, size, structure, equiv, crossings and placement had passed, and
+the misses above will fail its routing, slack and electrical checks.
+The scan shift simulation and the target measurement pass on its final
+database (122,043 cells, 2.4% SLVT, port registers within 36.4 ps of the
+mean). Its hand-off views (`make views`) pass 93 of 95 read-backs; the
+scan inputs miss their hold budget on the flat netlist by 8.1 ps at SS and
+2.5 ps at FF. The ECO revision has not been laid out on its database.
+The last finished and signed-off layouts are those of the RTL of commit
+3d11fc7, before these repairs: run clean-first of the base revision and run eco-tenth of
 the ECO revision, whose views, GDS and databases are the delivered ones.
 Both still have the spill writes below memory rate, the hang between the
 producer and consumer ports, and the refused register write answered OKAY
@@ -96,18 +102,18 @@ Each row names the run its figure comes from.
 | spill throughput at a write round trip of 2 x depth, `bench_spill_permille` | at least 950 | 1000 | bench `test=refetch` |
 | spill throughput beside a refetch of 250 beats per 1,000 cycles | about 870 at depth 16, 800 at 48 (*Klamath-RBM interface*, Refetch); bench floor 850 and 780 | 874 (seeds 1 to 4; 794 with the package's depth set to 48, seeds 1 and 2) | bench `test=refetch` |
 | uncontended hit latency, `bench_hit_latency_cycles` | at most 8 | 6 | bench `test=latency` |
-| placed cells | about 48,000 in the requirements, an estimate; about 100,000 before the tree in the corrected plan | 102,345 after detailed placement on the repaired RTL (repair-second; 100,434 in repair-first); 82,012 after detailed placement and 98,450 on the final database (clean-first, before the repairs) | *Clean-checkout make signoff*, `signoff run` (placement) |
-| cells added by the tree, hold and slew repair | tracked | clean-first: 8,378 clock tree cells, 5,208 hold buffers and 9,823 repair buffers on the final database; its tree stage inserted 3,020 hold buffers and its round eco1 legalized 177 new or resized cells (route-sixth-eco4: 8,436, 4,989 and 9,784) | *Clean-checkout make signoff*, layout picture legend |
+| placed cells | about 48,000 in the requirements, an estimate; about 100,000 before the tree in the corrected plan | 102,278 after detailed placement and 122,043 on the final database on the repaired RTL (repair-sixth; 102,345 in repair-second); 82,012 after detailed placement and 98,450 on the final database (clean-first, before the repairs) | *Clean-checkout make signoff*, `signoff run` (placement) |
+| cells added by the tree, hold and slew repair | tracked | clean-first: 8,378 clock tree cells, 5,208 hold buffers and 9,823 repair buffers on the final database; its tree stage inserted 3,020 hold buffers and its round eco1 legalized 177 new or resized cells (route-sixth-eco4: 8,436, 4,989 and 9,784); repair-sixth, on the repaired RTL: 11,379, 5,672 and 12,167 | *Clean-checkout make signoff*, layout picture legend |
 | die area, `die_area_um2` | at most 50,501 um2 | 50,500.5 um2 (283.392 x 178.200 um), core 281.664 x 176.040 um (clean-first) | `signoff run` (goals) |
 | setup at SS after placement, ideal clocks | WNS no worse than -59 ps | +1.9 ps, TNS 0 (route-second) | *Second pass* |
 | SLVT share of cells | at most 35% | 1.24% (clean-first) | `checks/measure.py` |
 | port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 51.0 ps at SS, 40.1 at TT, 38.8 at FF, none of 2,056 over; worst register clock pin slew 37.5 ps at TT against 60 (clean-first) | `signoff run` (clocks) |
 | static IR drop per rail | at most 2% | VDD 1.62%, VSS 1.07% (clean-first; route-sixth-eco2 had VDD 2.04% before the rail stacks) | `signoff run` (ir) |
-| setup and hold after route, both modes | met | func SS setup +11.8 ps, TT +154.9, FF +223.8; hold +14.1 ps at SS, +10.3 at TT, +3.3 at FF; shift SS setup +405.3 ps; TNS 0 everywhere (clean-first) | `signoff run` (slack), *Clean-checkout make signoff* |
-| slew, capacitance, port buffers | met | no pin over: worst slew 310.5 ps at SS against 320, worst capacitance 17.4 fF against 23.04; every port buffered (clean-first) | `signoff run` (electrical) |
-| refetch path after route, SS (review finding DR-10) | at least 120 ps | 156.4 ps (clean-first) | `flow/finish.tcl` |
+| setup and hold after route, both modes | met | func SS setup +11.8 ps, TT +154.9, FF +223.8; hold +14.1 ps at SS, +10.3 at TT, +3.3 at FF; shift SS setup +405.3 ps; TNS 0 everywhere (clean-first); on the repaired RTL, the flow's extraction after the swap round: SS setup -18.7 ps (TNS -32.8), FF hold -4.5 ps (repair-sixth, missed) | `signoff run` (slack), *Clean-checkout make signoff* |
+| slew, capacitance, port buffers | met | no pin over: worst slew 310.5 ps at SS against 320, worst capacitance 17.4 fF against 23.04; every port buffered (clean-first); 16 pins over the slew limit at SS on the flow's extraction of the repaired RTL (repair-sixth, missed) | `signoff run` (electrical) |
+| refetch path after route, SS (review finding DR-10) | at least 120 ps | 156.4 ps (clean-first); 31.6 ps on the repaired RTL (repair-sixth, missed) | `flow/finish.tcl` |
 | DRC | clean | 0 violations on the 105 windows the deck ran (clean-first) | `signoff run` (drc) |
-| LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first) | `signoff run` (lvs, routing) |
+| LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first); 15 router violations on the repaired RTL (repair-sixth, missed) | `signoff run` (lvs, routing) |
 | power on the workload | tracked | 112.2 mW at SS, 90.0 mW of it the SRAMs' estimate, leakage 4.6 mW (clean-first) | `signoff run` (power) |
 | ECO revision, `cells_added` | at most 150 | 2,960 (20 flops) on clean-first, 459 removed, 21 moved, 895 resized, 85,702 nets routed again (eco-tenth, sign-off's frozen check); 2,827 in eco-eighth, 690 in eco-seventh, 2,356 in eco-sixth and 567 in eco-fifth; each patch proven equal to the ECO synthesis (missed) | `signoff run signoff/klamath_rbm_eco.toml` (frozen, goals), *ECO revision on clean-first: the crowded squares held back in the global route* |
 | ECO revision, setup and hold after route | met | eco-tenth after the swap round, sign-off: setup at SS -27.9 ps on 2 endpoints, hold at SS -11.5 ps on 1 (missed), TT and FF met; eco-eighth had SS +9.1 ps and FF hold -3.6 ps; eco-twelfth's closing round met setup everywhere and missed FF hold by 1.7 ps on 1 endpoint, on a layout with 36 shorts | `signoff run signoff/klamath_rbm_eco.toml` (slack) |
@@ -191,8 +197,8 @@ Open, each listed in `signoff/pending` with its figure:
   nets*).
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
   both revisions. The repaired RTL's base revision (run
-  repair-sixth) has not reached GDS, and the ECO revision is not laid out
-  on it.
+  repair-sixth) reached GDS with the misses above, and the ECO revision is
+  not laid out on it.
 
 ## RTL freeze
 
