@@ -197,8 +197,11 @@ Open, each listed in `signoff/pending` with its figure:
   nets*).
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
   both revisions. The repaired RTL's base revision (run
-  repair-sixth) reached GDS with the misses above, and the ECO revision is
-  not laid out on it.
+  repair-sixth) reached GDS and misses sign-off: 15 router violations, SS
+  setup -18.7 ps, FF hold -4.5 ps, 16 slew pins and the refetch path's
+  31.6 ps against DR-10's 120 on the flow's extraction, and the scan
+  inputs' hold budget on the flat netlist in its views; the ECO revision
+  is not laid out on it.
 
 ## RTL freeze
 
