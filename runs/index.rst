@@ -164,7 +164,8 @@ round eco1 repaired and its route was stopped when the session ended;
 cells those of the route's database as the layout picture counts them.
 
 (15) timing on the flow's extraction of the final database after the
-swap round, hold at FF (SS +8.1); DRC the router's count after its 30th
+swap round, hold at FF (SS +8.1); sign-off's slack check read setup met
+at every corner and hold -8.1 ps at SS, -4.0 ps at FF; DRC the router's count after its 30th
 iteration; cells those of the final database as the measurement counts
 them.
 

@@ -106,9 +106,25 @@ Sign-off
 --------
 
 The whole ``signoff run`` of the base configuration (6 jobs) started on
-the final database at 04:28 and had not ended when this record was
-written; lock, design, size, structure, equiv (6 of 6, compared with
-scan_en = 0), crossings (5 of 5) and placement (4 of 4) had passed.
+the final database at 04:28 and had not ended when the work stopped, 73
+minutes in (its deck had finished 7 windows); lock, design, size,
+structure, equiv (6 of 6, compared with scan_en = 0), crossings (5 of 5)
+and placement (4 of 4) had passed. A ``signoff run --only
+slack,electrical,clocks,routing`` in a folder of its own gave, in 12
+minutes (clocks and routing had not reported when the work stopped)::
+
+    FAIL  electrical   9 of 13 items passed, 717 s
+            fail slew/func/SS: 16 pins over; worst g_group[2].u_group.g_bank[0].u_bank.wdata[56]$_DFF_P_/D 0.4564 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over
+    FAIL  slack        36 of 42 items passed, 719 s
+            fail hold/func/SS: -0.00809 ns (at least 0), scan_in[14] to u_tag_store.ready[245]$_SDFF_PN0_/SI; 1 of 56898 endpoints miss
+            fail hold/func/TT: -0.002626 ns (at least 0), scan_in[14] to u_tag_store.ready[245]$_SDFF_PN0_/SI; 1 of 56898 endpoints miss
+            fail hold/func/FF: -0.004023 ns (at least 0), g_group[3].u_group.g_bank[3].u_bank.wdata[62]$_DFF_P_/QN to g_group[3].u_group.g_bank[3].u_bank.u_macro/wd_in[62]; 3 of 56898 endpoints miss
+            (the same three in the shift mode)
+
+Setup passes at every corner in both modes on sign-off's extraction,
+where the flow's read SS WNS -18.7 ps. The SS hold miss is the scan
+input budget that the views' read-back misses flat (-8.1 ps).
 
 Own checks on the final database::
 

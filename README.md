@@ -65,9 +65,13 @@ M3, 11 of them in the 20 um square at x 100, y 60 um, 12 against supply
 straps). After the swap round its extraction reads SS WNS -18.7 ps (TNS
 -32.8 ps), FF hold -4.5 ps and 16 pins over the slew limit, and the
 refetch path keeps 31.6 ps at SS against review finding DR-10's 120 ps.
-Its whole `signoff run` had not ended when this was written; lock,
-design, size, structure, equiv, crossings and placement had passed, and
-the misses above will fail its routing, slack and electrical checks.
+Its whole `signoff run` had not ended when the work stopped (lock,
+design, size, structure, equiv, crossings and placement had passed). A
+`signoff run --only slack,electrical,clocks,routing` of its own gave:
+setup met at every corner in both modes; hold missed at SS by 8.1 ps on
+1 endpoint (scan_in[14]), at TT by 2.6 ps and at FF by 4.0 ps on 3
+(a bank's write data into its SRAM); 16 pins over the slew limit at SS
+(worst 456 ps against 320, a bank write data register) and 2 at TT.
 The scan shift simulation and the target measurement pass on its final
 database (122,043 cells, 2.4% SLVT, port registers within 36.4 ps of the
 mean). Its hand-off views (`make views`) pass 93 of 95 read-backs; the
@@ -109,8 +113,8 @@ Each row names the run its figure comes from.
 | SLVT share of cells | at most 35% | 1.24% (clean-first) | `checks/measure.py` |
 | port registers after the clock tree | within 58.8 ps (5% of the period) of the mean | 51.0 ps at SS, 40.1 at TT, 38.8 at FF, none of 2,056 over; worst register clock pin slew 37.5 ps at TT against 60 (clean-first) | `signoff run` (clocks) |
 | static IR drop per rail | at most 2% | VDD 1.62%, VSS 1.07% (clean-first; route-sixth-eco2 had VDD 2.04% before the rail stacks) | `signoff run` (ir) |
-| setup and hold after route, both modes | met | func SS setup +11.8 ps, TT +154.9, FF +223.8; hold +14.1 ps at SS, +10.3 at TT, +3.3 at FF; shift SS setup +405.3 ps; TNS 0 everywhere (clean-first); on the repaired RTL, the flow's extraction after the swap round: SS setup -18.7 ps (TNS -32.8), FF hold -4.5 ps (repair-sixth, missed) | `signoff run` (slack), *Clean-checkout make signoff* |
-| slew, capacitance, port buffers | met | no pin over: worst slew 310.5 ps at SS against 320, worst capacitance 17.4 fF against 23.04; every port buffered (clean-first); 16 pins over the slew limit at SS on the flow's extraction of the repaired RTL (repair-sixth, missed) | `signoff run` (electrical) |
+| setup and hold after route, both modes | met | func SS setup +11.8 ps, TT +154.9, FF +223.8; hold +14.1 ps at SS, +10.3 at TT, +3.3 at FF; shift SS setup +405.3 ps; TNS 0 everywhere (clean-first); on the repaired RTL (repair-sixth, signoff run --only slack): setup met at every corner, hold -8.1 ps at SS on 1 endpoint, -2.6 at TT, -4.0 at FF on 3 (missed; the flow's extraction read SS setup -18.7 ps) | `signoff run` (slack), *Clean-checkout make signoff* |
+| slew, capacitance, port buffers | met | no pin over: worst slew 310.5 ps at SS against 320, worst capacitance 17.4 fF against 23.04; every port buffered (clean-first); 16 pins over the slew limit at SS and 2 at TT on the repaired RTL (repair-sixth, signoff run --only electrical, missed) | `signoff run` (electrical) |
 | refetch path after route, SS (review finding DR-10) | at least 120 ps | 156.4 ps (clean-first); 31.6 ps on the repaired RTL (repair-sixth, missed) | `flow/finish.tcl` |
 | DRC | clean | 0 violations on the 105 windows the deck ran (clean-first) | `signoff run` (drc) |
 | LVS and routing | clean | LVS clean, 0 router violations, opens and shorts (clean-first); 15 router violations on the repaired RTL (repair-sixth, missed) | `signoff run` (lvs, routing) |
@@ -197,8 +201,8 @@ Open, each listed in `signoff/pending` with its figure:
   nets*).
 - Release 1.0 is not declared, and no one `make signoff` has yet covered
   both revisions. The repaired RTL's base revision (run
-  repair-sixth) reached GDS and misses sign-off: 15 router violations, SS
-  setup -18.7 ps, FF hold -4.5 ps, 16 slew pins and the refetch path's
+  repair-sixth) reached GDS and misses sign-off: 15 router violations, hold
+  at SS -8.1 ps and at FF -4.0 ps, 16 slew pins at SS and the refetch path's
   31.6 ps against DR-10's 120 on the flow's extraction, and the scan
   inputs' hold budget on the flat netlist in its views; the ECO revision
   is not laid out on it.
